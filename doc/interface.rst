@@ -251,7 +251,9 @@ Partition links
 ---------------
 
 Every partition port is registered inside the partition, in both directions.
-The top may add pipeline stages on any link. The protocols below hold at the
+The top may add pipeline stages on any link. A partition registers rst_n
+exactly once, so it leaves reset one cycle after the top's own logic. After
+reset busy is 0 and released is 1. The protocols below hold at the
 partition's own ports.
 
 Configuration link. cfg_req is a one-cycle pulse with cfg_we, cfg_addr and

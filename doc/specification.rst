@@ -158,14 +158,15 @@ and v(n + 1) is bright. With a = v(n) and b = v(n + 1):
    * - a < T <= b
      - rising (1)
      - floor(64 (T - a) / (b - a))
-     - 1 to 64
+     - 0 to 64
    * - a >= T > b
      - falling (0)
      - floor(64 (a - T) / (a - b))
      - 0 to 63
 
-The edge's position is 64n + q, in 1/64 pixel, from 0 to 1984. Note that q is
-64 when b equals T, so a rising edge then lands exactly on sample n + 1, and q
+The edge's position is 64n + q, in 1/64 pixel, from 0 to 1984. A rising edge gets q = 0
+when T - a is small against b - a (a = 0, b = 100 and T = 1, say). Note that q
+is 64 when b equals T, so a rising edge then lands exactly on sample n + 1, and q
 is 0 when a equals T. For example a = 100, b = 300 and T = 250 give a rising
 edge with q = floor(64 x 150 / 200) = 48. With T = 0 every sample is bright
 and no line has an edge.
@@ -209,8 +210,11 @@ Grading and the record
 Over every pair of the site, the grader keeps the pair with the largest
 |EPE|. Among pairs of equal |EPE| it keeps the one with the lowest key, where
 the key orders by orientation (rows before columns), then line index, then
-the reference edge's position. A site without pairs, or whose worst |EPE| is
-0, reports EPE, orientation, line and position as 0. The missing and extra
+the reference edge's position. Two pairs can share the key when a reference
+line has a rising edge with q = 64 and a falling edge with q = 0 at one
+position, and of those the pair found first in the line's merge order is kept.
+A site without pairs, or whose worst |EPE| is 0, reports EPE, orientation,
+line and position as 0. The missing and extra
 edges of all 128 lines are counted, each count saturating at 1023.
 
 A site fails on EPE when its worst |EPE| exceeds the EPE limit L (0 to 63).
@@ -292,12 +296,13 @@ beats keeps tready high while it drops.
 Site sequence
 -------------
 
-The site sequencer in the top starts a load when hold is clear and every
-convolution partition is idle. During the load the top broadcasts each beat
+The site sequencer in the top starts a load when hold is clear, every
+convolution partition is idle and both tile inputs present a beat. During the load the top broadcasts each beat
 pair to the four partitions with tin_first on beat 0. When the frames have
 closed, it waits until the contour partition raises released, which happens
 only after the previous record has been handed to the top. It then pulses
-site_start with the site's tag and error bits to the contour, and run to the
+site_start with the site's tag and error bits to the contour (site_err bit 0
+frame error, bit 1 tag mismatch, as in the record), and run to the
 four convolution partitions unless the site has an error. A site with an
 error is not convolved, and the contour emits its record at once.
 

@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults below, each with its failing case. Every fix is in the
+specification or the implementation notes, and none eases a requirement. The
+last column names the testbench run or flow run that covers the finding. A
+run that needs a routed layout is named as such and is closed in the first
+full pass to GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Back to back at P = 4 the contour released its stores about 110
+       cycles after the last group, so the next site's tag and settings
+       arrived before the previous record was built, and records carried the
+       next site's tag.
+     - high
+     - released rises only after the record is handed to the top, and the
+       contour copies T, W and L only at site_start.
+     - testbench run ``test=config``: three sites with distinct tags and a
+       W write during the second, each record checked against the model
+   * - DR-2
+     - The array clock gate followed the group sequencing and closed while
+       taps 77 to 81 of the last group were in flight. A single-tap kernel
+       at tap (8, 8) then gave a zero pixel (31, 31) or a hang.
+     - medium
+     - The gate enable is the OR of the valid bits of every stage behind it.
+     - testbench run ``test=corners``: single-tap kernel at (8, 8) with
+       tile pixel (39, 39) set, then a second site
+   * - DR-3
+     - A captured edge at 702 (block 2) and a reference edge at 706 (block
+       3) in one column were reported as one missing and one extra edge
+       instead of an EPE of 4.
+     - medium
+     - W is at most 63, columns are paired block by block with up to two
+       carried heads per image, and the tail budget is 500 cycles.
+     - testbench run ``test=corners``: the 702/706 column, expecting one
+       pair with EPE -4
+   * - DR-4
+     - A missing ref_tlast on site k made the reference input discard
+       through site k + 1, so every later site was an error record, or sites
+       were silently mixed when tags repeat.
+     - high
+     - Each input closes its frame at tlast or at 200 beats, tuser is
+       constant over a frame, and the drop rule depends on the kind of close.
+     - testbench run ``test=framing``: a dropped ref_tlast then five clean
+       sites, an early tlast at beat 150, differing tags
+   * - DR-5
+     - Rewriting 81 taps takes over 800 cycles, more than a partition's idle
+       gap, so a site ran with half-new taps. After reset a site could start
+       before configuration.
+     - high
+     - A hold bit set by reset stops loads, STATUS reports idle, and store
+       accesses are served only while held and idle.
+     - testbench run ``test=config``: kernel rewrite of u_conv1 under
+       streaming traffic with hold, and a store access without hold
+   * - DR-6
+     - With scan_en cased to 1 the clock gates pass no edge in OpenSTA, so
+       at least 512 accumulator bits per copy were unclocked in shift-mode
+       timing.
+     - medium
+     - The flow's SDC leaves scan_en free, so the gated registers stay
+       clocked. Sign-off cases it in its shift mode.
+     - shift-mode timing of civet_conv at FF, with no unclocked register
+       (routed layout)
+   * - DR-7
+     - ref_tready was still 1 in the cycle after the synchronized reset rose,
+       so a beat was lost. The stream valid stayed high two cycles into reset.
+     - medium
+     - The synchronized reset gates every handshake output, and the stream
+       front end holds valid low until the third edge after release.
+     - testbench run ``test=resets``: each reset alone in mid-traffic, and
+       an access in the first cycle after each reset ends
+   * - DR-8
+     - The strap drop along a partition's M5 between landings (about
+       10.5 mV, 1.7%) was in neither the partition's IR run nor the top's.
+     - high
+     - A landing grid fixed in the partition frame and symmetric under the
+       four orientations. Partition IR runs are fed at the landings, and the
+       top's run carries each partition's current there.
+     - partition IR fed at the landings against the same run fed on the M5
+       pins, and the top's run with and without partition loads (routed
+       layout)
+   * - DR-9
+     - With a full-height contour fixed at 49.4 um, the conv partitions
+       reached 52% only where the contour stayed at 43%, and the 7 to 16
+       points that tree, repair and scan add were ignored.
+     - medium
+     - The contour stores face inward across one shared strip, utilization
+       is defined on the final routed database, and the die grows to about
+       280 x 186 um.
+     - the floorplan check on both partitions after global placement, and
+       again after the tree and repair (routed layout)
+   * - DR-10
+     - The top's channel cells, the 1,026 stream flops among them, had no
+       supply connection because M5 straps existed only in partitions.
+     - medium
+     - M5 straps in every channel, joined to M8 and M9 by via stacks at each
+       mesh crossing.
+     - check_power_grid on VDD and VSS at the top after the grid is built
+   * - DR-11
+     - A conv partition is about 93 x 78 um, but the plan put five SRAMs
+       (128.4 um of height) on its 78 um outer edge.
+     - medium
+     - The kernel store is centred on the west edge, and the tile banks
+       stand back to back on the north (reference) and south (captured)
+       edges, each with its own pin strip.
+     - the conv floorplan placed by query, with the floorplan check
+       reporting overlaps and the free width in front of each pin edge, then
+       global-route congestion in the strips
