@@ -1,0 +1,122 @@
+# CIVET-AIE implementation
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+LEVELS = civet_conv civet_contour civet_aie
+PARTITIONS = civet_conv civet_contour
+NUM_CORES = 8
+
+# The platform's config overrides DONT_USE_CELLS, so the list is passed on
+# make's command line. DFFHQx4 is left out because scan swaps only flops
+# with QN.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+flow = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/build/$(1) NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)'
+results = build/$(1)/results/asap7/$(1)/base
+
+# Inputs of each stage. ORFS tracks its own inputs, not the settings and
+# hooks, so a stage whose settings changed is cleaned before it is run.
+SHARED = flow/common.mk $(addprefix flow/lib/,civet.tcl checks.tcl scan.tcl partition_pdn.tcl \
+	post_floorplan.tcl post_macro_place.tcl post_pdn.tcl post_global_place.tcl post_detail_place.tcl)
+RTL_common = $(wildcard rtl/common/*.sv)
+RTL_civet_conv = $(RTL_common) $(wildcard rtl/conv/*.sv)
+RTL_civet_contour = $(RTL_common) $(wildcard rtl/contour/*.sv)
+RTL_civet_aie = $(RTL_common) $(wildcard rtl/top/*.sv) $(wildcard rtl/conv/*.sv) $(wildcard rtl/contour/*.sv)
+
+.PHONY: all synth floorplan place
+all: place
+
+define level_rules
+$(call results,$(1))/1_synth.odb: $(RTL_$(1)) constraints/$(1).sdc flow/$(1)/config.mk flow/common.mk
+	$$(call flow,$(1)) clean_synth
+	$$(call flow,$(1)) synth
+
+$(call results,$(1))/2_floorplan.odb: $(call results,$(1))/1_synth.odb $(SHARED) $(wildcard flow/$(1)/*)
+	$$(call flow,$(1)) clean_floorplan
+	$$(call flow,$(1)) floorplan
+
+$(call results,$(1))/3_place.odb: $(call results,$(1))/2_floorplan.odb $(SHARED) $(wildcard flow/$(1)/*)
+	$$(call flow,$(1)) clean_place
+	$$(call flow,$(1)) place
+
+# Later stages. The tree step sources the SDC again once the tree is built,
+# so that port budgets follow the tree, and repairs after that.
+$(call results,$(1))/4_cts.odb: $(call results,$(1))/3_place.odb flow/lib/post_cts.tcl
+	$$(call flow,$(1)) clean_cts
+	$$(call flow,$(1)) SKIP_CTS_REPAIR_TIMING=1 POST_CTS_TCL=$(CURDIR)/flow/lib/post_cts.tcl cts
+
+$(call results,$(1))/5_route.odb: $(call results,$(1))/4_cts.odb
+	$$(call flow,$(1)) clean_route
+	$$(call flow,$(1)) route
+
+$(call results,$(1))/6_final.odb: $(call results,$(1))/5_route.odb
+	$$(call flow,$(1)) clean_finish
+	$$(call flow,$(1)) finish
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) clean-$(1)
+synth-$(1): $(call results,$(1))/1_synth.odb
+floorplan-$(1): $(call results,$(1))/2_floorplan.odb
+place-$(1): $(call results,$(1))/3_place.odb
+cts-$(1): $(call results,$(1))/4_cts.odb
+route-$(1): $(call results,$(1))/5_route.odb
+final-$(1): $(call results,$(1))/6_final.odb
+clean-$(1):
+	rm -rf build/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Partition abstracts for the top, from the placed partitions. Each corner's
+# Liberty is written in a session of its own, because with both corners
+# loaded the fast view takes the slow clock-to-output.
+VIEWS = build/views
+ABSTRACT_SOURCE = 3_place
+
+define view_rules
+$(VIEWS)/$(1)_slow.lib: $(call results,$(1))/$(ABSTRACT_SOURCE).odb
+	mkdir -p $(VIEWS)
+	$$(call flow,$(1)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow do-generate_abstract
+	cp $(call results,$(1))/$(1)_slow.lib $(call results,$(1))/$(1).lef $(VIEWS)/
+
+$(VIEWS)/$(1)_fast.lib: $(call results,$(1))/$(ABSTRACT_SOURCE).odb
+	mkdir -p $(VIEWS)
+	$$(call flow,$(1)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast do-generate_abstract
+	cp $(call results,$(1))/$(1)_fast.lib $(VIEWS)/
+
+$(VIEWS)/$(1).lef: $(VIEWS)/$(1)_slow.lib
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
+
+PARTITION_VIEWS = $(foreach partition,$(PARTITIONS),$(addprefix $(VIEWS)/$(partition),.lef _slow.lib _fast.lib))
+$(call results,civet_aie)/1_synth.odb: $(PARTITION_VIEWS)
+
+.PHONY: views
+views: $(PARTITION_VIEWS)
+
+# CI: civet_conv through global placement, with the flow's own checks. The
+# placer runs without its timing and routability passes to keep it short.
+CI_WORK = build/ci
+.PHONY: ci-place
+ci-place:
+	rm -rf $(CI_WORK)
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/civet_conv/config.mk WORK_HOME=$(CURDIR)/$(CI_WORK) \
+		NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+		GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 3_3_place_gp
+
+# Placed layout pictures for the run records
+define picture_rules
+runs/$(1)_placed.png: $(call results,$(1))/3_place.odb flow/picture.tcl flow/picture.py
+	CIVET_ODB=$(call results,$(1))/3_place.odb CIVET_OUTLINES=build/$(1)/outlines.txt \
+		openroad -no_init -exit flow/picture.tcl
+	CIVET_OUTLINES=build/$(1)/outlines.txt CIVET_PICTURE=$$@ klayout -zz -r flow/picture.py
+endef
+$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
+
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png)
+
+synth: $(addprefix synth-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+
+-include mk/*.mk

@@ -1,0 +1,435 @@
+CIVET-AIE implementation
+========================
+
+CIVET-AIE is hardened on ASAP7 as three levels. civet_conv is hardened once
+and placed four times, civet_contour once, and the top, civet_aie, takes
+both as hard macros with their LEF and Liberty abstracts. Every level is
+built by ORFS from make, with the settings in ``flow/<level>/config.mk`` and
+``flow/common.mk`` and the hooks and scripts in ``flow/lib/``. This note
+explains the floorplan, the power grid, the clocks and the port budgets, and
+derives the sizes that the scripts use.
+
+Levels and sizes
+----------------
+
+Each partition is sized from its first synthesis so that placement starts
+at about 42% utilization. Utilization is the standard-cell area (taps,
+buffers, clock tree and scan included, fill and decap excluded) over the
+core area less the SRAM footprints. The tree, repair and hold buffers add
+another 7 to 16 points, which brings a partition to its target of 52%
+(convolution) or 54% (contour) on the routed database.
+
+.. list-table:: First synthesis (SS, LVT with RVT)
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - cells
+     - flops
+     - cell area (um2)
+     - SRAM footprint (um2)
+   * - civet_conv
+     - 23,000
+     - 30,994
+     - 3,351
+     - 3,908
+     - 1,796
+   * - civet_contour
+     - 19,000
+     - 15,325
+     - 2,224
+     - 1,954
+     - 2,809
+   * - civet_aie (own logic)
+     - 10,000
+     - 7,687
+     - 2,835
+     - see below
+     - none
+
+The convolution partition came out 35% above its plan, mostly in the four
+lanes (5,063 cells each) and the magnitude unit (7,531 cells). After the
+lanes and the magnitude unit were pipelined again it synthesized to 27,161
+cells (3,589 um2). The contour partition came out 19% below its plan, and
+the top's own logic 23% below.
+
+For civet_conv the placed cell area is the synthesized area plus the scan
+swap (3,351 flops at 0.073 um2 each, 245 um2), taps and port buffers (about
+60 um2) and the placement's own repair (about 150 um2), so about 4,360 um2.
+At 42.5% this needs 10,260 um2 of free core, and with the SRAMs a core of
+12,040 um2. The core is 123.822 by 97.200 um (2,293 sites by 360 rows),
+and the die adds a 0.54 um margin on every side, so that the outer rails
+keep their vias. The first placement measured 42.4%. With the smaller RTL
+that followed it measured 38.5%, and the core will be shrunk by about 8%
+(to about 11,070 um2) once the RTL is frozen.
+
+civet_contour stands for the full height of the die in the middle, and its
+width is set by the two stores of an image facing each other: two 16.72 um
+stores and a 10.57 um strip give a core of 44.010 um. With the die height
+of 208.44 um its free core is 6,317 um2, so it places at 37%, below the
+40 to 45% aimed for, and will not reach 54%. A narrower contour partition
+would need the stores turned, which breaks the pin rule, and the die cannot
+be lowered without leaving 1.5:1.
+
+.. list-table:: Die and core sizes
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - placed utilization
+   * - civet_conv
+     - 124.902 x 98.280
+     - 123.822 x 97.200
+     - 38.5% (42.4% before the RTL was pipelined again)
+   * - civet_contour
+     - 45.090 x 208.440
+     - 44.010 x 207.360
+     - 37.2%
+   * - civet_aie
+     - 319.950 x 209.520
+     - 318.870 x 208.440
+     - not placed yet (1,443 um2 of cells on 6,450 um2 of channel rows)
+
+The top's core is tiled exactly by the partitions and the channels:
+2 x 124.902 + 2 x 11.988 + 45.090 = 318.870 um across and
+2 x 98.280 + 11.880 = 208.440 um high, which is 1.53:1. The channels are
+11.988 um (222 sites) and 11.880 um (44 rows) wide, the largest widths on
+the site grid that stay within 12 um.
+
+Floorplan of the top
+--------------------
+
+.. list-table:: Partition placement (core coordinates from the die origin)
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - lower left (um)
+     - corner
+   * - u_conv0
+     - R0
+     - 0.540, 110.700
+     - northwest
+   * - u_conv1
+     - MX
+     - 0.540, 0.540
+     - southwest
+   * - u_conv2
+     - MY
+     - 194.508, 110.700
+     - northeast
+   * - u_conv3
+     - R180
+     - 194.508, 0.540
+     - southeast
+   * - u_contour
+     - R0
+     - 137.430, 0.540
+     - middle, full height
+
+Every civet_conv pin is on its east edge, so the orientations turn each
+copy's pin edge toward cw (u_conv0, u_conv1) or ce (u_conv2, u_conv3). The
+frame's south end of each copy lies at the die's centre line, because MX
+and R180 flip it there. The returns are therefore placed at the south end
+of the east edge (1 to 20 um up), and the contour partition's return pins
+sit level with them, 6.9 to 25.9 um above and below the centre line on its
+west and east edges. A return crosses its channel straight on M4 through
+its register in cw or ce.
+
+The scripts find every object by query: the partitions by master and
+instance name, the SRAMs by master and the name of their wrapper instance,
+and ports by bus name. ``flow/civet_aie/floorplan.tcl`` derives the channel
+width from the partitions' LEF sizes and the core, so a partition that
+changes size moves the rest with it.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - layer
+     - place
+   * - reference tile, ref_tready
+     - W
+     - M6
+     - 1 to 40 um above the centre line
+   * - captured tile, cap_tready
+     - W
+     - M6
+     - 1 to 40 um below the centre line
+   * - records, rec_tready
+     - W
+     - M6
+     - 41 to 66 um above the centre line
+   * - register port
+     - E
+     - M6
+     - within 20 um of the centre line (he)
+   * - stream in
+     - N
+     - M7
+     - within 20 um of the centre of cw (255:0) and ce (511:256, valid)
+   * - stream out
+     - S
+     - M7
+     - as stream in
+   * - clocks, resets, scan
+     - S
+     - M7
+     - within 8 um of the die's centre, under the contour partition
+
+The partitions route M1 to M5 only, so the top's M6 and M7 pins may stand
+over them. Each stream half lies within 20 um of its first stage at the
+north end of its channel, which is what the 450 ps from pin to stage 1
+allows.
+
+civet_conv floorplan
+--------------------
+
+The kernel store (fakeram7_256x32) stands at the middle of the west edge,
+turned MY so that its pins face the array. The reference banks stand back
+to back on the north edge and the captured banks on the south edge, even
+bank R0 with its pins to the west, odd bank MY with its pins to the east.
+The pair is centred over the array east of the kernel's pin strip, so that
+both banks' read data meets at the aligners below and above the middle.
+
+.. list-table:: civet_conv macros (um, die frame)
+   :header-rows: 1
+
+   * - instance
+     - master
+     - orientation
+     - lower left
+     - pins face
+   * - u_kernel
+     - fakeram7_256x32
+     - MY
+     - 0.540, 28.080
+     - east
+   * - u_tiles.u_ref_even
+     - fakeram7_128x64
+     - R0
+     - 53.892, 76.140
+     - west
+   * - u_tiles.u_ref_odd
+     - fakeram7_128x64
+     - MY
+     - 70.632, 76.140
+     - east
+   * - u_tiles.u_cap_even
+     - fakeram7_128x64
+     - R0
+     - 53.892, 0.540
+     - west
+   * - u_tiles.u_cap_odd
+     - fakeram7_128x64
+     - MY
+     - 70.632, 0.540
+     - east
+
+Every SRAM has at least 8 um of free core in front of its pin edge, and the
+flow checks this after macro placement and again after detailed placement.
+The pins on the east edge run from south to north as returns (1 to 20 um),
+site control and the configuration link (21 to 33 um), the tile broadcast
+(34 to 53 um, captured bits first) and clock, reset and scan (54 to 57 um),
+three M4 tracks or more apart.
+
+civet_contour floorplan
+-----------------------
+
+The row-major store of an image stands on the west edge turned MY, and its
+column-major store on the east edge in R0, so the two face each other across
+a shared strip of 10.57 um. The reference pair is at the north end, the
+captured pair at the south end. The pins are on the west edge (returns 0 and
+1, site control and records, which come from hw) and the east edge (returns
+2 and 3, the configuration link from he, clock, reset and scan), all
+between the pairs.
+
+Power
+-----
+
+Each partition has M1 and M2 rails and M5 straps, 0.216 um wide, VDD and
+VSS alternating every 2.7 um. The straps are the partition's supply pins.
+They are centred on the core, so the set of VDD straps, and that of VSS
+straps, maps onto itself under MY and R180, and no strap moves under MX.
+In civet_conv the VSS straps are at x = 3.051 + 5.4k um and the VDD straps
+at x = 5.751 + 5.4k um in the partition's frame. The SRAMs' M4 supply pins
+connect to every M5 strap that crosses them.
+
+The top has a mesh of 1.6 um straps on M8 and M9, VDD and VSS 10.8 um
+apart, and its M9 straps are the top's supply pins. M5 straps at the
+partitions' pitch run in every channel, and one M8 strap of each net runs
+along hw and he, so the M5 straps there reach the mesh as well as those in
+cw and ce. Over each partition the top adds M6 rows (0.288
+um, VDD and VSS 5.4 um apart) and M7 straps (0.544 um, 10.8 um apart) that
+join the partition's M5 straps to the mesh. The M6 rows are placed from the
+partition's own bounding box and centred on it (the first at half of
+height mod 10.8 um, 0.54 um for civet_conv), so they land at the same
+points of the partition frame in all four orientations. A landing point is
+the crossing of an M6 row with an M5 strap of the same net. These points
+are where each partition's own IR run is fed.
+
+.. list-table:: civet_conv landing points (partition frame, um)
+   :header-rows: 1
+
+   * - net
+     - M5 straps (x)
+     - M6 rows (y)
+     - points
+   * - VDD
+     - 5.751 + 5.4k, k = 0 to 21
+     - 5.94 + 10.8j, j = 0 to 8
+     - 198
+   * - VSS
+     - 3.051 + 5.4k, k = 0 to 22
+     - 0.54 + 10.8j, j = 0 to 9
+     - 218
+
+On the first top floorplan the four copies of civet_conv (R0, MX, MY and
+R180) had the same 416 landing vias in their own frame, and no top M5 strap
+lay over a partition.
+
+The 3% IR limit is shared as 1% for each partition and 2% for the top,
+because their drops add.
+
+Clocks and constraints
+----------------------
+
+Constraints are in ps and fF, one file per level and mode. The functional
+file (``constraints/<level>.sdc``) is also the flow's file. The shift file
+(``constraints/<level>_shift.sdc``) runs both clocks at 10 ns and holds
+scan_en at 1.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - func period
+     - shift period
+     - uncertainty (setup, hold)
+     - max transition
+   * - clk
+     - 943 ps
+     - 10,000 ps
+     - 28 ps, 5 ps
+     - 140 ps data, 70 ps clock
+   * - strm_clk
+     - 1,000 ps
+     - 10,000 ps
+     - 28 ps, 5 ps
+     - 140 ps data, 70 ps clock
+
+Every file derates cells and nets by 5% early and late. The partitions'
+files derate the SRAMs by 10%, because they have only a typical view. No path joins clk and
+strm_clk, so there are no clock groups.
+
+The flow leaves scan_en free in the functional file. The gated array
+registers then stay clocked in the flow's timing, and the shift paths get
+hold repair. scan_en is static in functional operation and switches only
+between shift and capture, so it is bounded like an asynchronous input: one
+clk period from the top's pin (700 ps of it inside a partition) with no
+hold check. reg_req and the resets are bounded the same way, and reg_ack
+and reg_rdata by a maximum delay of one clk period to the pin.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is registered inside the partition, and every link
+passes a register of the top in cw, ce, hw or he, so a path across a
+boundary has only a flop, a channel and a flop. The budgets come from
+measured ASAP7 SS figures (LVT):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - delay
+   * - top flop clock to QN, 5 fF
+     - 66 to 77 ps
+   * - buffer and wire across a 12 um channel plus 10 um along it
+     - about 40 ps
+   * - top flop setup (SDFH)
+     - 30 ps
+
+An input budget is the top flop's clock-to-output plus the wire across the
+channel, about 106 ps, taken as 110 ps. An output budget is the wire plus
+the top flop's setup, 70 ps, taken as 80 ps to cover the wire from the
+channel edge to the flop. For example ``tin_ref[5]`` at civet_conv has
+943 - 28 - 110 = 805 ps for its pin and the first register, which it needs
+only a fraction of, so the top is free to place its broadcast stage
+anywhere in the channel.
+
+Scan ports are wired to the top's pins without a register. The top gives
+them half a period (470 ps) in functional mode and 4 ns in shift, and a
+partition adds 100 ps for the wire across the die: 570 ps and 4,100 ps.
+
+.. list-table:: Exceptions
+   :header-rows: 1
+
+   * - level
+     - exception
+     - reason
+   * - all
+     - set_max_delay from scan_en, no hold
+     - static in functional operation
+   * - civet_aie
+     - set_max_delay from reg_req, rst_n and strm_rst_n, no hold
+     - asynchronous, each enters a two-flop synchronizer
+   * - civet_aie
+     - set_max_delay to reg_ack and reg_rdata
+     - read through the host's own synchronizer
+   * - shift files
+     - set_case_analysis 1 on scan_en
+     - shift mode
+
+Scan
+----
+
+The flow swaps every DFFHQN for the SDFH of the same drive after the
+floorplan is built (``flow/lib/scan.tcl``), so that placement sees the scan
+flops' area and delay. After global placement the flops of each clock are
+sorted into bands of equal count from south to north, one band per chain,
+and each chain runs out from the pin edge along the upper half of its band
+and back along the lower half. A chain never ends on the first stage of a
+synchronizer. SDFH has only QN, so every chain inverts at each flop. The
+partitions have four chains in clk; the top has chains 20 and 21 in clk and
+22 and 23 in strm_clk.
+
+Flow
+----
+
+.. list-table:: make targets
+   :header-rows: 1
+
+   * - target
+     - what it builds
+   * - synth-LEVEL, floorplan-LEVEL, place-LEVEL
+     - one stage of one level under ``build/LEVEL``, rerun when its inputs
+       or settings change
+   * - synth, floorplan, place
+     - that stage for every level
+   * - views
+     - each partition's LEF and its slow and fast Liberty, one corner a
+       session, in ``build/views``
+   * - cts-LEVEL, route-LEVEL, final-LEVEL
+     - the later stages (not run yet)
+   * - ci-place
+     - civet_conv through global placement with the flow's checks, in
+       about 9.5 minutes
+   * - pictures
+     - the placed layout pictures in ``runs/``
+
+The flow's own checks stop the make target. After the floorplan, the SDC is
+read again with every object lookup held to match something, and
+check_setup must be clean. After macro placement every macro must be fixed,
+inside the core, apart from the others and with its pin strip free. After
+the power grid both supplies must pass check_power_grid. After global
+placement the scan chains are stitched and check_setup must still be clean.
+After detailed placement, setup is repaired, and check_placement, the macro
+check and check_power_grid on every placed instance must pass.
+
+Synthesis maps at SS (CORNER = WC) with the speed script and no adder map,
+keeps the hierarchy so that replicated registers survive, and uses LVT with
+RVT. The flow repairs at the slow and fast corners. DFFHQx4 is left out of
+synthesis because scan swaps only flops with QN.

@@ -1,0 +1,44 @@
+# civet_aie, the top: four civet_conv and one civet_contour as hard macros
+
+export DESIGN_NAME = civet_aie
+export DESIGN_NICKNAME = civet_aie
+include $(dir $(lastword $(MAKEFILE_LIST)))/../common.mk
+
+# Sources. The partitions come from their abstracts' Liberty, so their RTL
+# is not read here.
+export VERILOG_FILES = $(CIVET_ROOT)/rtl/common/civet_pkg.sv \
+                       $(CIVET_ROOT)/rtl/common/civet_sync.sv \
+                       $(CIVET_ROOT)/rtl/common/civet_reset_sync.sv \
+                       $(CIVET_ROOT)/rtl/common/civet_clock_gate.sv \
+                       $(sort $(wildcard $(CIVET_ROOT)/rtl/top/*.sv))
+export SDC_FILE = $(CIVET_ROOT)/constraints/civet_aie.sdc
+export CIVET_SDC = $(SDC_FILE)
+
+# Partition abstracts, one Liberty per corner
+PARTITION_VIEWS = $(CIVET_ROOT)/build/views
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/civet_conv.lef $(PARTITION_VIEWS)/civet_contour.lef
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/civet_conv_slow.lib $(PARTITION_VIEWS)/civet_contour_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/civet_conv_slow.lib \
+                        $(PARTITION_VIEWS)/civet_contour_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/civet_conv_fast.lib \
+                        $(PARTITION_VIEWS)/civet_contour_fast.lib
+
+# Floorplan
+export DIE_AREA = 0 0 319.950 209.520
+export CORE_AREA = 0.540 0.540 319.410 208.980
+export FOOTPRINT_TCL = $(CIVET_ROOT)/flow/civet_aie/pins.tcl
+export MACRO_PLACEMENT_TCL = $(CIVET_ROOT)/flow/civet_aie/floorplan.tcl
+# The partitions tile the core exactly, and the macro placer, though it
+# moves nothing here, refuses a macro whose halo leaves the core (MPL-0006).
+export MACRO_PLACE_HALO = 0 0
+export CIVET_PIN_STRIP = 0
+export PDN_TCL = $(CIVET_ROOT)/flow/civet_aie/pdn.tcl
+export LAYER_PARASITICS_FILE = $(CIVET_ROOT)/flow/civet_aie/parasitics.tcl
+
+# Routing: M8 and M9 carry only the power mesh
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export CIVET_SCAN_CHAINS = clk {20 21} west strm_clk {22 23} east
+export PLACE_DENSITY = 0.55

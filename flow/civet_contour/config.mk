@@ -1,0 +1,34 @@
+# civet_contour, full height in the middle of the die
+
+export DESIGN_NAME = civet_contour
+export DESIGN_NICKNAME = civet_contour
+include $(dir $(lastword $(MAKEFILE_LIST)))/../common.mk
+
+# Sources
+export VERILOG_FILES = $(CIVET_ROOT)/rtl/common/civet_pkg.sv \
+                       $(CIVET_ROOT)/rtl/common/civet_sync.sv \
+                       $(CIVET_ROOT)/rtl/common/civet_reset_sync.sv \
+                       $(CIVET_ROOT)/rtl/common/civet_sram_256x64.sv \
+                       $(sort $(wildcard $(CIVET_ROOT)/rtl/contour/*.sv))
+export SDC_FILE = $(CIVET_ROOT)/constraints/civet_contour.sdc
+export CIVET_SDC = $(SDC_FILE)
+
+# SRAMs
+export ADDITIONAL_LEFS = $(ASAP7_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Floorplan
+export DIE_AREA = 0 0 45.090 208.440
+export CORE_AREA = 0.540 0.540 44.550 207.900
+export FOOTPRINT_TCL = $(CIVET_ROOT)/flow/civet_contour/pins.tcl
+export MACRO_PLACEMENT_TCL = $(CIVET_ROOT)/flow/civet_contour/floorplan.tcl
+export CIVET_PIN_STRIP = 8.0
+export PDN_TCL = $(CIVET_LIB)/partition_pdn.tcl
+
+# Routing: M6 and above belong to the top
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# Placement
+export CIVET_SCAN_CHAINS = clk {0 1 2 3} east
+export PLACE_DENSITY = 0.62
