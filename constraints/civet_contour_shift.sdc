@@ -8,7 +8,7 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 5 [get_clocks clk]
 
-# Shift mode
+# Shift mode holds scan_en at 1 for the whole mode
 set_case_analysis 1 [get_ports scan_en]
 
 # On-chip variation

@@ -1,0 +1,95 @@
+# CI and the project's own target checks
+
+# ci-place owns build/ci and empties it, so sign-off reports go elsewhere
+CI_OUT = build/ci_signoff
+CI_LEVELS = civet_aie civet_conv civet_contour
+CI_PLACED = build/ci/results/asap7/civet_conv/base/3_3_place_gp.odb
+level_results = build/$(1)/results/asap7/$(1)/base
+OPENROAD_CHECK = openroad -no_init -no_splash -exit -threads 4
+SIGNOFF_CORES = 4
+
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan
+
+# The function checks and the flow run side by side. Within the flow, one
+# step runs at a time, because ORFS writes 1_2_yosys.v and 1_2_yosys.sdc in
+# one recipe, which a parallel make starts twice, and the two syntheses then
+# overwrite each other's files.
+ci:
+	$(MAKE) --no-print-directory -k -j 4 --output-sync=target ci-function ci-flow
+
+ci-flow:
+	$(MAKE) --no-print-directory -k -j 1 ci-early ci-floorplan
+
+# Bench and mutants on the RTL, at every level
+
+ci-function: $(CI_LEVELS:%=ci-function-%)
+
+.PHONY: $(CI_LEVELS:%=ci-function-%)
+$(CI_LEVELS:%=ci-function-%): ci-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/$*
+
+# Constraints and taps before routing. Only civet_conv is placed in CI. The
+# other levels are judged on synthesized netlists.
+
+ci-early: ci-early-civet_conv ci-early-civet_contour ci-early-civet_aie
+
+.PHONY: ci-early-civet_conv ci-early-civet_contour ci-early-civet_aie ci-synth-civet_aie
+ci-early-civet_conv: ci-place
+	signoff run signoff/civet_conv.toml -j $(SIGNOFF_CORES) --early $(CI_PLACED) --out $(CI_OUT)/civet_conv.early
+
+ci-early-civet_contour: synth-civet_contour
+	signoff run signoff/civet_contour.toml -j $(SIGNOFF_CORES) --early $(call level_results,civet_contour)/1_2_yosys.v \
+		--out $(CI_OUT)/civet_contour.early
+
+ci-early-civet_aie: ci-synth-civet_aie
+	signoff run signoff/civet_aie.toml -j $(SIGNOFF_CORES) --early $(CI_TOP_NETLIST) --out $(CI_OUT)/civet_aie.early
+
+# The top's own synthesis takes the partitions from the views of the placed
+# partitions, which CI does not build. CI reads their RTL instead and keeps
+# them as black boxes. Yosys writes a black box with the parameters of its
+# RTL, which OpenSTA cannot read, so they are stripped from the instances.
+CI_TOP = build/ci_top
+CI_TOP_SYNTH = $(CI_TOP)/results/asap7/civet_aie/base/1_2_yosys.v
+CI_TOP_NETLIST = $(CI_TOP)/civet_aie.v
+CI_TOP_RTL = rtl/common/civet_pkg.sv $(filter-out %/civet_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+	$(sort $(wildcard rtl/conv/*.sv rtl/contour/*.sv rtl/top/*.sv))
+CI_SRAM_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram7_128x64.lib fakeram7_256x32.lib fakeram_256x64.lib)
+
+ci-synth-civet_aie:
+	rm -rf $(CI_TOP)
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/civet_aie/config.mk WORK_HOME=$(CURDIR)/$(CI_TOP) \
+		NUM_CORES=4 DONT_USE_CELLS='$(DONT_USE)' VERILOG_FILES='$(addprefix $(CURDIR)/,$(CI_TOP_RTL))' \
+		SYNTH_BLACKBOXES='civet_conv civet_contour' ADDITIONAL_LEFS= ADDITIONAL_LIBS='$(CI_SRAM_LIBS)' \
+		$(CURDIR)/$(CI_TOP_SYNTH)
+	perl -0pe 's/\b(civet_conv|civet_contour) #\(.*?\)\s*(u_\w+) \(/$$1 $$2 (/sg' $(CI_TOP_SYNTH) > $(CI_TOP_NETLIST)
+
+# Floorplan and scan targets of the placed partition
+
+ci-floorplan: ci-place
+	$(MAKE) --no-print-directory check-floorplan-civet_conv CHECK_STAGE=place CHECK_ODB=$(CI_PLACED)
+
+# Own checks, one level at a time. The database defaults to the final one.
+
+CHECK_STAGE ?= final
+
+.PHONY: $(CI_LEVELS:%=check-floorplan-%) $(CI_LEVELS:%=check-cells-%) $(CI_LEVELS:%=check-clock-slew-%) check-channels
+$(CI_LEVELS:%=check-floorplan-%): check-floorplan-%:
+	CHECK_LEVEL=$* CHECK_STAGE=$(CHECK_STAGE) CHECK_CHAINS=required CHECK_CONFIG=flow/$*/config.mk \
+	CHECK_ODB=$(or $(CHECK_ODB),$(call level_results,$*)/6_final.odb) \
+		$(OPENROAD_CHECK) scripts/check_floorplan.tcl
+
+$(CI_LEVELS:%=check-cells-%): check-cells-%:
+	CHECK_LEVEL=$* CHECK_ODB=$(or $(CHECK_ODB),$(call level_results,$*)/6_final.odb) \
+		$(OPENROAD_CHECK) scripts/check_cells.tcl
+
+# Clock transition at SS, on the parasitics that sign-off extracted
+$(CI_LEVELS:%=check-clock-slew-%): check-clock-slew-%:
+	CHECK_LEVEL=$* CHECK_SDC=constraints/$*.sdc \
+	CHECK_ODB=$(or $(CHECK_ODB),$(call level_results,$*)/6_final.odb) \
+	CHECK_SPEF=$(or $(CHECK_SPEF),build/signoff/$*/parasitics/SS.spef) \
+	CHECK_LIBS="$(if $(filter civet_aie,$*),$(wildcard build/views/*_slow.lib))" \
+		$(OPENROAD_CHECK) scripts/check_clock_slew.tcl
+
+check-channels:
+	CHECK_ODB=$(or $(CHECK_ODB),$(call level_results,civet_aie)/6_final.odb) \
+		$(OPENROAD_CHECK) scripts/check_channels.tcl

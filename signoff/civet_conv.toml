@@ -1,0 +1,75 @@
+include = "signoff/civet_conv.limits.toml"
+design = "designs/civet_conv.json"
+
+[files]
+synth = "build/civet_conv/results/asap7/civet_conv/base/1_2_yosys.v"
+odb = "build/civet_conv/results/asap7/civet_conv/base/6_final.odb"
+gds = "build/civet_conv/results/asap7/civet_conv/base/6_final.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/civet_conv.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/civet_conv_shift.sdc"]
+
+# Port budgets
+
+# Scan ports run straight to the top's pins, so they take the top's scan
+# budget and the wire across the die.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.570]
+output_ns = [0.0, 0.570]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.1]
+output_ns = [0.0, 4.1]
+
+# Every link port is registered on both sides of a top channel. These
+# budgets are the top's share of each link at the partition pin. No driver
+# is named, because the top's channel flops drive these pins and the
+# abstracts must be written without a driving cell.
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.110]
+output_ns = [0.0, 0.080]
+load_ff = 5.0
+
+# SRAMs
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# The contour's stores, met only in the top's bench
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Flops are swapped for scan flops and stitched in layout, and the RTL ties scan_out low."
+
+# Crossings
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["func"]
+reason = "scan_en is held at 0 in functional operation and changes only between shift and capture, with the clocks stopped."
