@@ -265,20 +265,28 @@ Tile broadcast. tin_valid marks a beat pair, tin_ref and tin_cap its data,
 and tin_first its beat 0. A partition writes beat n of a frame to bank
 n mod 2 of each image at address n / 2, counting n from the last tin_first.
 
-Convolution control. run is a one-cycle pulse. busy rises within 3 cycles of
-run and falls after the last ret_valid of the site. The top starts no load
+Convolution control. run is a one-cycle pulse, and a run while busy is
+ignored. busy rises within 3 cycles of run and falls after the last ret_valid
+of the site. A partition also refuses KERNEL and TILE accesses itself from
+run until its last return, and a TILE read in a cycle that writes a beat. The top starts no load
 while busy is high, and judges busy only from the fourth cycle after run.
 
 Intensity return. ret_valid is high for one cycle per group, 256 groups per
 site in raster order (row 0 group 0 first). Lane p of ret_ref and ret_cap
-(bits 16p+15 to 16p) is pixel x = Pg + p of the group's row. Consecutive
-returns are at least 81 cycles apart, and all four partitions return each
-group in the same cycle counted from run.
+(bits 16p+15 to 16p) is pixel x = Pg + p of the group's row. ret_ref and ret_cap are
+meaningful only while ret_valid is high. Consecutive returns are exactly 81
+cycles apart, and all four partitions return each group in the same cycle
+counted from run. The contour holds one group per input, so the links may
+differ by up to 80 cycles.
 
 Site control. site_start is a one-cycle pulse with site_tag and site_err
 valid. released is a level: 1 while the contour has no site in progress and
 has handed its last record over (rec_valid low). The top pulses site_start
 only while released is 1, and released falls within 2 cycles of site_start.
+A site_start while released is 0 is ignored.
 
 Record. rec_valid and rec_data form a valid/ready handshake with rec_ready,
-one record per site.
+one record per site. A transfer is rec_valid and rec_ready high in the same
+cycle at the contour's ports. Because both sides register these ports, the
+contour offers rec_valid only every other cycle until it sees the transfer,
+so rec_valid may fall without one. The link has no pipeline stage.

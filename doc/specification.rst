@@ -197,8 +197,8 @@ rows. Block k holds the edges with n from 4k - 1 to 4k + 2 (block 0 from 0 to
 2, block 7 from 27 to 30), so it can be scanned as soon as row 4k + 3 is
 stored. Each column carries into block k + 1 only the heads that are left
 when one of its lists empties and whose position is at least 64 (4k + 3) - W.
-At most one edge of each image can lie that close to the boundary, so a carry
-of two heads per image is always enough. Every other head left at the end of
+Only the interval n = 4k + 2 lies that close to the boundary, and heads
+remain in one list only, so a column never carries more than one head. Every other head left at the end of
 a block is unpaired. Because no edge of block k + 1 lies below 64 (4k + 3),
 this gives exactly the result of merging the whole column at once. For
 example a captured edge at 702 (block 2) and a reference edge at 706
@@ -328,7 +328,9 @@ therefore acts from the next site on.
    * - total, first beat to record
      - 21,480 of 22,000
 
-The next load starts as soon as the convolution partitions are idle, so in
+The contour's tail is longest when every line is full of unpaired edges
+(63 pairing steps for row 31 and 288 for column block 7), and then takes 382
+cycles. The next load starts as soon as the convolution partitions are idle, so in
 steady state a site starts every 21,280 cycles. Back to back, a site's load
 then waits up to 300 cycles for the previous tail, and the latency from its
 first beat to its record is up to 21,780 cycles. The requirement allows 22,000
