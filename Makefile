@@ -16,7 +16,13 @@ flow = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 results = build/$(1)/results/asap7/$(1)/base
 
 # Inputs of each stage. ORFS tracks its own inputs, not the settings and
-# hooks, so a stage whose settings changed is cleaned before it is run.
+# hooks, so a stage whose settings changed is cleaned before it is run. A
+# stage is judged by the content of its inputs, not their dates: each
+# level's inputs are hashed into a stamp that is rewritten only when the
+# hash changes, so a touched but unchanged file rebuilds nothing.
+.PHONY: FORCE
+stamp = @mkdir -p $(@D) && (echo $(filter-out FORCE,$^) && cat $(filter-out FORCE,$^)) | md5sum > $@.new && \
+	(cmp -s $@.new $@ || mv $@.new $@) && rm -f $@.new
 SHARED = flow/common.mk $(addprefix flow/lib/,civet.tcl checks.tcl scan.tcl partition_pdn.tcl \
 	post_floorplan.tcl post_macro_place.tcl post_pdn.tcl post_global_place.tcl post_detail_place.tcl)
 RTL_common = $(wildcard rtl/common/*.sv)
@@ -28,15 +34,21 @@ RTL_civet_aie = $(RTL_common) $(wildcard rtl/top/*.sv) $(wildcard rtl/conv/*.sv)
 all: place
 
 define level_rules
-$(call results,$(1))/1_synth.odb: $(RTL_$(1)) constraints/$(1).sdc flow/$(1)/config.mk flow/common.mk
+build/$(1)/synth.inputs: $(RTL_$(1)) constraints/$(1).sdc flow/$(1)/config.mk flow/common.mk FORCE
+	$$(stamp)
+
+build/$(1)/physical.inputs: $(SHARED) $(wildcard flow/$(1)/*) FORCE
+	$$(stamp)
+
+$(call results,$(1))/1_synth.odb: build/$(1)/synth.inputs
 	$$(call flow,$(1)) clean_synth
 	$$(call flow,$(1)) synth
 
-$(call results,$(1))/2_floorplan.odb: $(call results,$(1))/1_synth.odb $(SHARED) $(wildcard flow/$(1)/*)
+$(call results,$(1))/2_floorplan.odb: $(call results,$(1))/1_synth.odb build/$(1)/physical.inputs
 	$$(call flow,$(1)) clean_floorplan
 	$$(call flow,$(1)) floorplan
 
-$(call results,$(1))/3_place.odb: $(call results,$(1))/2_floorplan.odb $(SHARED) $(wildcard flow/$(1)/*)
+$(call results,$(1))/3_place.odb: $(call results,$(1))/2_floorplan.odb build/$(1)/physical.inputs
 	$$(call flow,$(1)) clean_place
 	$$(call flow,$(1)) place
 

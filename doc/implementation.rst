@@ -405,8 +405,8 @@ Flow
    * - target
      - what it builds
    * - synth-LEVEL, floorplan-LEVEL, place-LEVEL
-     - one stage of one level under ``build/LEVEL``, rerun when its inputs
-       or settings change
+     - one stage of one level under ``build/LEVEL``, rerun when the content of its inputs
+       or settings changes
    * - synth, floorplan, place
      - that stage for every level
    * - views
