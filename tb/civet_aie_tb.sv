@@ -321,15 +321,53 @@ module civet_aie_tb;
     end
   endtask
 
+  // Ordinary accesses go through one process, which keeps the inlined code of the many call sites small
+  typedef struct packed {
+    logic write;
+    logic [15:0] address;
+    logic [31:0] data;
+  } access_t;
+
+  access_t access_queue [$];
+  logic [31:0] access_results [$];
+  int accesses_asked = 0;
+  int accesses_done = 0;
+
+  initial begin
+    forever begin
+      access_t access;
+      logic [31:0] read_data;
+      /* verilator unroll_disable */
+      while (access_queue.size() == 0) begin
+        @(negedge clk);
+      end
+      access = access_queue.pop_front();
+      reg_start(access.write, access.address, access.data);
+      reg_finish(access.write, read_data);
+      access_results.push_back(read_data);
+      accesses_done++;
+    end
+  end
+
+  task automatic reg_access(input bit write, input int unit, input int offset, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    int ticket;
+    ticket = accesses_asked++;
+    access_queue.push_back({write, address_of(unit, offset), data});
+    /* verilator unroll_disable */
+    while (accesses_done <= ticket) begin
+      @(negedge clk);
+    end
+    read_data = access_results.pop_front();
+  endtask
+
   task automatic reg_write(input int unit, input int offset, input logic [31:0] data);
     logic [31:0] ignored;
-    reg_start(1, address_of(unit, offset), data);
-    reg_finish(1, ignored);
+    reg_access(1, unit, offset, data, ignored);
   endtask
 
   task automatic reg_read(input int unit, input int offset, output logic [31:0] data);
-    reg_start(0, address_of(unit, offset), $urandom);
-    reg_finish(0, data);
+    reg_access(0, unit, offset, $urandom, data);
   endtask
 
   task automatic reg_expect(input int unit, input int offset, input logic [31:0] expected, input string name);
@@ -746,14 +784,30 @@ module civet_aie_tb;
     end
   endtask
 
-  // Model images of the last site, and the IMAGE word half that an address (store, word, half) reads
-  image_t stored_images [2];
+  // Model images of the last site, packed so that the function result is copied as one word vector,
+  // and the IMAGE word half that an address (store, word, half) reads
+  logic [1:0][31:0][31:0][15:0] stored_images;
 
   function automatic void model_pair(input tile_t reference, input tile_t captured, input settings_t settings,
-                                     output image_t reference_image, output image_t captured_image);
+                                     output logic [1:0][31:0][31:0][15:0] images);
     /* verilator no_inline_task */
-    model_image(reference, settings, reference_image);
-    model_image(captured, settings, captured_image);
+    image_t image;
+    model_image(reference, settings, image);
+    /* verilator unroll_disable */
+    for (int y = 0; y < 32; y++) begin
+      /* verilator unroll_disable */
+      for (int x = 0; x < 32; x++) begin
+        images[0][y][x] = image[y][x];
+      end
+    end
+    model_image(captured, settings, image);
+    /* verilator unroll_disable */
+    for (int y = 0; y < 32; y++) begin
+      /* verilator unroll_disable */
+      for (int x = 0; x < 32; x++) begin
+        images[1][y][x] = image[y][x];
+      end
+    end
   endfunction
 
   function automatic logic [31:0] store_word(input int address);
@@ -773,7 +827,7 @@ module civet_aie_tb;
 
   // The first and last word of each store and eight more at random
   task automatic check_images(input int slot, input int setup);
-    model_pair(tiles[0][slot], tiles[1][slot], setups[setup], stored_images[0], stored_images[1]);
+    model_pair(tiles[0][slot], tiles[1][slot], setups[setup], stored_images);
     /* verilator unroll_disable */
     for (int k = 0; k < 16; k++) begin
       int address;
@@ -783,9 +837,10 @@ module civet_aie_tb;
   endtask
 
   // Every word of the reference row store and the captured column store. A fault in the low bits of
-  // m * w moves an intensity by one only now and then, which a record seldom shows.
+  // m * w moves an intensity by one only now and then, which a record seldom shows, so the site that
+  // comes before this check should have random tiles, which give many different values of m.
   task automatic check_stores(input int slot, input int setup);
-    model_pair(tiles[0][slot], tiles[1][slot], setups[setup], stored_images[0], stored_images[1]);
+    model_pair(tiles[0][slot], tiles[1][slot], setups[setup], stored_images);
     /* verilator unroll_disable */
     for (int address = 0; address < 512; address++) begin
       reg_expect(CONTOUR, IMAGE_STORE + address, store_word(address), $sformatf("IMAGE word half %03h", address));
@@ -1314,7 +1369,8 @@ module civet_aie_tb;
     setups[2].window = 6'd20;
     setups[2].epe_limit = 6'd6;
     configure(2);
-    feature_site(4);
+    random_tile(0, 4);
+    random_tile(1, 4);
     held_site(4, 2);
     check_stores(4, 2);
   endtask
