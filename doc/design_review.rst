@@ -26,16 +26,17 @@ full pass to GDS.
      - high
      - released rises only after the record is handed to the top, and the
        contour copies T, W and L only at site_start.
-     - testbench run ``test=config``: three sites with distinct tags and a
-       W write during the second, each record checked against the model
+     - testbench run ``test=config``: sites back to back with distinct tags
+       and a W write during site 2 that must act from site 3, each record
+       checked against the model
    * - DR-2
      - The array clock gate followed the group sequencing and closed while
        taps 77 to 81 of the last group were in flight. A single-tap kernel
        at tap (8, 8) then gave a zero pixel (31, 31) or a hang.
      - medium
      - The gate enable is the OR of the valid bits of every stage behind it.
-     - testbench run ``test=corners``: single-tap kernel at (8, 8) with
-       tile pixel (39, 39) set, then a second site
+     - testbench run ``test=gate_drain``: single-tap kernel at (8, 8) in
+       every partition with tile pixel (39, 39) set, then a second site
    * - DR-3
      - A captured edge at 702 (block 2) and a reference edge at 706 (block
        3) in one column were reported as one missing and one extra edge
@@ -43,8 +44,9 @@ full pass to GDS.
      - medium
      - W is at most 63, columns are paired block by block with up to two
        carried heads per image, and the tail budget is 500 cycles.
-     - testbench run ``test=corners``: the 702/706 column, expecting one
-       pair with EPE -4
+     - testbench run ``test=column_carry``: every column with a captured
+       edge at 702 and a reference edge at 706, expecting EPE -4, then the
+       same images with W = 3
    * - DR-4
      - A missing ref_tlast on site k made the reference input discard
        through site k + 1, so every later site was an error record, or sites
@@ -78,8 +80,10 @@ full pass to GDS.
      - medium
      - The synchronized reset gates every handshake output, and the stream
        front end holds valid low until the third edge after release.
-     - testbench run ``test=resets``: each reset alone in mid-traffic, and
-       an access in the first cycle after each reset ends
+     - testbench runs ``test=core_reset`` and ``test=stream_reset``: each
+       reset alone in mid-traffic and an access in the first cycle after it
+       ends. Every run also fails on a handshake output that is high while
+       its domain's synchronized reset is active
    * - DR-8
      - The strap drop along a partition's M5 between landings (about
        10.5 mV, 1.7%) was in neither the partition's IR run nor the top's.
