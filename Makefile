@@ -95,6 +95,12 @@ $(VIEWS)/$(1)_fast.lib: $(call results,$(1))/$(ABSTRACT_SOURCE).odb
 	$$(call flow,$(1)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast do-generate_abstract
 	cp $(call results,$(1))/$(1)_fast.lib $(VIEWS)/
 
+$(VIEWS)/$(1)_typical.lib: $(call results,$(1))/$(ABSTRACT_SOURCE).odb
+	mkdir -p $(VIEWS)
+	$$(call flow,$(1)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=typical \
+		TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' do-generate_abstract
+	cp $(call results,$(1))/$(1)_typical.lib $(VIEWS)/
+
 $(VIEWS)/$(1).lef: $(VIEWS)/$(1)_slow.lib
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
@@ -102,8 +108,11 @@ $(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
 PARTITION_VIEWS = $(foreach partition,$(PARTITIONS),$(addprefix $(VIEWS)/$(partition),.lef _slow.lib _fast.lib))
 $(call results,civet_aie)/1_synth.odb: $(PARTITION_VIEWS)
 
+# The typical views serve sign-off only
+TYPICAL_VIEWS = $(foreach partition,$(PARTITIONS),$(VIEWS)/$(partition)_typical.lib)
+
 .PHONY: views
-views: $(PARTITION_VIEWS)
+views: $(PARTITION_VIEWS) $(TYPICAL_VIEWS)
 
 # CI: civet_conv through global placement, with the flow's own checks. The
 # placer runs without its timing and routability passes to keep it short.

@@ -39,6 +39,26 @@ export LAYER_PARASITICS_FILE = $(CIVET_ROOT)/flow/civet_aie/parasitics.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Placement
-export CIVET_SCAN_CHAINS = clk {20 21} west strm_clk {22 23} east
+# Placement. Global placement runs inside one fence per channel and per
+# stream end, each end CIVET_STREAM_END um long. Its timing pass stays
+# off, because the buffers that it inserts would join no fence. The ports
+# are buffered after it, once the scan chains own their scan ports. Every
+# cell of a channel module must end within CIVET_FENCE_SLACK um of its
+# fence.
 export PLACE_DENSITY = 0.55
+export CIVET_STREAM_END = 20
+export CIVET_FENCE_SLACK = 2
+export GPL_TIMING_DRIVEN = 0
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(CIVET_ROOT)/flow/civet_aie/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(CIVET_ROOT)/flow/civet_aie/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(CIVET_ROOT)/flow/civet_aie/post_detail_place.tcl
+export CIVET_SCAN_CHAINS = clk {20 21} west strm_clk {22 23} east
+
+# Repair aims 20% under the slew limit. Without the margin the resizer's
+# own estimate left about 160 pins over 140 ps on the long channel nets
+# and on the scan enable tree. The fanout limit binds repair only and is
+# not part of the SDC.
+export PRE_RESIZE_TCL = $(CIVET_ROOT)/flow/civet_aie/pre_resize.tcl
+export SLEW_MARGIN = 20
+export CIVET_MAX_FANOUT = 16
