@@ -101,6 +101,16 @@ routed yet, so there is no DRC count.
      - 0.88, diverged
      - not routed
      - 1,443
+   * - placement in channel fences
+     - civet_aie
+     - 7,687
+     - detailed placement
+     - +78.2
+     - 0
+     - +5.1
+     - 0.10
+     - not routed
+     - 2,123
 
 Records:
 
@@ -110,5 +120,5 @@ Records:
 - ``civet_contour_placement.rst``: the contour partition's utilization and
   its long paths.
 - ``civet_aie_placement.rst``: the top on the placed partitions' abstracts,
-  and its global placement, which does not converge yet.
+  why its global placement diverged, and its placement in channel fences.
 - ``flow_checks.rst``: each flow check seen to fail on a damaged input.
