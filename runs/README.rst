@@ -81,6 +81,16 @@ routed yet, so there is no DRC count.
      - 0.10
      - not routed
      - 3,943
+   * - placement, final contour RTL
+     - civet_contour
+     - 20,480
+     - detailed placement
+     - +145.5
+     - 0
+     - -11.1
+     - 0.10
+     - not routed
+     - 3,140
    * - ci-place
      - civet_conv
      - 27,161

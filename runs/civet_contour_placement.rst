@@ -50,5 +50,37 @@ about 10 points unless the contour logic grows.
 Hold is not repaired before the clock tree (-11 ps at SS and -10 ps at FF
 with ideal clocks). Routing congestion was not checked.
 
+Final contour RTL
+-----------------
+
+The scanner was then split in two, one per image, with the compare, pick
+and subtract in stages of their own, and the divider became six stages of
+one quotient bit each. The partition grew to 20,480 cells (3,661 flops) and
+was placed again on the same floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cells at synthesis
+     - WNS (ps)
+     - TNS (ps)
+     - utilization
+   * - first RTL, with setup repair
+     - 15,325
+     - -30.0
+     - -56.4
+     - 37.2%
+   * - final RTL, with setup repair
+     - 20,480
+     - +145.5
+     - 0
+     - 49.7%
+
+The utilization is now above the placement window of 38 to 47%, since the
+facing stores fix the width and the convolution partitions fix the die
+height. After the tree, scan and hold repair it is likely to pass the 54%
+target. That is open until the routed database is measured.
+
 .. image:: civet_contour_placed.png
    :width: 25%
