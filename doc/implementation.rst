@@ -66,10 +66,11 @@ that followed it measured 38.5%, and the core will be shrunk by about 8%
 civet_contour stands for the full height of the die in the middle, and its
 width is set by the two stores of an image facing each other: two 16.72 um
 stores and a 10.57 um strip give a core of 44.010 um. With the die height
-of 208.44 um its free core is 6,317 um2, so it places at 37%, below the
-40 to 45% aimed for, and will not reach 54%. A narrower contour partition
-would need the stores turned, which breaks the pin rule, and the die cannot
-be lowered without leaving 1.5:1.
+of 208.44 um its free core is 6,317 um2. Its first RTL (15,325 cells)
+placed at 37%, and its final RTL (20,480 cells) places at 49.7%, above the
+40 to 45% aimed for, so it will likely end above 54%. A narrower or wider
+contour partition would need the stores turned or the strip widened, and
+the die height is set by the convolution partitions.
 
 .. list-table:: Die and core sizes
    :header-rows: 1
@@ -85,11 +86,12 @@ be lowered without leaving 1.5:1.
    * - civet_contour
      - 45.090 x 208.440
      - 44.010 x 207.360
-     - 37.2%
+     - 49.7% (37.2% on the first RTL)
    * - civet_aie
      - 319.950 x 209.520
      - 318.870 x 208.440
-     - not placed yet (1,443 um2 of cells on 6,450 um2 of channel rows)
+     - 26.6% of the channel rows (2,123 um2 of cells on 6,450 um2 of rows
+       and stream ends, 12.5% in he to 42.7% in hw)
 
 The top's core is tiled exactly by the partitions and the channels:
 2 x 124.902 + 2 x 11.988 + 45.090 = 318.870 um across and
@@ -410,8 +412,8 @@ Flow
    * - synth, floorplan, place
      - that stage for every level
    * - views
-     - each partition's LEF and its slow and fast Liberty, one corner a
-       session, in ``build/views``
+     - each partition's LEF and its slow, typical and fast Liberty, one
+       corner a session, in ``build/views``
    * - cts-LEVEL, route-LEVEL, final-LEVEL
      - the later stages (not run yet)
    * - ci-place
@@ -428,6 +430,17 @@ the power grid both supplies must pass check_power_grid. After global
 placement the scan chains are stitched and check_setup must still be clean.
 After detailed placement, setup is repaired, and check_placement, the macro
 check and check_power_grid on every placed instance must pass.
+
+The top places its own cells inside fences, one for each channel and one
+for each stream end (``flow/civet_aie/pre_global_place.tcl``). Global
+placement spreads filler cells over the whole core, and with 88% of the
+core under partitions almost all of them start over a partition, which made
+the unfenced placement diverge. With every movable cell fenced, each fence
+gets its own fillers. The fences are removed after global placement, so
+that repair and legalization are free, and a check then fails the run if
+any channel cell lies more than 2 um outside its fence. Repair at the top
+uses a fanout limit of 16 and aims 20% under the slew limit, so the scan
+enable becomes a tree rather than a chain.
 
 Synthesis maps at SS (CORNER = WC) with the speed script and no adder map,
 keeps the hierarchy so that replicated registers survive, and uses LVT with

@@ -79,7 +79,7 @@ was placed again on the same floorplan.
 
 The utilization is now above the placement window of 38 to 47%, since the
 facing stores fix the width and the convolution partitions fix the die
-height. After the tree, scan and hold repair it is likely to pass the 54%
+height. The tree and hold repair add 7 to 16 points, so it will likely end above the 54%
 target. That is open until the routed database is measured.
 
 .. image:: civet_contour_placed.png
