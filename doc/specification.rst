@@ -30,15 +30,24 @@ Structure
    * - civet_conv
      - u_conv0 to u_conv3
      - four fakeram7_128x64 (tile banks), one fakeram7_256x32 (kernel)
-     - 23,000 each
+     - 27,200 each
    * - civet_contour
      - u_contour
      - four fakeram_256x64 (aerial images)
-     - 19,000
+     - 20,500
    * - civet_aie
      - the top
      - none of its own
-     - 10,000
+     - 7,700
+
+The planned cells are the counts of the synthesis at P = 4. The first
+estimates were 23,000, 19,000 and 10,000 cells, for about 121,000 as placed.
+The convolution partition's four MAC lanes and its magnitude unit came out
+larger than estimated. P = 3 would come nearer 23,000, but its worst
+back-to-back latency (about 29,310 cycles) would leave under 20 cycles of
+the 29,333 allowed, and a group would no longer fill one word of the
+row-major store. P therefore stays at 4, and as placed the block holds
+about 137,000 cells.
 
 The four convolution partitions are one hardened block, placed four times
 with no parameter override. Each copy learns its kernel, weight and scale
