@@ -26,8 +26,9 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 set_max_transition 140 [current_design]
 set_max_transition -clock_path 70 [get_clocks clk]
 
-# Loads
+# Loads and drivers
 set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 # Port budgets
 set outside [at_mean_arrival clk]

@@ -23,9 +23,14 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 set_max_transition 140 [current_design]
 set_max_transition -clock_path 70 [get_clocks clk]
 
-# Loads. No driving cell is set, because the abstracts are written from
-# this file and a driver on clk would be counted into every arc.
+# Loads and drivers. The flow (CIVET_FLOW) leaves the driving cell out,
+# because the abstracts are written from its copy of this file and a driver
+# on clk would be counted into every arc of the views. Sign-off reads this
+# file directly and gets the driver.
 set_load 5 [all_outputs]
+if {![info exists ::env(CIVET_FLOW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # Port budgets
 set outside [at_mean_arrival clk]

@@ -3,6 +3,10 @@
 CIVET_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export CIVET_ROOT
 export CIVET_LIB = $(CIVET_ROOT)/flow/lib
+
+# Tells the partitions' SDC that the flow reads it, so that it leaves out
+# the driving cell that sign-off wants
+export CIVET_FLOW = 1
 export PLATFORM = asap7
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 

@@ -33,13 +33,14 @@ input_ns = [0.0, 4.1]
 output_ns = [0.0, 4.1]
 
 # Every link port is registered on both sides of a top channel. These
-# budgets are the top's share of each link at the partition pin. No driver
-# is named, because the top's channel flops drive these pins and the
-# abstracts must be written without a driving cell.
+# budgets are the top's share of each link at the partition pin. The
+# driver stands for the top's channel flops. The flow leaves it out of its
+# copy of the SDC, from which the abstracts are written.
 [[timing.port]]
 name = ["*"]
 input_ns = [0.0, 0.110]
 output_ns = [0.0, 0.080]
+driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 # SRAMs

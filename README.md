@@ -42,7 +42,7 @@ delivered. The open items are in `signoff/pending` and below.
 | SLVT share | at most 25% of cells | 0% (the flow loads LVT and RVT only) | flow settings |
 | hold-buffer area | under 10% of cell area | not measured, no hold repair yet | |
 | static IR drop | 3% per rail (1% per partition, 2% top) | not measured | |
-| sign-off | SIGNOFF PASS at every level | lock, design, bench, coverage and mutants pass at every level; `--early` runs in CI | CI, this commit |
+| sign-off | SIGNOFF PASS at every level | lock, design, bench and mutants pass at every level, coverage at the top; `--early` is PARTIAL with no failure at every level | CI and `--early` runs on the placed databases, this commit |
 
 The testbench passes all nine runs against the reference model. Mutants catch
 26 of 30 drawn over all modules and 17 of 20 in control logic at the top.
