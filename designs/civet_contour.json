@@ -28,7 +28,10 @@
       "+test=stream_reset",
       "+test=gate_drain",
       "+test=column_carry",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=tag_resync",
+      "+test=border",
+      "+test=reset_release"
     ]
   },
   "spec": "doc/specification.rst",

@@ -33,7 +33,7 @@ Clocks and resets
      - active-low core reset, any timing
    * - strm_rst_n
      - active-low stream reset, any timing. The front end must hold
-       strm_in_valid low until the third strm_clk edge after releasing it
+       strm_in_valid low at the first four strm_clk edges after releasing it
    * - scan_en
      - 0 in functional operation, 1 while shifting at 100 MHz
 

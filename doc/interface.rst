@@ -129,9 +129,17 @@ reg_ack to fall before the next request. The block acts on the synchronized
 level of reg_req: when it is high and reg_ack is low, the block performs one
 access, then drives reg_rdata and raises reg_ack. reg_rdata stays valid while
 reg_ack is high and reads 0 after a write. reg_ack falls when the synchronized
-reg_req is low. A request that is still high when a core reset ends is served
-after the reset, so an access in the first cycle after a reset completes
-normally.
+reg_req is low. An access that the host starts in the first cycle after a
+core reset ends completes normally.
+
+A request that is already high when a core reset ends may be one that the
+block had served before the reset, with reg_ack then forced low before the
+host saw it. Serving it again could repeat a write and undo the reset's
+hold bit. The block therefore answers such a request with reg_ack and no
+effect, reads 0 and sets refused. It serves the next request only after
+reg_req has been low. Because a core reset ends two or three clk edges after
+rst_n rises, a host that must not be refused waits at least four clk periods
+after the release before it raises reg_req, or repeats a refused access.
 
 Addresses are word addresses. reg_addr[15:12] selects the unit and
 reg_addr[11:0] the register within it. An address that maps to nothing reads

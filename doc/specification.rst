@@ -201,6 +201,14 @@ An unpaired reference edge is missing and an unpaired captured edge is extra.
 Because W is below 64, an edge can pair only with an edge of the same or the
 neighbouring pixel interval.
 
+An unpaired edge near either end of its line is not counted, because its
+partner may have moved out of the image by less than W. That is an edge with
+pos < W or pos > 1984 - W. For example, with T = 100 and W = 16, a reference
+row that starts 90, 200 has a rising edge at position 5. A captured edge
+8/64 pixel further left has no crossing in the image, and the reference edge
+is neither paired nor counted as missing. With W = 0 every unpaired edge
+counts.
+
 Rows are paired as they are scanned. Columns are paired in eight blocks of
 rows. Block k holds the edges with n from 4k - 1 to 4k + 2 (block 0 from 0 to
 2, block 7 from 27 to 30), so it can be scanned as soon as row 4k + 3 is
@@ -267,7 +275,14 @@ The two tile inputs are AXI4-Stream slaves. Each input closes a frame at the
 beat that carries tlast or at its 200th beat, whichever comes first. The top
 accepts a beat pair only when both inputs have a beat. A site is clean when
 both inputs close together at beat 200 with tlast and the two first beats
-carry equal tuser. Otherwise:
+carry equal tuser.
+
+Tags increase by one from site to site, modulo 2^16, on both inputs. A frame
+that is sent again gets a new tag like any other site. Of two tags a and b, a
+is older when (b - a) mod 2^16 lies between 1 and 32,767. When the two tags
+are exactly 32,768 apart, the captured tag counts as the older. The tags of
+the first beats are compared in the cycle before a load, which costs one cycle
+per site. The cases of a bad site are:
 
 .. list-table::
    :header-rows: 1
@@ -288,14 +303,26 @@ carry equal tuser. Otherwise:
        frame's tuser, up to and including a tlast. The first beat with
        another tuser starts the next frame
    * - ref_tuser and cap_tuser differ on the first beat
-     - tag mismatch
-     - nothing dropped
+     - tag mismatch, with the older tag
+     - the input with the older tag drops its beats that carry that tag, up
+       to and including a tlast. The first beat with another tuser starts its
+       next frame. The other input keeps its beat, and the two first beats
+       are compared again
+
+The tag check comes first. A mismatched site loads nothing, and its record
+carries the older tag. The next site starts as soon as the dropping input
+presents a beat with a new tag.
 
 One bad frame therefore costs one error record and never shifts the two
-inputs against each other. A repeated tag after a frame without tlast is the
-one case that the rules cannot separate. The dropped frame then takes the
-next frame of the same tag with it, so consecutive sites must carry
-different tags.
+inputs against each other for good. For example, a core reset can clear a
+skid buffer that held the last beat of site 7 on the reference input while
+the captured input still has that beat to send. The captured beat (tag 7)
+then meets reference beat 0 of site 8. The captured input drops its beat,
+one tag-mismatch record with tag 7 is sent, and site 8 is loaded cleanly. A
+stray tlast at beat 100 of a reference frame gives a frame error for that
+site, and the rest of the reference frame then meets the next captured
+frame, is dropped by the tag check and costs one more record. A frame
+closed without tlast and sent again under a new tag costs one record.
 
 Each tile input has a two-entry skid buffer, so tready comes from a register.
 tready falls in the cycle after a frame's closing beat has been transferred
@@ -324,8 +351,8 @@ therefore acts from the next site on.
 
    * - phase
      - cycles
-   * - load 200 beat pairs
-     - 200
+   * - tag check and load of 200 beat pairs
+     - 201
    * - convolution, 32 rows x 8 groups x 81 taps
      - 20,736
    * - read, multiply, accumulate, magnitude and return pipelines
@@ -335,14 +362,14 @@ therefore acts from the next site on.
    * - record out
      - 4
    * - total, first beat to record
-     - 21,480 of 22,000
+     - 21,481 of 22,000
 
 The contour's tail is longest when every line is full of unpaired edges
 (63 pairing steps for row 31 and 288 for column block 7), and then takes 382
 cycles. The next load starts as soon as the convolution partitions are idle, so in
-steady state a site starts every 21,280 cycles. Back to back, a site's load
+steady state a site starts every 21,281 cycles. Back to back, a site's load
 then waits up to 300 cycles for the previous tail, and the latency from its
-first beat to its record is up to 21,780 cycles. The requirement allows 22,000
+first beat to its record is up to 21,781 cycles. The requirement allows 22,000
 at P = 4, scaling as 1/P. At P = 3 the convolution takes 28,512 cycles
 against 29,333, and P = 5 cannot meet 17,600 because a 32-pixel row needs
 seven groups of five.
@@ -388,6 +415,15 @@ SRAM contents are kept. A stream reset clears the two stream stages' valid
 bits and leaves the core running. Data registers without a control function
 have no reset.
 
+The release of a reset pin is bounded only by a maximum delay of one period
+(the top's SDC), not by setup to the clock. The first synchronizer flop can
+therefore miss the first edge after release, and a reset ends two or three
+edges after the pin rises. The stream has no ready, so the front end must
+hold strm_in_valid low at the first four strm_clk edges after it releases
+strm_rst_n. The core's inputs all have a ready, and the register port
+refuses a request that is already high when a core reset ends (interface
+specification, Register port), so no rule is needed on that side.
+
 Stream pass-through
 -------------------
 
@@ -396,8 +432,8 @@ the block from north to south on strm_clk (1.0 GHz, asynchronous to clk). It
 passes exactly two register stages. A word sampled at strm_in on one edge
 appears at strm_out after the next edge. The stages are split into two halves
 of 256 bits, each with its own copy of valid, so that no channel carries more
-than 257 bits. The front end must hold strm_in_valid low until the third
-strm_clk edge after it releases strm_rst_n.
+than 257 bits. The front end must hold strm_in_valid low at the first four
+strm_clk edges after it releases strm_rst_n (see Resets).
 
 Clocks and modes
 ----------------

@@ -129,6 +129,12 @@ package civet_model_pkg;
     return found;
   endfunction
 
+  // An unpaired edge within W of either end of its line is not counted, because its partner may lie just
+  // outside the image
+  function automatic bit counted(input int position, input int window);
+    return position >= window && position <= 1984 - window;
+  endfunction
+
   // Merge one line's two lists into the grade
   function automatic void pair_line(input edges_t ref_edges, input edges_t cap_edges, input int window,
                                     input bit column, input logic [4:0] line, inout grade_t grade);
@@ -154,17 +160,17 @@ package civet_model_pkg;
           r++;
           c++;
         end else if (ref_edges.position[r] <= cap_edges.position[c]) begin
-          grade.missing++;
+          grade.missing += int'(counted(ref_edges.position[r], window));
           r++;
         end else begin
-          grade.extra++;
+          grade.extra += int'(counted(cap_edges.position[c], window));
           c++;
         end
       end else if (r < ref_edges.count) begin
-        grade.missing++;
+        grade.missing += int'(counted(ref_edges.position[r], window));
         r++;
       end else begin
-        grade.extra++;
+        grade.extra += int'(counted(cap_edges.position[c], window));
         c++;
       end
     end

@@ -391,6 +391,16 @@ module civet_aie_tb;
     end
   endtask
 
+  // STATUS refused set by a refused request, then cleared
+  task automatic clear_refused(input string what);
+    logic [31:0] status;
+    reg_read(TOP, STATUS, status);
+    if (status[1] !== 1'b1) fail($sformatf("STATUS %08h after %s, refused not set", status, what));
+    reg_write(TOP, STATUS, 32'h2);
+    reg_read(TOP, STATUS, status);
+    if (status[31:1] !== 0) fail($sformatf("STATUS %08h after clearing refused (%s)", status, what));
+  endtask
+
   task automatic expect_refused(input string what);
     reg_expect(TOP, STATUS, 32'h2 | 32'(idle_known), $sformatf("STATUS after %s", what));
     reg_write(TOP, STATUS, 32'h2);
@@ -405,22 +415,42 @@ module civet_aie_tb;
   bit strm_force_valid = 0;
   bit strm_checks = 0;
   longint strm_words = 0;
+  int strm_late_percent = 50;
+  int strm_releases = 0;
+  int strm_late_releases = 0;
+  int strm_edges_after_release = 100;
+  bit strm_live = 0;
 
+  // A late release reaches the pin 0.6 ns after the falling edge at which the front end lets go, just past
+  // the next rising edge, as the pin's maximum delay of one period allows. The synchronizer then misses
+  // that edge and the stream reset ends an edge later.
   always @(negedge strm_clk) begin
     if (strm_reset_left > 0) begin
       strm_reset_left--;
       if (strm_reset_left == 0) begin
-        strm_rst_n = 1;
-        strm_quiet = 2;
+        if ($urandom_range(99) < strm_late_percent) begin
+          fork
+            #0.6 strm_rst_n = 1;
+          join_none
+          strm_late_releases++;
+        end else begin
+          strm_rst_n = 1;
+        end
+        strm_releases++;
+        strm_edges_after_release = 0;
+        strm_quiet = 4;
         strm_force_valid = 1;
       end
     end else if (strm_reset_request > 0) begin
       strm_rst_n = 0;
       strm_reset_left = strm_reset_request;
       strm_reset_request = 0;
+      strm_quiet = 0;
+      strm_force_valid = 0;
+      strm_live = 0;
     end
 
-    // After a release valid stays low for two edges, and the third edge takes a word
+    // Valid stays low at the four edges after a release, and the fifth edge takes a word
     if (strm_quiet > 0) begin
       strm_in_valid = 0;
       strm_quiet--;
@@ -428,6 +458,7 @@ module civet_aie_tb;
       strm_in_valid = 1;
       strm_force_valid = 0;
       strm_checks = 1;
+      strm_live = 1;
     end else begin
       strm_in_valid = $urandom_range(99) < strm_valid_percent;
     end
@@ -435,6 +466,32 @@ module civet_aie_tb;
     for (int word = 0; word < 16; word++) begin
       strm_in_data[32 * word +: 32] = $urandom;
     end
+  end
+
+  // Release rule of the front end
+  always @(posedge strm_clk) begin
+    if (strm_edges_after_release < 100) begin
+      strm_edges_after_release++;
+    end
+    assert (!(strm_edges_after_release <= 4 && strm_in_valid))
+    else fail($sformatf("strm_in_valid high at edge %0d after the release of strm_rst_n", strm_edges_after_release));
+  end
+
+  // Every word that the front end sends once a release has passed must come out, whichever edge the
+  // synchronizer caught
+  logic sent1_valid = 0;
+  logic sent2_valid = 0;
+  logic [511:0] sent1_data;
+  logic [511:0] sent2_data;
+
+  always @(posedge strm_clk) begin
+    if (sent2_valid && (strm_out_valid !== 1'b1 || strm_out_data !== sent2_data)) begin
+      fail($sformatf("a word sent after release %0d did not come out", strm_releases));
+    end
+    sent2_valid <= sent1_valid;
+    sent2_data <= sent1_data;
+    sent1_valid <= strm_live && strm_in_valid;
+    sent1_data <= strm_in_data;
   end
 
   logic strm_sync1 = 0;
@@ -468,8 +525,9 @@ module civet_aie_tb;
   int site_count = 0;
   logic [15:0] tag_base;
 
+  // Tags go up by one from site to site and wrap at 2^16
   function automatic logic [15:0] tag_of(input int site);
-    return tag_base + 16'(site * 16'h3A7);
+    return tag_base + 16'(site);
   endfunction
 
   function automatic logic [63:0] beat_word(input tile_t tile, input int beat);
@@ -623,11 +681,12 @@ module civet_aie_tb;
   endfunction
 
   // Sites
-  task automatic push_frame(input int source, input int plane, input int slot, input logic [15:0] tag, input int beats,
-                            input int last_at, input bit clean, input int site);
+  // Beats first to stop - 1 of a frame
+  task automatic push_beats(input int source, input int plane, input int slot, input logic [15:0] tag, input int first,
+                            input int stop, input int last_at, input bit clean, input int site);
     beat_t beat;
     /* verilator unroll_disable */
-    for (int n = 0; n < beats; n++) begin
+    for (int n = first; n < stop; n++) begin
       beat.data = (n < 200) ? beat_word(tiles[plane][slot], n) : {$urandom, $urandom};
       beat.user = tag;
       beat.last = (n == last_at);
@@ -636,6 +695,11 @@ module civet_aie_tb;
       beat.site = 16'(site);
       tile_beats[source].push_back(beat);
     end
+  endtask
+
+  task automatic push_frame(input int source, input int plane, input int slot, input logic [15:0] tag, input int beats,
+                            input int last_at, input bit clean, input int site);
+    push_beats(source, plane, slot, tag, 0, beats, last_at, clean, site);
   endtask
 
   task automatic expect_record(input logic [63:0] record, input int site);
@@ -681,18 +745,31 @@ module civet_aie_tb;
     push_frame(1, 0, captured, tag, 200, 199, 1, site);
   endtask
 
-  // A site with an error: beats and tlast position on each input, and whether the tags differ
-  task automatic send_error(input int ref_beats, input int ref_last, input int cap_beats, input int cap_last,
-                            input bit tags_differ, input bit frame_error, input bit mismatch);
-    int site;
-    logic [15:0] tag;
+  // Frames of random tiles with no record expected: beats and tlast position on each input
+  task automatic send_frames(input int ref_beats, input int ref_last, input int cap_beats, input int cap_last,
+                             output int site);
     random_tile(0, 7);
     random_tile(1, 7);
     site = site_count++;
-    tag = tag_of(site);
-    expect_error(tag, frame_error, mismatch, site);
-    push_frame(0, 0, 7, tag, ref_beats, ref_last, 0, site);
-    push_frame(1, 1, 7, tags_differ ? ~tag : tag, cap_beats, cap_last, 0, site);
+    push_frame(0, 0, 7, tag_of(site), ref_beats, ref_last, 0, site);
+    push_frame(1, 1, 7, tag_of(site), cap_beats, cap_last, 0, site);
+  endtask
+
+  // A site with a frame error
+  task automatic send_error(input int ref_beats, input int ref_last, input int cap_beats, input int cap_last);
+    int site;
+    send_frames(ref_beats, ref_last, cap_beats, cap_last, site);
+    expect_error(tag_of(site), 1, 0, site);
+  endtask
+
+  // A site whose frame comes on one input only. The next site's first beat on the other input is newer, so
+  // this input drops the frame and the record is a tag mismatch with this site's tag. Some site must follow.
+  task automatic send_skipped(input int source, input int beats, input int last_at);
+    int site;
+    random_tile(source, 7);
+    site = site_count++;
+    expect_error(tag_of(site), 0, 1, site);
+    push_frame(source, source, 7, tag_of(site), beats, last_at, 0, site);
   endtask
 
   task automatic wait_records(input int limit);
@@ -915,7 +992,7 @@ module civet_aie_tb;
     bring_up(0, 1);
 
     // A reference frame without tlast, then five clean sites
-    send_error(200, -1, 200, 199, 0, 1, 0);
+    send_error(200, -1, 200, 199);
     /* verilator unroll_disable */
     for (int k = 0; k < 5; k++) begin
       feature_site(k);
@@ -923,26 +1000,34 @@ module civet_aie_tb;
     end
 
     // Short frames on one or both inputs, with short aligned pairs in between as probes
-    send_error(150, 149, 200, 199, 0, 1, 0);
-    send_error(8, 7, 8, 7, 0, 1, 0);
-    send_error(200, 199, 150, 149, 0, 1, 0);
-    send_error(8, 7, 8, 7, 0, 1, 0);
-    send_error(150, 149, 150, 149, 0, 1, 0);
-    send_error(100, 99, 150, 149, 0, 1, 0);
-    send_error(8, 7, 8, 7, 0, 1, 0);
-    send_error(5, 4, 200, 199, 0, 1, 0);
-    send_error(200, 199, 3, 2, 0, 1, 0);
-    send_error(8, 7, 8, 7, 0, 1, 0);
+    send_error(150, 149, 200, 199);
+    send_error(8, 7, 8, 7);
+    send_error(200, 199, 150, 149);
+    send_error(8, 7, 8, 7);
+    send_error(150, 149, 150, 149);
+    send_error(100, 99, 150, 149);
+    send_error(8, 7, 8, 7);
+    send_error(5, 4, 200, 199);
+    send_error(200, 199, 3, 2);
+    send_error(8, 7, 8, 7);
 
-    // Tags that differ, alone and with a short frame
-    send_error(200, 199, 200, 199, 1, 0, 1);
-    send_error(150, 149, 200, 199, 1, 1, 1);
-    send_error(8, 7, 8, 7, 0, 1, 0);
+    // Frames on one input only: a full frame, a short one, one without tlast that ends at the next tag, one of
+    // 230 beats, and one on each input in turn
+    send_skipped(0, 200, 199);
+    send_error(8, 7, 8, 7);
+    send_skipped(1, 150, 149);
+    send_error(8, 7, 8, 7);
+    send_skipped(0, 200, -1);
+    send_error(8, 7, 8, 7);
+    send_skipped(1, 230, 229);
+    send_skipped(0, 200, 199);
+    send_skipped(1, 200, 199);
+    send_error(8, 7, 8, 7);
 
     // Frames past 200 beats: five more up to a tlast, and three more with no tlast at all
-    send_error(205, 204, 200, 199, 0, 1, 0);
-    send_error(8, 7, 8, 7, 0, 1, 0);
-    send_error(200, 199, 203, -1, 0, 1, 0);
+    send_error(205, 204, 200, 199);
+    send_error(8, 7, 8, 7);
+    send_error(200, 199, 203, -1);
     feature_site(5);
     send_clean(5, 0, site);
 
@@ -959,15 +1044,17 @@ module civet_aie_tb;
     rec_hold_low = 1;
     bring_up(0, 1);
 
-    // Two error records fill the FIFO, the clean record then waits in the contour and the rest stall the inputs
-    send_error(200, 199, 200, 199, 1, 0, 1);
-    send_error(8, 7, 8, 7, 0, 1, 0);
+    // Two error records fill the FIFO, the clean record then waits in the contour and the rest stall the inputs.
+    // The frames sent on one input only are dropped there in turn, each giving a tag mismatch.
+    send_skipped(0, 200, 199);
+    send_error(8, 7, 8, 7);
     feature_site(0);
     send_clean(0, 0, site);
     /* verilator unroll_disable */
     for (int k = 0; k < 4; k++) begin
-      send_error(200, 199, 200, 199, 1, 0, 1);
+      send_skipped(k % 2, 200, 199);
     end
+    send_error(8, 7, 8, 7);
     wait_beats(0, site, 200, 5000);
     repeat (22000) @(posedge clk);
     transfers = tile_transfers[0] + tile_transfers[1];
@@ -979,8 +1066,8 @@ module civet_aie_tb;
     rec_hold_low = 0;
     rec_ready_percent = 30;
     wait_records(30000);
-    reg_expect(TOP, SITES, 7, "SITES");
-    reg_expect(TOP, ERRORS, 6, "ERRORS");
+    reg_expect(TOP, SITES, 8, "SITES");
+    reg_expect(TOP, ERRORS, 7, "ERRORS");
   endtask
 
   // Rewrites u_conv1's kernel between sites under traffic, and changes W and a weight during a site.
@@ -1128,7 +1215,7 @@ module civet_aie_tb;
     rec_hold_low = 0;
     repeat (3) @(negedge clk);
 
-    // A request raised with the release is synchronized by the end of the reset
+    // A request raised with the release is already high when the reset ends, so it is refused
     reg_we = 0;
     reg_addr = address_of(TOP, ID);
     reg_busy = 1;
@@ -1136,8 +1223,9 @@ module civet_aie_tb;
     rst_n = 1;
     reg_req = 1;
     reg_finish(0, data);
-    if (data !== IDENTITY) fail($sformatf("ID reads %08h in the first access after reset", data));
+    if (data !== 0) fail($sformatf("ID read raised with the release gives %08h, not a refusal", data));
     if (records_total != 0) fail("the record held at reset came out");
+    clear_refused("a read raised with the release");
 
     // The rest of the second site's frames now make a short frame on each input
     if (queued_at_reset[0] < 1 || queued_at_reset[0] > 199 || queued_at_reset[1] < 1 || queued_at_reset[1] > 199) begin
@@ -1173,25 +1261,26 @@ module civet_aie_tb;
     reg_expect(TOP, SITES, 1, "SITES");
     reg_expect(TOP, ERRORS, 0, "ERRORS");
 
-    // A write held across a reset is done after it
+    // A write held across a reset is refused after it
     reg_start(1, address_of(CONTOUR, THRESHOLD), 32'h0ABC);
     pulse_reset(5);
     reg_finish(1, data);
-    reg_expect(CONTOUR, THRESHOLD, 32'h0ABC, "THRESHOLD written across a reset");
+    clear_refused("a write held across a reset");
+    reg_expect(CONTOUR, THRESHOLD, 0, "THRESHOLD after a write held across a reset");
     reg_expect(TOP, SITES, 0, "SITES after a reset");
 
     // A read across a reset of one cycle
     reg_start(0, address_of(TOP, CTRL), 0);
     pulse_reset(1);
     reg_finish(0, data);
-    if (data !== 1) fail($sformatf("CTRL read across a reset gives %08h", data));
+    if (data !== 0) fail($sformatf("CTRL read across a reset gives %08h, not a refusal", data));
+    clear_refused("a read held across a reset");
 
     // One cycle of reset with a record in the FIFO and the next site loading
     rec_hold_low = 1;
     reg_write(TOP, CTRL, 0);
-    send_error(8, 7, 8, 7, 0, 1, 0);
-    send_error(200, 199, 200, 199, 1, 0, 1);
-    cut_site = site_count - 1;
+    send_error(8, 7, 8, 7);
+    send_frames(200, 199, 200, 199, cut_site);
     wait (rec_tvalid);
     wait_beats(0, cut_site, 60, 2000);
     pulse_reset(1);
@@ -1199,8 +1288,8 @@ module civet_aie_tb;
     if (queued_at_reset[0] < 1 || queued_at_reset[0] > 199 || queued_at_reset[1] < 1 || queued_at_reset[1] > 199) begin
       fail($sformatf("reset came outside the load (%0d and %0d beats left)", queued_at_reset[0], queued_at_reset[1]));
     end
-    expect_error(tag_of(cut_site), 1, 1, cut_site);
-    send_error(8, 7, 8, 7, 0, 1, 0);
+    expect_error(tag_of(cut_site), 1, 0, cut_site);
+    send_error(8, 7, 8, 7);
     reg_write(TOP, CTRL, 0);
     wait_records(2000);
     reg_expect(TOP, SITES, 2, "SITES after the record was dropped");
@@ -1216,8 +1305,8 @@ module civet_aie_tb;
     bring_up(0, 0);
     /* verilator unroll_disable */
     for (int k = 0; k < 8; k++) begin
-      send_error(200, 199, 200, 199, 1, 0, 1);
-      send_error(8, 7, 8, 7, 0, 1, 0);
+      send_error(200, -1, 200, 199);
+      send_error(8, 7, 8, 7);
     end
     /* verilator unroll_disable */
     for (int k = 0; k < 8; k++) begin
@@ -1375,6 +1464,287 @@ module civet_aie_tb;
     check_stores(4, 2);
   endtask
 
+  // Ways for the two inputs to lose step, each costing one or two error records, with whole sites after it.
+  // The tags pass FFFF to 0000 at the stray tlast, where FFFF is the older.
+  task automatic test_tag_resync();
+    int site;
+    logic [15:0] tag;
+    standard_settings(setups[0]);
+    gap_percent = '{5, 5};
+    tag_base = 16'hFFFB;
+    bring_up(0, 1);
+
+    // Core reset while the reference input holds a site's last beat and the captured one is still to come.
+    // That captured beat then meets the next site's first reference beat.
+    feature_site(0);
+    site = site_count++;
+    tag = tag_of(site);
+    push_frame(0, 0, 0, tag, 200, 199, 1, site);
+    push_beats(1, 1, 0, tag, 0, 199, 199, 0, site);
+    wait_beats(0, site, 200, 5000);
+    wait_beats(1, site, 199, 5000);
+    repeat (20) @(posedge clk);
+    pulse_reset(4);
+    push_beats(1, 1, 0, tag, 199, 200, 199, 0, site);
+    expect_error(tag, 0, 1, site);
+    /* verilator unroll_disable */
+    for (int k = 1; k < 4; k++) begin
+      feature_site(k);
+      send_clean(k, 0, site);
+    end
+    reg_expect(TOP, CTRL, 1, "CTRL after reset");
+    write_controls(0);
+    reg_write(TOP, CTRL, 0);
+    wait_records(4 * 23000);
+
+    // Stray tlast at beat 100 of a reference frame. The rest of that frame meets the next captured frame.
+    feature_site(4);
+    site = site_count++;
+    tag = tag_of(site);
+    expect_error(tag, 1, 0, site);
+    expect_error(tag, 0, 1, site);
+    push_beats(0, 0, 4, tag, 0, 101, 100, 0, site);
+    push_beats(0, 0, 4, tag, 101, 200, 199, 0, site);
+    push_frame(1, 1, 4, tag, 200, 199, 0, site);
+    /* verilator unroll_disable */
+    for (int k = 5; k < 7; k++) begin
+      feature_site(k);
+      send_clean(k, 0, site);
+    end
+    wait_records(3 * 23000);
+
+    // Reference frame without tlast, sent again under the next tag
+    feature_site(7);
+    site = site_count++;
+    tag = tag_of(site);
+    expect_error(tag, 1, 0, site);
+    push_frame(0, 0, 7, tag, 200, -1, 0, site);
+    push_frame(1, 1, 7, tag, 200, 199, 0, site);
+    send_clean(7, 0, site);
+    feature_site(0);
+    send_clean(0, 0, site);
+    wait_records(3 * 23000);
+    reg_expect(TOP, SITES, 11, "SITES");
+    reg_expect(TOP, ERRORS, 4, "ERRORS");
+  endtask
+
+  // Border sites are drawn as intensities, with tap (4, 4) of u_conv0 alone and w = 500, so that sample
+  // (x, y) is floor(p * p * 500 / 2^16) of tile pixel (x + 4, y + 4). With T = 100 a line that starts 90, 200
+  // has a rising edge at 5, and 0, 403 or 0, 400 put it at 15 or 16. A line that ends 200, 90 has a falling
+  // edge at 1978, and 428, 0 or 400, 0 put it at 1969 or 1968. A line that starts or ends at 109 has no
+  // edge there. Shape 0 is the specification's example, 1 and 2 add four lines just inside the limit of
+  // W = 16 and four on it, and 3 has an edge at both ends.
+  function automatic int border_level(input int shape, input bit captured, input int line, input int n);
+    case (shape)
+      0: begin
+        return (n == 0) ? (captured ? 109 : 90) : 200;
+      end
+      1: begin
+        if (captured || line < 24) return (n == 0) ? (captured ? 109 : 90) : 200;
+        return (n == 0) ? 0 : (line < 28) ? 403 : 400;
+      end
+      2: begin
+        if (!captured) return (n == 31) ? 109 : 200;
+        if (n < 30) return 200;
+        if (line < 24) return (n == 30) ? 200 : 90;
+        if (line < 28) return (n == 30) ? 428 : 0;
+        return (n == 30) ? 400 : 0;
+      end
+      default: begin
+        return (n == 0) ? (captured ? 109 : 90) : (n == 31) ? (captured ? 90 : 109) : 200;
+      end
+    endcase
+  endfunction
+
+  // Lines are rows, or columns when transposed
+  task automatic draw_border(input int slot, input int shape, input bit captured, input bit transpose);
+    random_tile(0, slot);
+    /* verilator unroll_disable */
+    for (int line = 0; line < 32; line++) begin
+      /* verilator unroll_disable */
+      for (int n = 0; n < 32; n++) begin
+        int level;
+        int pixel;
+        level = border_level(shape, captured, line, n);
+        pixel = -1;
+        /* verilator unroll_disable */
+        for (int p = 255; p >= 0; p--) begin
+          if ((p * p * 500) >> 16 == level) pixel = p;
+        end
+        if (pixel < 0) fail($sformatf("no pixel gives intensity %0d", level));
+        if (transpose) begin
+          tiles[0][slot][n + 4][line + 4] = 8'(pixel);
+        end else begin
+          tiles[0][slot][line + 4][n + 4] = 8'(pixel);
+        end
+      end
+    end
+  endtask
+
+  task automatic test_border();
+    int site;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 4; p++) begin
+      zero_kernel(setups[0].kernel[p]);
+    end
+    setups[0].kernel[0][40] = 32'd1;
+    setups[0].weight = '{16'd500, 16'd0, 16'd0, 16'd0};
+    setups[0].shift = '{5'd0, 5'd0, 5'd0, 5'd0};
+    setups[0].threshold = 16'd100;
+    setups[0].window = 6'd16;
+    setups[0].epe_limit = 6'd8;
+    bring_up(0, 1);
+
+    // Reference edges at 5 on every row and no captured edge in the image: nothing is counted
+    draw_border(0, 0, 0, 0);
+    draw_border(1, 0, 1, 0);
+    send_worked(0, 1, 0, 64'd0, site);
+
+    // Captured edges near the right end of the rows, then the top and bottom ends of the columns
+    draw_border(0, 2, 0, 0);
+    draw_border(1, 2, 1, 0);
+    send_worked(0, 1, 0, {10'd4, 10'd0, 11'd0, 5'd0, 1'b0, 7'd0, 2'b00, 1'b0, 1'b1, 16'd0}, site);
+    draw_border(0, 1, 0, 1);
+    draw_border(1, 1, 1, 1);
+    send_worked(0, 1, 0, {10'd0, 10'd4, 11'd0, 5'd0, 1'b0, 7'd0, 2'b00, 1'b0, 1'b1, 16'd0}, site);
+    draw_border(0, 2, 0, 1);
+    draw_border(1, 2, 1, 1);
+    send_worked(0, 1, 0, {10'd4, 10'd0, 11'd0, 5'd0, 1'b0, 7'd0, 2'b00, 1'b0, 1'b1, 16'd0}, site);
+    wait_records(4 * 23000);
+
+    // With W = 0 every unpaired edge counts, here one at each end of every row
+    reg_write(CONTOUR, WINDOW, 0);
+    setups[0].window = 6'd0;
+    draw_border(0, 3, 0, 0);
+    draw_border(1, 3, 1, 0);
+    send_worked(0, 1, 0, {10'd32, 10'd32, 11'd0, 5'd0, 1'b0, 7'd0, 2'b00, 1'b0, 1'b1, 16'd0}, site);
+    wait_records(23000);
+  endtask
+
+  // Posedges from reg_req to reg_ack for one access
+  task automatic ack_latency(input bit write, input logic [15:0] address, input logic [31:0] data, output int edges);
+    logic [31:0] read_data;
+    reg_start(write, address, data);
+    edges = 0;
+    do begin
+      @(negedge clk);
+      edges++;
+      if (edges > 400) fail($sformatf("no reg_ack for address %04h", address));
+    end while (!reg_ack);
+    reg_finish(write, read_data);
+    $display("reg_ack %0d edges after reg_req for %04h", edges, address);
+  endtask
+
+  // Raise a request, then start a reset so that it reaches the logic a given number of edges later. reg_ack
+  // must not show before that, and reg_req stays up through the reset.
+  task automatic request_into_reset(input logic [15:0] address, input logic [31:0] data, input int edges,
+                                    input int length);
+    reg_start(1, address, data);
+    /* verilator unroll_disable */
+    for (int k = 0; k < edges - 2; k++) begin
+      @(negedge clk);
+      if (reg_ack) fail($sformatf("reg_ack for %04h came before the reset", address));
+    end
+    rst_n = 0;
+    /* verilator unroll_disable */
+    for (int k = 0; k < length; k++) begin
+      @(negedge clk);
+      if (reg_ack && k < 2) fail($sformatf("reg_ack for %04h came before the reset", address));
+    end
+    rst_n = 1;
+  endtask
+
+  // An access raised in the first cycle after a reset of a given length ends. A late release reaches the
+  // pin just after a rising edge, so the reset ends an edge later.
+  task automatic access_after_reset(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                    input int length, input bit late, output logic [31:0] read_data);
+    @(negedge clk);
+    rst_n = 0;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_busy = 1;
+    repeat (length) @(negedge clk);
+    if (late) begin
+      @(posedge clk);
+      #0.1 rst_n = 1;
+    end else begin
+      rst_n = 1;
+    end
+    do begin
+      @(negedge clk);
+    end while (core_in_reset);
+    reg_req = 1;
+    reg_finish(write, read_data);
+  endtask
+
+  task automatic test_reset_release();
+    logic [31:0] data;
+    int edges;
+    int releases;
+    standard_settings(setups[0]);
+    strm_valid_percent = 100;
+
+    // Stream releases caught at the first edge and, late, at the second, with a word at every edge from the
+    // fifth after the release
+    strm_late_percent = 0;
+    wait (strm_releases == 1);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 6; k++) begin
+      repeat (20) @(posedge strm_clk);
+      strm_late_percent = 100 * (k % 2);
+      releases = strm_releases;
+      strm_reset_request = 2 + k;
+      wait (strm_releases > releases);
+    end
+    repeat (12) @(posedge strm_clk);
+    if (strm_late_releases != 3) fail($sformatf("%0d late stream releases, expected 3", strm_late_releases));
+
+    bring_up(0, 0);
+    reg_write(TOP, CTRL, 1);
+
+    // A write of 0 to CTRL done and acknowledged in the cycle in which the reset arrives, so that reg_ack never
+    // shows. It must be refused after the reset and not repeated, so hold stays set.
+    ack_latency(1, address_of(TOP, CTRL), 1, edges);
+    request_into_reset(address_of(TOP, CTRL), 0, edges, 6);
+    reg_finish(1, data);
+    clear_refused("a CTRL write acknowledged into a reset");
+    reg_expect(TOP, CTRL, 1, "CTRL after a write of 0 acknowledged into a reset");
+
+    // THRESHOLD writes cut by a reset on their way over the cfg link, and one whose reg_ack is up when the
+    // reset starts. None may land after the reset.
+    ack_latency(1, address_of(CONTOUR, THRESHOLD), 32'h0123, edges);
+    /* verilator unroll_disable */
+    for (int early = 3; early <= 6; early += 3) begin
+      request_into_reset(address_of(CONTOUR, THRESHOLD), 32'h0ABC, edges - early, 3);
+      reg_finish(1, data);
+      clear_refused($sformatf("a THRESHOLD write cut %0d cycles before its reg_ack", early));
+      reg_expect(CONTOUR, THRESHOLD, 0, "THRESHOLD after a write cut by a reset");
+    end
+    reg_start(1, address_of(CONTOUR, THRESHOLD), 32'h0DEF);
+    wait (reg_ack);
+    @(negedge clk);
+    rst_n = 0;
+    repeat (3) @(negedge clk);
+    rst_n = 1;
+    reg_finish(1, data);
+    clear_refused("a THRESHOLD write acknowledged into a reset");
+    reg_expect(CONTOUR, THRESHOLD, 0, "THRESHOLD after a write acknowledged into a reset");
+    reg_expect(TOP, CTRL, 1, "CTRL after the THRESHOLD writes");
+
+    // Accesses raised in the first cycle after a reset ends are served: a write after four cycles of reset,
+    // a read after one, and a write after a late release
+    access_after_reset(1, address_of(CONTOUR, THRESHOLD), 32'h1234, 4, 0, data);
+    reg_expect(CONTOUR, THRESHOLD, 32'h1234, "THRESHOLD written in the first cycle after a reset");
+    reg_expect(TOP, STATUS, 1, "STATUS after the write in the first cycle");
+    access_after_reset(0, address_of(TOP, ID), 0, 1, 0, data);
+    if (data !== IDENTITY) fail($sformatf("ID read in the first cycle after a reset gives %08h", data));
+    reg_expect(TOP, STATUS, 1, "STATUS after the read in the first cycle");
+    access_after_reset(1, address_of(CONTOUR, THRESHOLD), 32'h4321, 3, 1, data);
+    reg_expect(CONTOUR, THRESHOLD, 32'h4321, "THRESHOLD written in the first cycle after a late reset release");
+    reg_expect(TOP, STATUS, 1, "STATUS after the write that follows a late release");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1390,6 +1760,9 @@ module civet_aie_tb;
       "gate_drain": watchdog_cycles = 60000;
       "column_carry": watchdog_cycles = 60000;
       "extremes": watchdog_cycles = 170000;
+      "tag_resync": watchdog_cycles = 200000;
+      "border": watchdog_cycles = 140000;
+      "reset_release": watchdog_cycles = 20000;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     case (test_name)
@@ -1402,6 +1775,9 @@ module civet_aie_tb;
       "gate_drain": test_gate_drain();
       "column_carry": test_column_carry();
       "extremes": test_extremes();
+      "tag_resync": test_tag_resync();
+      "border": test_border();
+      "reset_release": test_reset_release();
       default: ;
     endcase
     repeat (20) @(posedge clk);

@@ -52,9 +52,15 @@ def crossings(samples, threshold):
     return found
 
 
+def inside(edges, window):
+    """Unpaired edges that count: those at least W from both ends of the line (0 and 1984)."""
+    return sum(1 for edge in edges if window <= edge[0] <= 1984 - window)
+
+
 def merge(ref_list, cap_list, window):
-    """Pairs as (epe, reference position, reference interval, captured interval), and the missing and extra counts."""
-    pairs, missing, extra = [], 0, 0
+    """Pairs as (epe, reference position, reference interval, captured interval), the missing and extra counts, and
+    the unpaired edges left uncounted near the ends."""
+    pairs, unpaired_ref, unpaired_cap = [], [], []
     ref_list, cap_list = list(ref_list), list(cap_list)
     while ref_list and cap_list:
         (ref_pos, ref_pol, ref_n), (cap_pos, cap_pol, cap_n) = ref_list[0], cap_list[0]
@@ -63,17 +69,18 @@ def merge(ref_list, cap_list, window):
             ref_list.pop(0)
             cap_list.pop(0)
         elif ref_pos <= cap_pos:
-            missing += 1
-            ref_list.pop(0)
+            unpaired_ref.append(ref_list.pop(0))
         else:
-            extra += 1
-            cap_list.pop(0)
-    return pairs, missing + len(ref_list), extra + len(cap_list)
+            unpaired_cap.append(cap_list.pop(0))
+    unpaired_ref += ref_list
+    unpaired_cap += cap_list
+    missing, extra = inside(unpaired_ref, window), inside(unpaired_cap, window)
+    return pairs, missing, extra, len(unpaired_ref) + len(unpaired_cap) - missing - extra
 
 
 def merge_blocks(ref_list, cap_list, window):
     """Column pairing in eight blocks with carried heads, as the hardware does it."""
-    pairs, missing, extra = [], 0, 0
+    pairs, missing, extra, unpaired = [], 0, 0, 0
     ref_carry, cap_carry = [], []
     for block in range(8):
         low, high = max(4 * block - 1, 0), min(4 * block + 2, 30)
@@ -87,20 +94,21 @@ def merge_blocks(ref_list, cap_list, window):
                 ref_block.pop(0)
                 cap_block.pop(0)
             elif ref_pos <= cap_pos:
-                missing += 1
-                ref_block.pop(0)
+                missing += inside([ref_block.pop(0)], window)
+                unpaired += 1
             else:
-                extra += 1
-                cap_block.pop(0)
+                extra += inside([cap_block.pop(0)], window)
+                unpaired += 1
         boundary = 64 * (4 * block + 3) - window
         if block < 7:
             ref_carry = [edge for edge in ref_block if edge[0] >= boundary]
             cap_carry = [edge for edge in cap_block if edge[0] >= boundary]
-        missing += len(ref_block) - len(ref_carry)
-        extra += len(cap_block) - len(cap_carry)
+        missing += inside([edge for edge in ref_block if edge not in ref_carry], window)
+        extra += inside([edge for edge in cap_block if edge not in cap_carry], window)
+        unpaired += len(ref_block) + len(cap_block) - len(ref_carry) - len(cap_carry)
         if len(ref_carry) > 2 or len(cap_carry) > 2:
             raise RuntimeError("more than two carried heads")
-    return pairs, missing, extra
+    return pairs, missing, extra, unpaired - missing - extra
 
 
 # Grading and the record
@@ -108,16 +116,17 @@ def merge_blocks(ref_list, cap_list, window):
 def evaluate(ref_image, cap_image, settings, blocks=False):
     threshold, window = settings["threshold"], settings["window"]
     candidates, missing, extra = [], 0, 0
-    notes = dict.fromkeys(["q64", "rising q0", "falling q0", "pairs", "straddle"], 0)
+    notes = dict.fromkeys(["q64", "rising q0", "falling q0", "pairs", "straddle", "exempt"], 0)
     for orientation in range(2):
         for line in range(32):
             ref_line = ref_image[line, :] if orientation == 0 else ref_image[:, line]
             cap_line = cap_image[line, :] if orientation == 0 else cap_image[:, line]
             ref_edges, cap_edges = crossings(ref_line, threshold), crossings(cap_line, threshold)
             pairing = merge_blocks if (blocks and orientation == 1) else merge
-            pairs, line_missing, line_extra = pairing(ref_edges, cap_edges, window)
+            pairs, line_missing, line_extra, line_exempt = pairing(ref_edges, cap_edges, window)
             missing += line_missing
             extra += line_extra
+            notes["exempt"] += line_exempt
             candidates += [(abs(epe), orientation, line, ref_pos, order, epe)
                            for order, (epe, ref_pos, _, _) in enumerate(pairs)]
             for pos, rising, n in ref_edges + cap_edges:
@@ -234,6 +243,29 @@ def from_image_threshold(settings, ref_tile, rng):
     settings["threshold"] = values[len(values) // 2] if rng.random() < 0.5 else rng.choice(values)
 
 
+def border_settings(window):
+    """Tap (4, 4) of u_conv0 with w = 500, so I(x, y) = floor(p * p * 500 / 2^16) of tile pixel (x + 4, y + 4)."""
+    kernels = [[0] * 81 for _ in range(4)]
+    kernels[0][40] = 1
+    return {"kernel": kernels, "weight": [500, 0, 0, 0], "shift": [0] * 4, "threshold": 100, "window": window,
+            "epe_limit": 8}
+
+
+def border_tile(lines, transpose, rng):
+    """A tile whose image has the given intensities, one list per row (or per column), or one list for all."""
+    if not isinstance(lines[0], list):
+        lines = [lines] * 32
+    pixel = {}
+    for p in range(255, -1, -1):
+        pixel[(p * p * 500) >> 16] = p
+    tile = np.array([[rng.getrandbits(8) for _ in range(40)] for _ in range(40)])
+    for line, samples in enumerate(lines):
+        for n, level in enumerate(samples):
+            y, x = (n, line) if transpose else (line, n)
+            tile[y + 4, x + 4] = pixel[level]
+    return tile
+
+
 def case(kind, ref_tile, cap_tile, settings, rng, tag=None, err=0):
     return {"kind": kind, "ref": np.asarray(ref_tile) & 0xFF, "cap": np.asarray(cap_tile) & 0xFF,
             "settings": settings, "tag": rng.getrandbits(16) if tag is None else tag, "err": err}
@@ -304,6 +336,26 @@ def directed_cases(rng):
     cap_tile[3, 8] = 6
     settings = dict(identity_settings(), threshold=34, window=63, epe_limit=0)
     cases.append(case("equal EPE", ref_tile, cap_tile, settings, rng))
+
+    # Edges near the ends of a line, as the testbench draws them. The 24 lines of a near edge are exempt with
+    # W = 16, and of the last eight lines, four lie one step inside the limit and count.
+    near_start = [90] + [200] * 31
+    bright_start = [109] + [200] * 31
+    near_end = [[200] * 31 + [90]] * 24 + [[200] * 30 + [428, 0]] * 4 + [[200] * 30 + [400, 0]] * 4
+    bright_end = [200] * 31 + [109]
+    start_limit = [near_start] * 24 + [[0] + [403] * 31] * 4 + [[0] + [400] * 31] * 4
+    for name, window, ref_lines, cap_lines, transpose in (
+            ("border left", 16, near_start, bright_start, False),
+            ("border left", 5, near_start, bright_start, False),
+            ("border left", 6, near_start, bright_start, False),
+            ("border left", 0, near_start, bright_start, False),
+            ("border right", 16, bright_end, near_end, False),
+            ("border top", 16, start_limit, bright_start, True),
+            ("border bottom", 16, bright_end, near_end, True),
+            ("border both", 16, [90] + [200] * 30 + [109], [109] + [200] * 30 + [90], False),
+            ("border both", 0, [90] + [200] * 30 + [109], [109] + [200] * 30 + [90], False)):
+        cases.append(case("%s W=%d" % (name, window), border_tile(ref_lines, transpose, rng),
+                          border_tile(cap_lines, transpose, rng), border_settings(window), rng))
 
     # Error records
     for err in (1, 2, 3):
@@ -398,14 +450,16 @@ def main():
     # Worked examples
     expected = {("EXAMPLE", "magnitude", "s2"): "65535", ("EXAMPLE", "magnitude", "s4"): "4867",
                 ("EXAMPLE", "edge", "position"): "240", ("EXAMPLE", "edge", "count"): "1",
-                ("EXAMPLE", "edge", "rising"): "1"}
+                ("EXAMPLE", "edge", "rising"): "1", ("EXAMPLE", "border", "position"): "5",
+                ("EXAMPLE", "border", "missing", "w16"): "0", ("EXAMPLE", "border", "missing", "w0"): "1"}
     for key, value in expected.items():
         if outputs.get(key) != value:
             print("example %s: model %s, expected %s" % (" ".join(key[1:]), outputs.get(key), value))
             failures += 1
 
     # Cases
-    columns = ["cases", "agree", "worst>0", "fails", "ties", "same key", "q64", "rising q0", "falling q0", "straddle", "saturated"]
+    columns = ["cases", "agree", "worst>0", "fails", "ties", "same key", "q64", "rising q0", "falling q0", "straddle",
+               "saturated", "exempt"]
     summary = {}
     for number, item in enumerate(cases):
         ref_image = aerial(item["ref"], item["settings"])
@@ -425,7 +479,7 @@ def main():
             mine, theirs = [(check[1], check[2]) for check in checks if check[0] == name][0]
             print("case %d (%s) %s differs: python %s, model %s" % (number, item["kind"], name, mine[:64], (theirs or "none")[:64]))
         failures += bool(bad)
-        if item["kind"].startswith("column 702/706") or item["kind"] == "same key":
+        if item["kind"].startswith(("column 702/706", "border")) or item["kind"] == "same key":
             print("%s: record %016x, epe %d, missing %d, extra %d" % (item["kind"], record,
                   ((record >> 20) & 0x3F) - ((record >> 20) & 0x40), notes["missing"], notes["extra"]))
         if item["err"]:
@@ -433,7 +487,7 @@ def main():
         flags = [1, int(not bad), int(notes["worst"] > 0), notes["fails"], int(notes["ties"] > 1),
                  int(notes["same_key"] > 1), int(notes["q64"] > 0), int(notes["rising q0"] > 0),
                  int(notes["falling q0"] > 0), int(notes["straddle"] > 0),
-                 int(notes["missing"] > 1023 or notes["extra"] > 1023)]
+                 int(notes["missing"] > 1023 or notes["extra"] > 1023), int(notes["exempt"] > 0)]
         entry = summary.setdefault(item["kind"].split(" W=")[0], [0] * len(columns))
         summary[item["kind"].split(" W=")[0]] = [total + flag for total, flag in zip(entry, flags)]
 

@@ -26,6 +26,8 @@ module model_harness;
     kernel_t probe_kernel;
     image_t probe_image;
     edges_t probe;
+    image_t border_image;
+    grade_t border_grade;
     int cases;
     int base;
 
@@ -51,6 +53,19 @@ module model_harness;
     $display("EXAMPLE edge count %0d", probe.count);
     $display("EXAMPLE edge position %0d", probe.position[0]);
     $display("EXAMPLE edge rising %0d", probe.rising[0]);
+
+    // Border example, T 100, a reference row that starts 90, 200 and a captured row with no crossing
+    for (int pixel = 0; pixel < 1024; pixel++) begin
+      probe_image[pixel / 32][pixel % 32] = (pixel % 32 == 0) ? 16'd90 : 16'd200;
+      border_image[pixel / 32][pixel % 32] = (pixel % 32 == 0) ? 16'd109 : 16'd200;
+    end
+    probe = find_edges(probe_image, 1'b0, 5'd0, 100);
+    $display("EXAMPLE border position %0d", probe.position[0]);
+    for (int window = 0; window <= 16; window += 16) begin
+      border_grade = '{default: 0};
+      pair_line(probe, find_edges(border_image, 1'b0, 5'd0, 100), window, 1'b0, 5'd0, border_grade);
+      $display("EXAMPLE border missing w%0d %0d", window, border_grade.missing);
+    end
 
     // Generated cases
     $readmemh("cases.hex", words);

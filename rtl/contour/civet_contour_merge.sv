@@ -85,9 +85,11 @@ module civet_contour_merge (
   logic order;
   logic pairable;
   logic [1:0] beyond;
+  logic [1:0] border;
   logic [4:0] order_ahead;
   logic [4:0] pairable_ahead;
   logic [1:0] next_beyond;
+  logic [1:0] next_border;
   logic upcoming_beyond;
 
   logic [1:0] present;
@@ -253,6 +255,13 @@ module civet_contour_merge (
   assign next_beyond[1] = next_reach[1] >= boundary;
   assign upcoming_beyond = upcoming_reach >= boundary;
 
+  // An unpaired edge within W of either end of its line is not counted,
+  // because its partner may lie just outside the image. A carried head is
+  // never that close to an end.
+  for (genvar image = 0; image < 2; image++) begin : g_border
+    assign next_border[image] = next_position[image] < 11'(window) || next_reach[image] > 12'd1984;
+  end
+
   always_ff @(posedge clk) begin
     if (from_upcoming[0]) begin
       order <= order_ahead[3];
@@ -273,8 +282,10 @@ module civet_contour_merge (
     for (int image = 0; image < 2; image++) begin
       if (from_upcoming[image]) begin
         beyond[image] <= upcoming_beyond;
+        border[image] <= 1'b0;
       end else if (from_next[image]) begin
         beyond[image] <= next_beyond[image];
+        border[image] <= next_border[image];
       end
     end
   end
@@ -376,8 +387,8 @@ module civet_contour_merge (
       merged <= 1'b0;
     end else begin
       pair_valid <= match && step;
-      missing_valid <= take[0] && !match && !carry[0];
-      extra_valid <= take[1] && !match && !carry[1];
+      missing_valid <= take[0] && !match && !carry[0] && !border[0];
+      extra_valid <= take[1] && !match && !carry[1] && !border[1];
       merged <= complete && block == 3'd7 && segment == 6'd35;
     end
   end

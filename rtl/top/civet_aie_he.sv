@@ -1,7 +1,8 @@
 // We synchronize reg_req into clk, capture the access and decode
 // reg_addr[15:12]. Unit 0 is answered here, and units 1 to 5 go out on their
 // cfg link and wait for its single cfg_ack. Store accesses are refused here
-// unless hold is set and the block is idle.
+// unless hold is set and the block is idle, and so is any request that is
+// still high when a core reset ends.
 module civet_aie_he
   import civet_pkg::*;
 (
@@ -49,6 +50,7 @@ module civet_aie_he
   logic [31:0] write_data;
   logic [31:0] read_data;
   logic refused;
+  logic stale;
   logic [31:0] sites;
   logic [31:0] errors;
 
@@ -73,6 +75,19 @@ module civet_aie_he
     .d(reg_req),
     .q(request)
   );
+
+  // Stale request
+  // A request still high when reset ends may be one we answered just before
+  // it, with reg_ack then cut by the reset, so we refuse every request until
+  // reg_req has been low. The synchronizer has no reset, so at our first look
+  // it shows reg_req as it was at the edge that ended the reset.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stale <= 1'b1;
+    end else if (!request) begin
+      stale <= 1'b0;
+    end
+  end
 
   // Access capture
   // The access fields are stable from before reg_req rises, so we simply load
@@ -102,7 +117,7 @@ module civet_aie_he
   // are at least seven cycles apart and a load let in while hold was clear
   // keeps idle low for longer than that.
   assign allowed = hold & idle;
-  assign refuse = store & ~ignored & ~allowed;
+  assign refuse = stale | (store & ~ignored & ~allowed);
   assign forward = (to_conv | to_contour) & ~ignored & ~refuse;
 
   always_comb begin
@@ -172,7 +187,7 @@ module civet_aie_he
   // Read data, 0 after a write or a refused or unmapped access
   always_ff @(posedge clk) begin
     if (state == DECODE && !forward) begin
-      read_data <= (to_top && !write) ? top_read : '0;
+      read_data <= (to_top && !write && !refuse) ? top_read : '0;
     end else if (state == FORWARD && cfg_ack) begin
       read_data <= write ? '0 : cfg_rdata;
     end
@@ -187,14 +202,15 @@ module civet_aie_he
       hold <= 1'b1;
       refused <= 1'b0;
     end else if (state == DECODE) begin
-      if (to_top && write && offset == 12'h000) begin
-        hold <= write_data[0];
-      end
-      if (to_top && write && offset == 12'h001 && write_data[1]) begin
-        refused <= 1'b0;
-      end
       if (refuse) begin
         refused <= 1'b1;
+      end else if (to_top && write) begin
+        if (offset == 12'h000) begin
+          hold <= write_data[0];
+        end
+        if (offset == 12'h001 && write_data[1]) begin
+          refused <= 1'b0;
+        end
       end
     end
   end

@@ -56,6 +56,9 @@ module civet_aie_hw (
   logic ref_head_last;
   logic ref_head_close;
   logic ref_head_pop;
+  logic ref_held;
+  logic ref_open;
+  logic ref_drop;
 
   logic cap_head_valid;
   logic [63:0] cap_head_data;
@@ -63,8 +66,9 @@ module civet_aie_hw (
   logic cap_head_last;
   logic cap_head_close;
   logic cap_head_pop;
-
-  logic open_frame;
+  logic cap_held;
+  logic cap_open;
+  logic cap_drop;
 
   // Core reset
   civet_reset_sync u_reset_sync (
@@ -92,7 +96,9 @@ module civet_aie_hw (
     .tlast(ref_tlast),
     .tuser(ref_tuser),
     .tready(ref_tready),
-    .open_frame(open_frame),
+    .open_frame(ref_open),
+    .drop_frame(ref_drop),
+    .held(ref_held),
     .head_valid(ref_head_valid),
     .head_data(ref_head_data),
     .head_user(ref_head_user),
@@ -110,7 +116,9 @@ module civet_aie_hw (
     .tlast(cap_tlast),
     .tuser(cap_tuser),
     .tready(cap_tready),
-    .open_frame(open_frame),
+    .open_frame(cap_open),
+    .drop_frame(cap_drop),
+    .held(cap_held),
     .head_valid(cap_head_valid),
     .head_data(cap_head_data),
     .head_user(cap_head_user),
@@ -128,14 +136,19 @@ module civet_aie_hw (
     .ref_user(ref_head_user),
     .ref_last(ref_head_last),
     .ref_close(ref_head_close),
+    .ref_held(ref_held),
     .ref_pop(ref_head_pop),
+    .ref_open(ref_open),
+    .ref_drop(ref_drop),
     .cap_valid(cap_head_valid),
     .cap_data(cap_head_data),
     .cap_user(cap_head_user),
     .cap_last(cap_head_last),
     .cap_close(cap_head_close),
+    .cap_held(cap_held),
     .cap_pop(cap_head_pop),
-    .open_frame(open_frame),
+    .cap_open(cap_open),
+    .cap_drop(cap_drop),
     .ref_tvalid(ref_tvalid),
     .cap_tvalid(cap_tvalid),
     .hold(hold),

@@ -2,9 +2,9 @@
 // register, where the sequencer pairs it with the other input. We classify
 // beats in order as they leave the input register, counting frame beats and
 // marking the closing one (tlast or the 200th). After a frame closed at 200
-// without tlast we drop the beats that still carry its tag, up to and
-// including a tlast. tready falls after a closing beat until the sequencer
-// opens the next frame.
+// without tlast, or one whose first beat had the older tag at the tag check,
+// we drop the beats that still carry its tag, up to and including a tlast.
+// tready falls after a closing beat until the sequencer opens the next frame.
 module civet_aie_tile_input
   import civet_pkg::*;
 (
@@ -21,6 +21,10 @@ module civet_aie_tile_input
 
   // One pulse per load, lets the next frame in
   input  logic open_frame,
+
+  // Tag check
+  input  logic drop_frame,
+  output logic held,
 
   // Head beat
   output logic head_valid,
@@ -67,7 +71,7 @@ module civet_aie_tile_input
   // Classify the beat leaving the input register
   assign same_tag = in_user == tag;
   assign in_drop = (mode == DROP) & same_tag;
-  assign in_take = in_valid & (in_drop | ~head_valid | head_pop);
+  assign in_take = in_valid & (mode != CLOSED) & (in_drop | ~head_valid | head_pop);
   assign in_push = in_take & ~in_drop;
   assign in_close = in_last | (count == 8'(BEATS - 1));
 
@@ -76,7 +80,11 @@ module civet_aie_tile_input
     count_next = count;
     drop_after_next = drop_after;
     permit_next = permit | open_frame;
-    if (mode == CLOSED) begin
+    if (drop_frame) begin
+      mode_next = CLOSED;
+      count_next = '0;
+      drop_after_next = ~head_last;
+    end else if (mode == CLOSED) begin
       if (permit | open_frame) begin
         if (drop_after) begin
           mode_next = DROP;
@@ -127,7 +135,7 @@ module civet_aie_tile_input
   // beat even while dropping, because with another tag it closes a one-beat
   // frame, and raise it again a cycle later if the beat was dropped.
   assign in_keep = in_valid & ~in_take;
-  assign head_valid_next = in_push | (head_valid & ~head_pop);
+  assign head_valid_next = (in_push | (head_valid & ~head_pop)) & ~drop_frame;
   assign open_next = mode_next != CLOSED;
   assign last_next = (mode_next == FRAME) & (count_next == 8'(BEATS - 1));
 
@@ -148,6 +156,7 @@ module civet_aie_tile_input
   end
 
   assign tready = ready & ~rst_sync;
+  assign held = in_valid | head_valid;
 
   // Input register
   always_ff @(posedge clk) begin
