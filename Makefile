@@ -15,6 +15,13 @@ flow = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	DONT_USE_CELLS='$(DONT_USE)'
 results = build/$(1)/results/asap7/$(1)/base
 
+# From the clock tree on, each level reads flow/late/LEVEL.mk, which adds the
+# later stages' settings to its config.mk. Those settings then rerun only the
+# stages that read them.
+late_flow = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/late/$(1).mk \
+	WORK_HOME=$(CURDIR)/build/$(1) NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
 # Inputs of each stage. ORFS tracks its own inputs, not the settings and
 # hooks, so a stage whose settings changed is cleaned before it is run. A
 # stage is judged by the content of its inputs, not their dates: each
@@ -25,6 +32,7 @@ stamp = @mkdir -p $(@D) && (echo $(filter-out FORCE,$^) && cat $(filter-out FORC
 	(cmp -s $@.new $@ || mv $@.new $@) && rm -f $@.new
 SHARED = flow/common.mk $(addprefix flow/lib/,civet.tcl checks.tcl scan.tcl partition_pdn.tcl \
 	post_floorplan.tcl post_macro_place.tcl post_pdn.tcl post_global_place.tcl post_detail_place.tcl)
+LATE = flow/late/common.mk $(addprefix flow/lib/,clock.tcl pre_cts.tcl post_cts.tcl)
 RTL_common = $(wildcard rtl/common/*.sv)
 RTL_civet_conv = $(RTL_common) $(wildcard rtl/conv/*.sv)
 RTL_civet_contour = $(RTL_common) $(wildcard rtl/contour/*.sv)
@@ -40,6 +48,9 @@ build/$(1)/synth.inputs: $(RTL_$(1)) constraints/$(1).sdc flow/$(1)/config.mk fl
 build/$(1)/physical.inputs: $(SHARED) $(wildcard flow/$(1)/*) FORCE
 	$$(stamp)
 
+build/$(1)/late.inputs: $(LATE) flow/late/$(1).mk FORCE
+	$$(stamp)
+
 $(call results,$(1))/1_synth.odb: build/$(1)/synth.inputs
 	$$(call flow,$(1)) clean_synth
 	$$(call flow,$(1)) synth
@@ -52,25 +63,30 @@ $(call results,$(1))/3_place.odb: $(call results,$(1))/2_floorplan.odb build/$(1
 	$$(call flow,$(1)) clean_place
 	$$(call flow,$(1)) place
 
-# Later stages. The tree step sources the SDC again once the tree is built,
-# so that port budgets follow the tree, and repairs after that.
-$(call results,$(1))/4_cts.odb: $(call results,$(1))/3_place.odb flow/lib/post_cts.tcl
-	$$(call flow,$(1)) clean_cts
-	$$(call flow,$(1)) SKIP_CTS_REPAIR_TIMING=1 POST_CTS_TCL=$(CURDIR)/flow/lib/post_cts.tcl cts
+$(call results,$(1))/4_cts.odb: $(call results,$(1))/3_place.odb build/$(1)/late.inputs
+	$$(call late_flow,$(1)) clean_cts
+	$$(call late_flow,$(1)) cts
 
-$(call results,$(1))/5_route.odb: $(call results,$(1))/4_cts.odb
-	$$(call flow,$(1)) clean_route
-	$$(call flow,$(1)) route
+# Global routing is a stage of its own, so that overflow and timing are
+# read before the long detailed route
+$(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb build/$(1)/late.inputs
+	$$(call late_flow,$(1)) clean_route
+	$$(call late_flow,$(1)) grt
+
+$(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb
+	rm -f $(addprefix $(call results,$(1))/,5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc)
+	$$(call late_flow,$(1)) route
 
 $(call results,$(1))/6_final.odb: $(call results,$(1))/5_route.odb
-	$$(call flow,$(1)) clean_finish
-	$$(call flow,$(1)) finish
+	$$(call late_flow,$(1)) clean_finish
+	$$(call late_flow,$(1)) finish
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) clean-$(1)
 synth-$(1): $(call results,$(1))/1_synth.odb
 floorplan-$(1): $(call results,$(1))/2_floorplan.odb
 place-$(1): $(call results,$(1))/3_place.odb
 cts-$(1): $(call results,$(1))/4_cts.odb
+grt-$(1): $(call results,$(1))/5_1_grt.odb
 route-$(1): $(call results,$(1))/5_route.odb
 final-$(1): $(call results,$(1))/6_final.odb
 clean-$(1):
@@ -78,26 +94,26 @@ clean-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Partition abstracts for the top, from the placed partitions. Each corner's
+# Partition abstracts for the top, from the routed partitions. Each corner's
 # Liberty is written in a session of its own, because with both corners
 # loaded the fast view takes the slow clock-to-output.
 VIEWS = build/views
-ABSTRACT_SOURCE = 3_place
+ABSTRACT_SOURCE = 6_final
 
 define view_rules
 $(VIEWS)/$(1)_slow.lib: $(call results,$(1))/$(ABSTRACT_SOURCE).odb
 	mkdir -p $(VIEWS)
-	$$(call flow,$(1)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow do-generate_abstract
+	$$(call late_flow,$(1)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow do-generate_abstract
 	cp $(call results,$(1))/$(1)_slow.lib $(call results,$(1))/$(1).lef $(VIEWS)/
 
 $(VIEWS)/$(1)_fast.lib: $(call results,$(1))/$(ABSTRACT_SOURCE).odb
 	mkdir -p $(VIEWS)
-	$$(call flow,$(1)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast do-generate_abstract
+	$$(call late_flow,$(1)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast do-generate_abstract
 	cp $(call results,$(1))/$(1)_fast.lib $(VIEWS)/
 
 $(VIEWS)/$(1)_typical.lib: $(call results,$(1))/$(ABSTRACT_SOURCE).odb
 	mkdir -p $(VIEWS)
-	$$(call flow,$(1)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=typical \
+	$$(call late_flow,$(1)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=typical \
 		TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' do-generate_abstract
 	cp $(call results,$(1))/$(1)_typical.lib $(VIEWS)/
 

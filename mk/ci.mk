@@ -93,3 +93,9 @@ $(CI_LEVELS:%=check-clock-slew-%): check-clock-slew-%:
 check-channels:
 	CHECK_ODB=$(or $(CHECK_ODB),$(call level_results,civet_aie)/6_final.odb) \
 		$(OPENROAD_CHECK) scripts/check_channels.tcl
+
+# IR feed points, generated from the top's floorplan: each partition's
+# landing points and the top's bumps (signoff/LEVEL.sources.toml)
+.PHONY: landing-points
+landing-points: $(call level_results,civet_aie)/2_floorplan.odb
+	LANDING_ODB=$< LANDING_OUT=signoff openroad -no_init -no_splash -exit scripts/landing_points.tcl

@@ -1,4 +1,4 @@
-include = "signoff/civet_aie.limits.toml"
+include = ["signoff/civet_aie.limits.toml", "signoff/civet_aie.sources.toml"]
 design = "design.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/civet_contour.limits.toml"
+include = ["signoff/civet_contour.limits.toml", "signoff/civet_contour.sources.toml"]
 design = "designs/civet_contour.json"
 
 [files]

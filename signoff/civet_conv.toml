@@ -1,4 +1,4 @@
-include = "signoff/civet_conv.limits.toml"
+include = ["signoff/civet_conv.limits.toml", "signoff/civet_conv.sources.toml"]
 design = "designs/civet_conv.json"
 
 [files]

@@ -29,12 +29,55 @@ proc civet_instance {master_name pattern} {
   return [lindex $matches 0]
 }
 
-# Place a macro with its lower left corner at x y (um) on the row grid
+# Offset (dbu) of an SRAM's M4 pins above its lower edge once placed. The
+# SRAM views put every M4 pin on one 48 nm grid.
+proc civet_m4_pin_offset {inst orient} {
+  set master [$inst getMaster]
+  if {![string match fakeram* [$master getName]]} {
+    return ""
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M4"} {
+          continue
+        }
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$orient in {MX R180}} {
+          return [expr {[$master getHeight] - $centre}]
+        }
+        return $centre
+      }
+    }
+  }
+  return ""
+}
+
+# Place a macro with its lower left corner at x y (um) on the row grid. The
+# router finds no path to SRAM pins that lie off the M4 tracks (DRT-0255),
+# so a macro with M4 pins is moved down, or up at the core's lower edge, by
+# up to one track until its pins are on them.
 proc civet_place_macro {inst x y orient} {
   set site_width 0.054
   set row_height 0.270
   set x [expr {round($x / $site_width) * $site_width}]
   set y [expr {floor($y / $row_height + 1e-6) * $row_height}]
+  set offset [civet_m4_pin_offset $inst $orient]
+  if {$offset ne ""} {
+    set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+    set track_pitch [expr {round(0.048 * $micron)}]
+    set track_offset [expr {round(0.012 * $micron)}]
+    set y_dbu [expr {round($y * $micron)}]
+    set misfit [expr {($y_dbu + $offset - $track_offset) % $track_pitch}]
+    set y_dbu [expr {$y_dbu - $misfit}]
+    if {$y_dbu < [[[ord::get_db_block] getCoreArea] yMin]} {
+      set y_dbu [expr {$y_dbu + $track_pitch}]
+    }
+    set y [expr {$y_dbu / double($micron)}]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   set box [$inst getBBox]
   set micron [[ord::get_db_tech] getDbUnitsPerMicron]
