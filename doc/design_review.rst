@@ -121,3 +121,58 @@ full pass to GDS.
      - the conv floorplan placed by query, with the floorplan check
        reporting overlaps and the free width in front of each pin edge, then
        global-route congestion in the strips
+
+A second reading of the plan against the requirements found four more
+cases. None was run before the fixes, and each now has its own testbench
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-12
+     - A core reset that cleared the last reference beat of site 7 from its
+       skid buffer, a stray tlast at beat 100, or a frame without tlast
+       sent again under its old tag left the two tile inputs one site
+       apart, and every later site gave an error record.
+     - high
+     - Tags rise by one per site. On a mismatch the input with the older
+       tag drops that frame alone, one record with the older tag is sent,
+       and the first beats are compared again.
+     - testbench run ``test=tag_resync``: the reset, the stray tlast (with
+       tags wrapping from FFFF to 0000) and the resent frame, each followed
+       by clean sites
+   * - DR-13
+     - An edge that moved out of the image by less than W left its partner
+       unpaired, so a shift of 8/64 pixel at the border gave 32 missing or
+       extra edges.
+     - medium
+     - Unpaired edges with position below W or above 1984 - W are not
+       counted.
+     - testbench run ``test=border``: the border example on all four sides,
+       just inside and exactly on the limit, and with W = 0
+   * - DR-14
+     - A register request held high across a core reset was either served
+       twice, clearing the hold bit that the reset had set, or never
+       answered.
+     - medium
+     - A request that is already high when the reset ends is answered with
+       refused and no effect, and the next is served only after reg_req has
+       been low.
+     - testbench run ``test=reset_release``: a CTRL write and THRESHOLD
+       writes cut by a reset at several points, then accesses raised in the
+       first cycle after reset
+   * - DR-15
+     - strm_rst_n is bounded only by a maximum delay, so its synchronizer can
+       miss the first edge and the stream reset can end one edge later than
+       stated. A word at the third edge was then lost.
+     - medium
+     - The front end holds strm_in_valid low at the first four edges after
+       release.
+     - testbench run ``test=reset_release`` and every run's stream driver,
+       with half of all releases late and an assertion on the rule

@@ -1075,6 +1075,7 @@ module civet_aie_tb;
   task automatic test_config();
     logic [31:0] data;
     int sites [4];
+    longint loaded;
 
     standard_settings(setups[0]);
     setups[0].window = 6'd2;
@@ -1101,6 +1102,7 @@ module civet_aie_tb;
 
     // Busy flags and refused store accesses during the first site
     wait_beats(0, sites[0], 200, 2000);
+    loaded = cycle;
     repeat (300) @(posedge clk);
     /* verilator unroll_disable */
     for (int p = 0; p < 4; p++) begin
@@ -1135,6 +1137,17 @@ module civet_aie_tb;
     reg_expect(TOP, SITES, 0, "SITES before the first record");
     reg_expect(TOP, ERRORS, 0, "ERRORS");
     check_controls(0);
+
+    // Busy holds until the last return of the site, about 20,800 cycles after the load
+    /* verilator unroll_disable */
+    while (cycle < loaded + 17000) begin
+      @(posedge clk);
+    end
+    /* verilator unroll_disable */
+    for (int p = 0; p < 4; p++) begin
+      reg_expect(1 + p, CONV_STATUS, 1, $sformatf("u_conv%0d STATUS late in a site", p));
+    end
+    reg_expect(CONTOUR, CONTOUR_STATUS, 1, "contour STATUS late in a site");
 
     // W and u_conv2's weight change during the second site and act from the third
     wait (records_total >= 1);
@@ -1372,12 +1385,25 @@ module civet_aie_tb;
       end
     end
 
-    // W = 4 pairs both, worst -4 on column 0; with the images swapped and W = 3 only the falling pair is left
+    // W = 4 pairs both, worst -4 on column 0; with the images swapped and W = 3 only the falling pair is left,
+    // and its EPE of 3 sits exactly at L = 3
     send_worked(0, 1, 0, {10'd0, 10'd0, 11'd706, 5'd0, 1'b1, 7'h7C, 2'b00, 1'b1, 1'b1, 16'd0}, site);
     wait_records(23000);
     reg_write(CONTOUR, WINDOW, 3);
     setups[0].window = 6'd3;
     send_worked(1, 0, 0, {10'd32, 10'd32, 11'd959, 5'd0, 1'b1, 7'd3, 2'b00, 1'b0, 1'b1, 16'd0}, site);
+    wait_records(23000);
+
+    // The same site fails on EPE against the even limit L = 2. L is read at three spacings, so that two of
+    // the reads fall an odd number of cycles apart.
+    reg_write(CONTOUR, EPE_LIMIT, 2);
+    setups[0].epe_limit = 6'd2;
+    /* verilator unroll_disable */
+    for (int delay = 0; delay < 3; delay++) begin
+      repeat (delay) @(negedge clk);
+      reg_expect(CONTOUR, EPE_LIMIT, 2, "EPE_LIMIT");
+    end
+    send_worked(1, 0, 0, {10'd32, 10'd32, 11'd959, 5'd0, 1'b1, 7'd3, 2'b00, 1'b1, 1'b1, 16'd0}, site);
     wait_records(23000);
   endtask
 
@@ -1758,7 +1784,7 @@ module civet_aie_tb;
       "core_reset": watchdog_cycles = 90000;
       "stream_reset": watchdog_cycles = 40000;
       "gate_drain": watchdog_cycles = 60000;
-      "column_carry": watchdog_cycles = 60000;
+      "column_carry": watchdog_cycles = 85000;
       "extremes": watchdog_cycles = 170000;
       "tag_resync": watchdog_cycles = 200000;
       "border": watchdog_cycles = 140000;
