@@ -48,7 +48,7 @@ build/$(1)/synth.inputs: $(RTL_$(1)) constraints/$(1).sdc flow/$(1)/config.mk fl
 build/$(1)/physical.inputs: $(SHARED) $(wildcard flow/$(1)/*) FORCE
 	$$(stamp)
 
-build/$(1)/late.inputs: $(LATE) flow/late/$(1).mk FORCE
+build/$(1)/late.inputs: $(LATE) $(wildcard flow/late/$(1)*) FORCE
 	$$(stamp)
 
 $(call results,$(1))/1_synth.odb: build/$(1)/synth.inputs
@@ -96,32 +96,33 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Partition abstracts for the top, from the routed partitions. Each corner's
 # Liberty is written in a session of its own, because with both corners
-# loaded the fast view takes the slow clock-to-output.
+# loaded the fast view takes the slow clock-to-output. The top is built on
+# these views from synthesis on, because the abstract's obstructions follow
+# the routing and sign-off holds the top to the LEF that it was made with.
 VIEWS = build/views
-ABSTRACT_SOURCE = 6_final
 
+# view_rules: partition, source stage, folder, flow
 define view_rules
-$(VIEWS)/$(1)_slow.lib: $(call results,$(1))/$(ABSTRACT_SOURCE).odb
-	mkdir -p $(VIEWS)
-	$$(call late_flow,$(1)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow do-generate_abstract
-	cp $(call results,$(1))/$(1)_slow.lib $(call results,$(1))/$(1).lef $(VIEWS)/
+$(3)/$(1)_slow.lib: $(call results,$(1))/$(2).odb
+	mkdir -p $(3)
+	$$(call $(4),$(1)) ABSTRACT_SOURCE=$(2) CORNERS=slow do-generate_abstract
+	cp $(call results,$(1))/$(1)_slow.lib $(call results,$(1))/$(1).lef $(3)/
 
-$(VIEWS)/$(1)_fast.lib: $(call results,$(1))/$(ABSTRACT_SOURCE).odb
-	mkdir -p $(VIEWS)
-	$$(call late_flow,$(1)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast do-generate_abstract
-	cp $(call results,$(1))/$(1)_fast.lib $(VIEWS)/
+$(3)/$(1)_fast.lib: $(call results,$(1))/$(2).odb $(3)/$(1)_slow.lib
+	$$(call $(4),$(1)) ABSTRACT_SOURCE=$(2) CORNERS=fast do-generate_abstract
+	cp $(call results,$(1))/$(1)_fast.lib $(3)/
 
-$(VIEWS)/$(1)_typical.lib: $(call results,$(1))/$(ABSTRACT_SOURCE).odb
-	mkdir -p $(VIEWS)
-	$$(call late_flow,$(1)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=typical \
+$(3)/$(1)_typical.lib: $(call results,$(1))/$(2).odb $(3)/$(1)_fast.lib
+	$$(call $(4),$(1)) ABSTRACT_SOURCE=$(2) CORNERS=typical \
 		TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' do-generate_abstract
-	cp $(call results,$(1))/$(1)_typical.lib $(VIEWS)/
+	cp $(call results,$(1))/$(1)_typical.lib $(3)/
 
-$(VIEWS)/$(1).lef: $(VIEWS)/$(1)_slow.lib
+$(3)/$(1).lef: $(3)/$(1)_slow.lib
 endef
-$(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
+$(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition),6_final,$(VIEWS),late_flow)))
 
-PARTITION_VIEWS = $(foreach partition,$(PARTITIONS),$(addprefix $(VIEWS)/$(partition),.lef _slow.lib _fast.lib))
+view_files = $(foreach partition,$(PARTITIONS),$(addprefix $(1)/$(partition),.lef _slow.lib _fast.lib))
+PARTITION_VIEWS = $(call view_files,$(VIEWS))
 $(call results,civet_aie)/1_synth.odb: $(PARTITION_VIEWS)
 
 # The typical views serve sign-off only
@@ -149,8 +150,15 @@ runs/$(1)_placed.png: $(call results,$(1))/3_place.odb flow/picture.tcl flow/pic
 endef
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 
+# Routed layout pictures, from each level's GDS
+define routed_picture_rules
+runs/$(1)_routed.png: $(call results,$(1))/6_final.gds flow/routed_picture.py
+	CIVET_GDS=$$< CIVET_PICTURE=$$@ klayout -zz -r flow/routed_picture.py
+endef
+$(foreach level,$(LEVELS),$(eval $(call routed_picture_rules,$(level))))
+
 .PHONY: pictures
-pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png)
+pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png runs/$(level)_routed.png)
 
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))

@@ -21,4 +21,5 @@ signoff-civet_aie: views
 own-checks: $(SIGNOFF_LEVELS:%=own-checks-%) check-channels
 
 $(SIGNOFF_LEVELS:%=own-checks-%): own-checks-%:
-	$(MAKE) --no-print-directory -k check-floorplan-$* check-cells-$* check-clock-slew-$*
+	$(MAKE) --no-print-directory -k check-floorplan-$* check-cells-$* check-clock-slew-$* \
+		scan-shift-$* four-state-$*
