@@ -45,21 +45,24 @@ set_input_delay {*}$core -min 0 $register_inputs
 
 # reg_req enters a two-flop synchronizer, so it is bounded by one core
 # period and has no hold check.
-set_input_delay {*}$core 0 [get_ports reg_req]
+set_input_delay -clock clk 0 [get_ports reg_req]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports reg_req]
 set_false_path -hold -from [get_ports reg_req]
 
 # reg_ack and reg_rdata go to the host's own synchronizer, so they are
 # bounded by one core period, which replaces the zero output delay, and
 # have no hold check.
-set_output_delay {*}$core 0 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay -clock clk 0 [get_ports {reg_ack reg_rdata[*]}]
 set_max_delay $clk_period -ignore_clock_latency -to [get_ports {reg_ack reg_rdata[*]}]
 set_false_path -hold -to [get_ports {reg_ack reg_rdata[*]}]
 
 # Resets are asserted at any time and pass a synchronizer in their own
 # domain, so they are bounded by one core period and have no hold check.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$stream 0 [get_ports strm_rst_n]
+# These bounds and those of reg_req, reg_ack, reg_rdata and scan_en start at
+# the ideal clock edge, because a reference pin would add the tree's
+# latency to a bound that ignores it (the top's tree is about 600 ps).
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock strm_clk 0 [get_ports strm_rst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n strm_rst_n}]
 set_false_path -hold -from [get_ports {rst_n strm_rst_n}]
 
@@ -87,6 +90,6 @@ set_output_delay {*}$stream -min 0 [get_ports {scan_out[22] scan_out[23]}]
 # the shift paths get hold repair. It is static in functional operation,
 # switches only between shift and capture and reaches both domains, so it
 # is bounded like an asynchronous input instead of timed against a clock.
-set_input_delay {*}$core 0 [get_ports scan_en]
+set_input_delay -clock clk 0 [get_ports scan_en]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]

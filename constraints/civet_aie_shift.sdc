@@ -53,20 +53,20 @@ set_output_delay {*}$stream -min 0 $stream_outputs
 
 # reg_req enters a two-flop synchronizer, so it is bounded by one core
 # period and has no hold check.
-set_input_delay {*}$core 0 [get_ports reg_req]
+set_input_delay -clock clk 0 [get_ports reg_req]
 set_max_delay 943 -ignore_clock_latency -from [get_ports reg_req]
 set_false_path -hold -from [get_ports reg_req]
 
 # reg_ack and reg_rdata go to the host's own synchronizer, so they are
 # bounded by one core period, which replaces the zero output delay, and
 # have no hold check.
-set_output_delay {*}$core 0 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay -clock clk 0 [get_ports {reg_ack reg_rdata[*]}]
 set_max_delay 943 -ignore_clock_latency -to [get_ports {reg_ack reg_rdata[*]}]
 set_false_path -hold -to [get_ports {reg_ack reg_rdata[*]}]
 
 # Resets are asserted at any time and pass a synchronizer in their own
 # domain, so they are bounded by one core period and have no hold check.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$stream 0 [get_ports strm_rst_n]
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock strm_clk 0 [get_ports strm_rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n strm_rst_n}]
 set_false_path -hold -from [get_ports {rst_n strm_rst_n}]

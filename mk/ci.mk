@@ -26,7 +26,7 @@ ci-function: $(CI_LEVELS:%=ci-function-%)
 
 .PHONY: $(CI_LEVELS:%=ci-function-%)
 $(CI_LEVELS:%=ci-function-%): ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/$*
 
 # Constraints and taps before routing. Only civet_conv is placed in CI. The
 # other levels are judged on synthesized netlists.

@@ -19,7 +19,8 @@ signoff-civet_aie: views
 # The project's own targets on the final databases and sign-off's
 # parasitics
 own-checks: $(SIGNOFF_LEVELS:%=own-checks-%) check-channels
+	$(MAKE) --no-print-directory -k flat-timing ir-sum
 
 $(SIGNOFF_LEVELS:%=own-checks-%): own-checks-%:
 	$(MAKE) --no-print-directory -k check-floorplan-$* check-cells-$* check-clock-slew-$* \
-		scan-shift-$* four-state-$*
+		scan-shift-$* four-state-$* clock-report-$*

@@ -74,3 +74,10 @@ scheme = "static"
 from = ["scan_en"]
 modes = ["func"]
 reason = "scan_en is held at 0 in functional operation and changes only between shift and capture, with the clocks stopped."
+
+# Unread inputs
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "The configuration link carries 32-bit data for every partition, and the contour's registers (T, W and L) are at most 16 bits wide."

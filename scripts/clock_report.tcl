@@ -1,0 +1,240 @@
+# Clock tree of one level at one corner in functional mode
+
+source [file join [file dirname [info script]] check_common.tcl]
+suppress_message STA 1212
+
+set level [setting CLOCK_LEVEL]
+set corner [setting CLOCK_CORNER]
+set out [setting CLOCK_OUT]
+set partitions [expr {[info exists ::env(CLOCK_PARTITIONS)] ? $::env(CLOCK_PARTITIONS) : ""}]
+set transition_limit 70.0
+file mkdir $out
+
+switch $corner {
+  SS { set view slow }
+  FF { set view fast }
+  default { cannot_run "CLOCK_CORNER is $corner, and only SS and FF are reported" }
+}
+
+proc required {file what} {
+  if {![file readable $file]} {
+    cannot_run "cannot read $what $file"
+  }
+  return $file
+}
+
+# Layout and parasitics from sign-off, whose database must still be the final one
+set signoff [setting CLOCK_SIGNOFF]/$level
+set sdc [required constraints/$level.sdc "the constraints"]
+set channel [open [required $signoff/report.json "the sign-off report"]]
+set databases [regexp -all -inline {"([^"]+\.odb)": "([0-9a-f]{64})"} [read $channel]]
+close $channel
+if {[llength $databases] == 0} {
+  cannot_run "$signoff/report.json names no database among its inputs"
+}
+foreach {match database hash} $databases {
+  if {[lindex [exec sha256sum [required $database "the database that sign-off read"]] 0] ne $hash} {
+    cannot_run "$database has changed since sign-off read it"
+  }
+}
+set spef [required $signoff/parasitics/$corner.spef "the $corner parasitics"]
+set database $signoff/layout/final.odb
+if {![file readable $database]} {
+  set database [required build/$level/results/asap7/$level/base/6_final.odb "the final database"]
+}
+note "$level $corner: $database, $spef"
+
+# Libraries of the corner, in the flavours that the layout uses
+if {[catch {read_db $database} message]} {
+  cannot_run "cannot read $database: $message"
+}
+set masters [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { [$inst getMaster] getName }]]
+set flavours {RVT}
+foreach {ending flavour} {L LVT SL SLVT SRAM SRAM} {
+  if {[lsearch -glob $masters *_ASAP7_75t_$ending] >= 0} {
+    lappend flavours $flavour
+  }
+}
+set library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach flavour $flavours {
+  foreach {part ending} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+    read_liberty [required $library/asap7sc7p5t_${part}_${flavour}_${corner}_nldm_$ending "the kit's Liberty"]
+  }
+}
+foreach sram [lsearch -all -inline -glob $masters fakeram*] {
+  read_liberty [required $library/$sram.lib "the SRAM view"]
+}
+foreach partition $partitions {
+  if {$partition in $masters} {
+    read_liberty [required build/views/${partition}_$view.lib "the partition view"]
+  }
+}
+
+# Sign-off writes a SPEF divider of | when its flat names hold slashes, and
+# reads the file with that divider
+set channel [open $spef]
+set divider /
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+    break
+  }
+}
+close $channel
+sta::set_path_divider $divider
+if {[catch {read_spef $spef} message]} {
+  cannot_run "cannot read $spef: $message"
+}
+sta::set_path_divider /
+
+# Every driver with loads needs its parasitics, as in sign-off. The tree's
+# dummy loads drive nothing.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {[regexp -all {Found \d+} $annotation] != 2} {
+  cannot_run "cannot read report_parasitic_annotation"
+}
+set missing {}
+foreach line [split $annotation \n] {
+  if {![string match " *" $line]} {
+    continue
+  }
+  set pin [sta::find_pin [string trim $line]]
+  if {$pin ne "NULL" && ([$pin net] eq "NULL" || [llength [get_pins -of_objects [$pin net]]] < 2)} {
+    continue
+  }
+  lappend missing [string trim $line]
+}
+if {[llength $missing] > 0} {
+  cannot_run "[llength $missing] loaded drivers lack parasitics in $spef, such as [join [lrange $missing 0 4] {, }]"
+}
+
+set ::clock_tree_built 1
+if {[catch {read_sdc $sdc} message]} {
+  cannot_run "cannot read $sdc: $message"
+}
+set_propagated_clock [all_clocks]
+sta::set_analysis_type_cmd on_chip_variation
+
+# Skew as the timer reports it
+set skews {}
+foreach check {setup hold} {
+  sta::redirect_string_begin
+  report_clock_skew -$check -digits 2
+  set text [sta::redirect_string_end]
+  set channel [open $out/skew_$check.rpt w]
+  puts $channel $text
+  close $channel
+  set clock ""
+  foreach line [split $text \n] {
+    if {[regexp {^Clock (\S+)$} $line -> clock]} {
+      continue
+    }
+    if {[regexp "^\\s*(-?\[\\d.\]+) $check skew\$" $line -> skew]} {
+      if {$clock eq ""} {
+        cannot_run "cannot read report_clock_skew: a $check skew belongs to no clock"
+      }
+      dict set skews $clock $check $skew
+      set clock ""
+    }
+  }
+}
+dict for {clock checks} $skews {
+  if {[dict size $checks] != 2} {
+    cannot_run "cannot read both skews of $clock from report_clock_skew"
+  }
+}
+if {[dict size $skews] == 0} {
+  cannot_run "report_clock_skew names no clock"
+}
+
+# Insertion at the clock pins of registers, SRAMs and partitions: the
+# earliest arrival, the mean over the pins of each one's early and late
+# arrival (as for the port budgets), and the latest arrival
+set groups {register {} sram {} partition {}}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match ICG* $cell] || [string match fakeram* $cell]} {
+    continue
+  }
+  dict lappend groups register $pin
+}
+foreach instance [get_cells -hierarchical *] {
+  set cell [get_property $instance ref_name]
+  if {[string match fakeram* $cell]} {
+    set group sram
+  } elseif {$cell in $partitions} {
+    set group partition
+  } else {
+    continue
+  }
+  foreach pin [get_pins -of_objects $instance] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+      dict lappend groups $group $pin
+    }
+  }
+}
+if {[llength [dict get $groups register]] == 0} {
+  cannot_run "no register clock pin is clocked"
+}
+
+set insertion {}
+dict for {group pins} $groups {
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set early Inf
+  set late -Inf
+  set sum 0.0
+  foreach pin $pins {
+    set minimum [get_property $pin arrival_min_rise]
+    set maximum [get_property $pin arrival_max_rise]
+    if {![string is double -strict $minimum] || ![string is double -strict $maximum]} {
+      cannot_run "no clock arrival at [get_full_name $pin]"
+    }
+    set early [expr {min($early, $minimum)}]
+    set late [expr {max($late, $maximum)}]
+    set sum [expr {$sum + ($minimum + $maximum) / 2.0}]
+  }
+  dict set insertion $group [list [llength $pins] $early [expr {$sum / [llength $pins]}] $late]
+}
+
+# Worst transition at any pin that a clock reaches, tree and gates included
+set worst 0.0
+set where none
+set count 0
+foreach pin [get_pins -hierarchical *] {
+  if {[llength [get_property $pin clocks]] == 0} {
+    continue
+  }
+  incr count
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst} {
+    set worst $slew
+    set where [get_full_name $pin]
+  }
+}
+if {$count == 0} {
+  cannot_run "no clock reaches a pin"
+}
+
+# Summary
+set words {}
+dict for {clock checks} $skews {
+  lappend words [format "%s skew %.2f ps setup, %.2f ps hold" $clock [dict get $checks setup] [dict get $checks hold]]
+}
+dict for {group figures} $insertion {
+  lassign $figures pins early mean late
+  lappend words [format "insertion at %d %s pins %.1f/%.1f/%.1f ps min/mean/max" $pins $group $early $mean $late]
+}
+lappend words [format "worst clock transition %.1f ps at %s" $worst $where]
+set summary "$level $corner func: [join $words {; }]"
+set channel [open $out/summary.txt w]
+puts $channel $summary
+close $channel
+puts "CLOCK  $summary"
+
+result clock_report/$level/$corner/transition [expr {$worst <= $transition_limit}] \
+  [format "worst clock transition %.1f ps over %d pins (at most %.0f)" $worst $count $transition_limit]
+
+finish
