@@ -334,6 +334,18 @@ clk period from the top's pin (700 ps of it inside a partition) with no
 hold check. reg_req and the resets are bounded the same way, and reg_ack
 and reg_rdata by a maximum delay of one clk period to the pin.
 
+These bounds ignore clock latency, so at the top their input and output
+delays are taken at the ideal clock edge. Taken at the registers' mean
+arrival, as the port budgets are, they would add the tree's latency to the
+bound (about 600 ps at the top). The partitions' files still take scan_en
+at the mean arrival, which costs civet_conv 34 ps of its 700 ps, and follow
+the top at their next build.
+
+The specification's 70 ps clock transition is not judged by sign-off, whose
+clock check holds clock pins to 60 ps at the typical corner. The project's
+own checks judge it at SS and FF (``make check-clock-slew-LEVEL`` and
+``make clock-report-LEVEL``).
+
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -398,6 +410,38 @@ synchronizer. SDFH has only QN, so every chain inverts at each flop. The
 partitions have four chains in clk; the top has chains 20 and 21 in clk and
 22 and 23 in strm_clk.
 
+Clock trees
+-----------
+
+Each level's tree is built for a transition of 45 ps with the clock wires
+estimated on M5, whose resistance is a third of the platform's clock
+estimate. The tree builder would put the SRAMs on a tree of their own and
+clock them well ahead of the registers, so their clock pins are taken off
+the clock net before the tree is built. Each SRAM then gets a buffer of its
+own, fed from the net above the nearest leaf buffer of the ungated
+register tree (``flow/lib/clock.tcl``). The feed is traced back through
+buffers to the root, so that an SRAM never hangs behind a clock gate.
+
+The top's tree is balanced against the partitions' insertion delays, which
+their views give as clock tree path arcs (187 to 318 ps for civet_conv at
+SS). The partitions' flops still end up clocked up to about 100 ps before
+the top's, so the top's repair may add hold buffers up to 60% of its
+instances instead of the resizer's default of 20%.
+
+Tracks and pins
+---------------
+
+The SRAM views put their M4 pins on a 48 nm grid that starts 12 nm above
+the macro's edge. Placed on the row grid, the tile banks' pins lay between
+the M4 tracks, and the router found no path to some of them. Each SRAM is
+therefore moved down, or up at the core's lower edge, by up to one track
+until its pins are on the tracks.
+
+The partitions stand at rows of the top that are 12 nm off the platform's
+M4 grid, since the full-height contour partition fixes them. The top
+therefore moves its M4 tracks up by 12 nm (``flow/civet_aie/tracks.tcl``),
+and every partition pin is then on a track in all four orientations.
+
 Flow
 ----
 
@@ -414,13 +458,20 @@ Flow
    * - views
      - each partition's LEF and its slow, typical and fast Liberty, one
        corner a session, in ``build/views``
-   * - cts-LEVEL, route-LEVEL, final-LEVEL
-     - the later stages (not run yet)
+   * - cts-LEVEL, grt-LEVEL, route-LEVEL, final-LEVEL
+     - the later stages, with the settings of ``flow/late/LEVEL.mk``, which
+       rerun only these stages when they change
+   * - signoff-LEVEL, signoff
+     - the level built to GDS and its full ``signoff run``; ``signoff``
+       takes every level, partitions first, then the project's own checks
+   * - own-checks
+     - utilization, channels, cells, clock transition, scan shift, four-state
+       reset, clock reports, flat timing and the IR sum over the levels
    * - ci-place
      - civet_conv through global placement with the flow's checks, in
        about 9.5 minutes
    * - pictures
-     - the placed layout pictures in ``runs/``
+     - the placed and routed layout pictures in ``runs/``
 
 The flow's own checks stop the make target. After the floorplan, the SDC is
 read again with every object lookup held to match something, and

@@ -24,3 +24,25 @@ own-checks: $(SIGNOFF_LEVELS:%=own-checks-%) check-channels
 $(SIGNOFF_LEVELS:%=own-checks-%): own-checks-%:
 	$(MAKE) --no-print-directory -k check-floorplan-$* check-cells-$* check-clock-slew-$* \
 		scan-shift-$* four-state-$* clock-report-$*
+
+# Hand-off views of every level: GDS, LEF, Liberty for each corner, netlist,
+# SPEF and SDC, in build/handoff/LEVEL. The partitions' LEF and Liberty are
+# the views that the top is built on; the top's are written the same way.
+HANDOFF = build/handoff
+$(eval $(call view_rules,civet_aie,6_final,$(HANDOFF)/civet_aie,late_flow))
+
+handoff_views_civet_conv = $(addprefix $(VIEWS)/civet_conv,.lef _slow.lib _typical.lib _fast.lib)
+handoff_views_civet_contour = $(addprefix $(VIEWS)/civet_contour,.lef _slow.lib _typical.lib _fast.lib)
+handoff_views_civet_aie = $(addprefix $(HANDOFF)/civet_aie/civet_aie,.lef _slow.lib _typical.lib _fast.lib)
+
+.PHONY: handoff $(SIGNOFF_LEVELS:%=handoff-%)
+handoff: $(SIGNOFF_LEVELS:%=handoff-%)
+
+$(SIGNOFF_LEVELS:%=handoff-%): handoff-%: final-%
+	$(MAKE) --no-print-directory $(handoff_views_$*)
+	mkdir -p $(HANDOFF)/$*
+	cp $(call results,$*)/6_final.gds $(HANDOFF)/$*/$*.gds
+	cp $(call results,$*)/6_final.v $(HANDOFF)/$*/$*.v
+	cp $(call results,$*)/6_final.spef $(HANDOFF)/$*/$*.spef
+	cp constraints/$*.sdc constraints/$*_shift.sdc $(HANDOFF)/$*/
+	$(if $(filter civet_aie,$*),,cp $(handoff_views_$*) $(HANDOFF)/$*/)
