@@ -1,12 +1,15 @@
 Runs
 ====
 
-Every run below was made with ``NUM_CORES=8`` on the flow in this
-repository at the time. Timing is at SS (0.63 V, 100 C) with ideal clocks,
-5% OCV, 10% on the SRAMs and 28 ps of setup uncertainty, as the placement
-reports give it. Hold is at FF with 5 ps, before any hold repair. Area is
-the standard-cell area, SRAMs and partitions left out. No run has been
-routed yet, so there is no DRC count.
+Every run below was made on the flow in this repository at the time, with
+``NUM_CORES=8`` unless a record says otherwise. Up to placement, timing is
+the flow's at SS (0.63 V, 100 C) with ideal clocks, 5% OCV, 10% on the
+SRAMs and 28 ps of setup uncertainty, and hold is at FF with 5 ps before
+any hold repair. From the clock tree on, the flow's figures use propagated
+clocks and estimated or extracted parasitics. Rows marked sign-off give
+``signoff run``'s own figures: setup at SS and hold at FF, worst over both
+modes. Area is the standard-cell area, SRAMs and partitions left out. DRC
+is the router's violation count, then sign-off's drc check.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +21,7 @@ routed yet, so there is no DRC count.
      - WNS (ps)
      - TNS (ps)
      - hold (ps)
-     - placement overflow
+     - overflow (placement, or global route edges)
      - DRC
      - area (um2)
    * - first synthesis
@@ -121,6 +124,66 @@ routed yet, so there is no DRC count.
      - 0.10
      - not routed
      - 2,123
+   * - first pass, stock SRAM rows
+     - civet_conv
+     - 27,156
+     - detailed routing, stopped (DRT-0255)
+     - +1.6 (global route)
+     - 0
+     - repaired
+     - 0
+     - stopped
+     - not measured
+   * - first pass, SRAM pins on M4 tracks
+     - civet_conv
+     - 27,156
+     - GDS, sign-off
+     - -34.1 (sign-off)
+     - -13,900
+     - -4.1
+     - 0
+     - 0, pass
+     - 4,194
+   * - first pass, new RTL
+     - civet_contour
+     - 20,779
+     - global routing, stopped (GRT-0116)
+     - not reached
+     -
+     -
+     - 44 edges
+     - not routed
+     - not measured
+   * - first pass, 15% routing reserve
+     - civet_contour
+     - 20,779
+     - GDS, sign-off
+     - +42.6 (sign-off)
+     - 0
+     - +5.4
+     - 0
+     - 0, pass
+     - 3,326
+   * - first pass on the routed views
+     - civet_aie
+     - top only
+     - clock tree, stopped (RSZ-0060)
+     - -200.8
+     - -85,000
+     - -33.1
+     -
+     - not routed
+     -
+   * - asynchronous bounds from the ideal edge
+     - civet_aie
+     - top only
+     - global routing, stopped (DRT-0073)
+     - +1.2 (tree)
+     - 0
+     - +9.7
+     -
+     - not routed
+     -
 
 Records:
 
@@ -132,3 +195,8 @@ Records:
 - ``civet_aie_placement.rst``: the top on the placed partitions' abstracts,
   why its global placement diverged, and its placement in channel fences.
 - ``flow_checks.rst``: each flow check seen to fail on a damaged input.
+- ``partitions_first_pass.rst``: both partitions to GDS and sign-off, the
+  SRAM clock buffers, the off-track SRAM pins and the contour's routing
+  reserve.
+- ``civet_aie_first_pass.rst``: the top to GDS on the routed partitions'
+  views, its asynchronous bounds and its M4 tracks.

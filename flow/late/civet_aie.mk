@@ -7,3 +7,8 @@ include $(CIVET_LATE)common.mk
 # that keeps the scan enable a tree, and a larger allowance of buffers
 export POST_CTS_TCL = $(CIVET_LATE)civet_aie_post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(CIVET_LATE)civet_aie_pre_grt.tcl
+
+# Global routing goes on to detailed routing when a few gcells still
+# overflow at the stream ends, where the detailed router has more room than
+# the global router's estimate; any violation it leaves is reported.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -1,3 +1,10 @@
 # civet_aie before global routing: the top's repair settings
 source $::env(CIVET_ROOT)/flow/late/civet_aie_repair.tcl
 source $::env(CIVET_ROOT)/flow/civet_aie/pre_resize.tcl
+
+# Global routing capacity. With the stock 25% reserve, 1,473 gcells
+# overflowed by one to three tracks where each half of the stream fans in
+# from its 40 um of pins to its 12 um channel, on M6 over the partitions
+# and M2 to M5 in the channels. A 10% reserve leaves the detailed router
+# the rest.
+set_global_routing_layer_adjustment M2-M7 0.10

@@ -21,31 +21,47 @@ cells in its four 12 um channels.
 
 ## Status
 
-The design is not signed off. RTL, testbench, constraints and flow exist for
-all three levels, and every level is placed on its designed floorplan with
-setup met at SS. No level has a clock tree, routing or GDS yet, so the full
-`signoff run` has not been made and the base and ECO revisions are not
-delivered. The open items are in `signoff/pending` and below.
+The design is not signed off. Both partitions are routed to GDS and have
+had a full `signoff run`: DRC, LVS, equivalence, crossings, power, IR drop,
+gate-level simulation and coverage pass, and both fail on slews at SS,
+civet_conv also on one 4 ps hold miss and its scan-enable bound. The top
+is built on their views through the clock tree and stopped in global
+routing with overflow at the stream ends (`runs/civet_aie_first_pass.rst`).
+The RTL is frozen (below). The open items are in
+`signoff/pending` and at the end of this page, and the base and ECO
+revisions are not delivered.
+
+![civet_conv routed](runs/civet_conv_routed.png)
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS | 0.943 ns | placed WNS +141.4 ps (civet_conv), +145.5 ps (civet_contour), +78.2 ps (civet_aie, clk), ideal clocks | placement runs in `runs/`, 5ecd3e6, 5bde34c, 280a433 |
-| stream clock at SS | 1.000 ns | placed WNS +186.8 ps | top placement, 280a433 |
-| site latency x lanes | at most 88,000 | 21,263 x 4 = 85,052 | bench `test=workload`, b7a01b3 |
+| core clock at SS | 0.943 ns | sign-off setup -34.1 ps (civet_conv, scan_en bound only), +42.6 ps (civet_contour); the top after its tree +3.2 ps (flow, estimated parasitics) | partition sign-off runs, af2b2c4 (`runs/partitions_first_pass.rst`) |
+| hold at FF | 0 ps | -4.1 ps (civet_conv, one SRAM input), +5.4 ps (civet_contour); the top after its tree +9.8 ps (flow) | as above |
+| stream clock at SS | 1.000 ns | not measured after placement (+192.0 ps there) | |
+| site latency x lanes | at most 88,000 | 21,265 x 4 = 85,060 | bench `test=workload`, cf2cc8d |
 | sizing parameter P | 3 to 5 | 4 | |
-| cells | 23,000 conv, 19,000 contour, 10,000 top | 27,161, 20,480, 7,687 at synthesis | final-RTL synthesis, 5ecd3e6, 5bde34c, 280a433 |
-| cells as placed | about 121,000 | 136,811 at synthesis (four conv copies) | as above |
+| cells | 23,000 conv, 19,000 contour, 10,000 top | 27,156, 20,779, 7,817 at synthesis | sign-off `synth_cells`, af2b2c4 |
 | SRAMs | 24 | 24 | |
-| utilization (routed) | 52% conv, 54% contour | 38.5% and 49.7% at placement | not routed |
+| utilization (routed, specification's definition) | 52% conv, 54% contour | 41.4% and 53.5% | `make check-floorplan-LEVEL`, af2b2c4 |
 | top channel width | at most 12 um | 11.988 um (cw, ce), 11.880 um (hw, he) | `make check-channels`, 280a433 |
-| max transition | 140 ps data, 70 ps clock | no violation at placement, no clock tree yet | top placement, 280a433 |
-| SLVT share | at most 25% of cells | 0% (the flow loads LVT and RVT only) | flow settings |
-| hold-buffer area | under 10% of cell area | not measured, no hold repair yet | |
-| static IR drop | 3% per rail (1% per partition, 2% top) | not measured | |
-| sign-off | SIGNOFF PASS at every level | lock, design, bench and mutants pass at every level, coverage at the top; `--early` is PARTIAL with no failure at every level | CI and `--early` runs on the placed databases, this commit |
+| max transition | 140 ps data, 70 ps clock | data: 88 pins (civet_conv) and 22 pins (civet_contour) over at SS; clock: 122.8 ps and 85.6 ps at SS, at the SRAM clock buffers | sign-off electrical, `make clock-report-LEVEL`, af2b2c4 |
+| SLVT share | at most 25% of cells | 0% at every level (the flow loads LVT and RVT only) | `make check-cells-LEVEL` |
+| hold-buffer area | under 10% of cell area | 2.65% (civet_conv), 1.87% (civet_contour); the top after its tree +9.8 ps (flow)BUF | `make check-cells-LEVEL`, af2b2c4 |
+| static IR drop | 3% per rail (1% per partition, 2% top) | 0.82% (civet_conv), 0.58% (civet_contour), fed at the landing points; the top not measured | partition sign-off runs |
+| scan | every flop on a chain, four chains per partition, 24 at the top | 100% of 3,423 and 3,679 flops on 4 chains each; shift simulation passes on the final netlists | `make scan-shift-LEVEL` |
+| coverage | 90% of lines and branches | 100%/100% (civet_conv), 99.6%/99.6% (civet_contour), 99.6%/99.6% (civet_aie) | sign-off coverage |
+| sign-off | SIGNOFF PASS at every level | civet_conv FAIL (slack, electrical), civet_contour FAIL (electrical); civet_aie not run | `runs/signoff.csv` |
 
-The testbench passes all nine runs against the reference model. Mutants catch
-26 of 30 drawn over all modules and 17 of 20 in control logic at the top.
+The testbench passes all twelve runs against the reference model. Mutants
+catch 27 of 30 drawn over all modules and 18 of 20 in control logic at the
+top, in the CI run of this commit's bench.
+
+### RTL freeze
+
+The RTL is frozen at commit cf2cc8d, which carries the fixes of the second
+review (DR-12 to DR-15). Every later RTL change names in its commit message
+the report, review finding or failing test that calls for it. From the
+freeze on, CI also runs the coverage check at every level.
 
 ## Build and test
 
@@ -54,7 +70,7 @@ is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at every level, the
+It runs `signoff run --only lock,design,bench,coverage,mutants` at every level, the
 flow through global placement of civet_conv with the flow's own checks, the
 `signoff run --early` constraint and tap checks on every level, and the
 floorplan and scan check on the placed partition. It takes about 15 to 20
@@ -62,22 +78,32 @@ minutes on eight cores.
 
 The flow is driven by make, one stage at a time per level:
 
-    make place-civet_conv place-civet_contour   # partitions, under build/LEVEL
+    make final-civet_conv final-civet_contour   # partitions to GDS, under build/LEVEL
     make views                                  # their LEF and Liberty for the top
-    make place-civet_aie                        # the top on those views
+    make final-civet_aie                        # the top on those views
     make pictures                               # layout pictures in runs/
+    make handoff                                # GDS, LEF, Liberty, netlist, SPEF, SDC
+    make signoff                                # all of it, sign-off and the own checks
 
-A stage reruns when the content of its inputs changes. `build/` may be a
-link to a cache folder.
+`make signoff` rebuilds every level from a clean checkout, runs `signoff
+run` on the partitions and then the top, and then the project's own
+checks: utilization, channel width, SLVT share, hold-buffer area, clock
+transition and clock reports, scan shift simulation through every chain,
+the four-state reset simulation (Icarus), flat timing across the levels
+and the IR drop summed over them. It runs outside CI and takes about three
+hours on eight cores. A stage reruns when the content of its inputs
+changes. `build/` may be a link to a cache folder.
 
 ## Tools
 
 | tool | used for |
 |---|---|
 | signoff 1.6d (the machine's sign-off command) | every sign-off check, configured in `signoff/` |
-| OpenROAD-flow-scripts with the asap7 platform, in `$FLOW_HOME` | synthesis, floorplan, placement and views |
+| OpenROAD-flow-scripts with the asap7 platform, in `$FLOW_HOME` | synthesis to GDS and the partitions' views |
+| OpenSTA (`sta`) | flat timing across the levels |
 | OpenROAD and Yosys with read_slang | flow steps and the project's own checks |
-| Verilator 5 | testbench and reference model |
+| Verilator 5 | testbench, reference model and scan shift simulation |
+| Icarus Verilog 13 | four-state reset simulation (`make four-state-LEVEL`) |
 | KLayout | layout pictures |
 | Python 3 with NumPy | the model's independent cross-check (`model/check`) |
 | GNU make, bash, perl | the Makefile and CI |
@@ -101,16 +127,30 @@ absent.
 
 ## Open items
 
-- Clock trees, routing, GDS and the full sign-off run at every level.
-- Scan shift simulation through every chain, the four-state reset
-  simulation, flat timing and the measured targets (utilization on the
-  routed database, clock transition, hold-buffer area, IR drop).
-- civet_contour places at 49.7%, above the placement window, because its
-  width is fixed by its facing stores and the die height by the convolution
-  partitions.
-- The requirements' cell estimates are exceeded by civet_conv (27,161
-  against 23,000) and the contour (20,480 against 19,000), and the top is
-  below them (7,687 against 10,000). P stays at 4 because P = 3 leaves
-  under 20 cycles of latency margin, so the specification now plans the
-  synthesized sizes.
+- civet_aie is built on the routed partitions' views through the clock
+  tree, and global routing still overflows where each half of the stream
+  fans in from its pins to its channel. Its detailed routing, GDS and
+  sign-off run were not reached in this pass, so the top's timing, IR
+  drop, flat timing and the IR sum over the levels are not measured.
+- The partitions miss sign-off on slews at SS (88 and 22 pins), civet_conv
+  also on its scan-enable bound (-34.1 ps, an SDC fault that the top has
+  already dropped) and on one hold path (-4.1 ps), and on two unbuffered
+  scan outputs. These call for a partition rebuild with the corrected SDC,
+  a slew margin in repair after global routing and a port buffer after scan
+  stitching, or for an ECO round on the routed databases.
+- The SRAM clock buffers stand at the SRAM pins and reach 122.8 ps
+  (civet_conv) and 85.6 ps (civet_contour) of transition at SS, over the
+  70 ps limit. They belong next to the leaf buffer that feeds them.
+- civet_conv ends at 41.4% utilization against 52%, because its outline is
+  larger than its cells need.
+- The requirements' cell estimates are exceeded by civet_conv (27,156
+  against 23,000) and the contour (20,779 against 19,000), and the top is
+  below them. P stays at 4 because P = 3 leaves under 20 cycles of latency
+  margin, so the specification plans the synthesized sizes.
+- The flow's scan stitching guards chain ends by a name match on
+  ``stage1``, which also matches the stream stage flops. The scan shift
+  check would catch a chain that ends on a synchronizer's first stage.
+- Mutants 18 (an index bit that Verilator truncates), 23 (a clock gate's
+  test enable, seen only in power or shift), 26, 92 and 96 (equivalent at
+  the block's ports) survive; no test can kill them as the bench stands.
 - The ECO stepping has not started.
