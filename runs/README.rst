@@ -166,7 +166,7 @@ is the router's violation count, then sign-off's drc check.
      - 3,326
    * - first pass on the routed views
      - civet_aie
-     - top only
+     - 7,817 (top only)
      - clock tree, stopped (RSZ-0060)
      - -200.8
      - -85,000
@@ -176,12 +176,22 @@ is the router's violation count, then sign-off's drc check.
      -
    * - asynchronous bounds from the ideal edge
      - civet_aie
-     - top only
+     - 7,817 (top only)
      - global routing, stopped (DRT-0073)
      - +1.2 (tree)
      - 0
      - +9.7
      -
+     - not routed
+     -
+   * - 10% layer reserve, overflow allowed
+     - civet_aie
+     - 7,817 (top only)
+     - global routing, not finished in this pass
+     - +3.2 (tree)
+     - 0
+     - +9.8
+     - 126 edges after 25 iterations
      - not routed
      -
 

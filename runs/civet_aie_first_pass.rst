@@ -68,9 +68,43 @@ Global routing overflowed where each half of the stream fans in from its
        bbox = (138.5100, 208.0500) - (139.0800, 208.6200) on Layer -
 
 With the platform's 25% layer reserve 1,473 gcells overflowed after ten
-extra iterations. A 10% reserve left 315 after five and 195 after ten, all
-at the four stream ends. Global routing is now allowed to end with such
-overflow and hand it to the detailed router. The lasting fix belongs to
-the floorplan: the stream pins of each half spread over no more than the
-channel's own width on M5 and M7, or stage 1 placed across the partition
-edge on M6.
+extra iterations. A 10% reserve left 315 after five, 195 after ten, 156
+after fifteen and 126 after twenty-five, all at the four stream ends:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_ce_stream_stage1\/data_clk
+   [INFO GRT-0102] Start extra iteration 1/30
+
+The router then dropped the double-spacing rule of a stream clock net and
+began another thirty iterations, and each round took 40 to 90 s. Global
+routing is now allowed to end with such overflow and hand it to the
+detailed router, but this pass ended before global routing finished, so
+the top has no routed database, GDS or sign-off run yet. The lasting fix
+belongs to the floorplan: the stream pins of each half spread over no more
+than the channel's own width on M5 and M7, or stage 1 placed across the
+partition edge on M6, so that the fan-in does not compete for the few
+tracks at the channel's mouth.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps)
+     - other
+   * - placement (flow, ideal clocks)
+     - +1.7 (scan_out[2] port budget), strm_clk +192.0
+     - -6.3
+     - 16,443 cells, 26.5% of the core less the partitions
+   * - clock tree and repair (flow, estimated parasitics)
+     - +3.2
+     - +9.8
+     - 4,090 hold buffers, 7,817 cells at synthesis
+   * - global routing
+     - not reached
+     -
+     - 126 gcells overflowing after 25 iterations

@@ -25,8 +25,9 @@ The design is not signed off. Both partitions are routed to GDS and have
 had a full `signoff run`: DRC, LVS, equivalence, crossings, power, IR drop,
 gate-level simulation and coverage pass, and both fail on slews at SS,
 civet_conv also on one 4 ps hold miss and its scan-enable bound. The top
-is built on their views through the clock tree and stopped in global
-routing with overflow at the stream ends (`runs/civet_aie_first_pass.rst`).
+is built on their views through the clock tree, and its global routing
+still overflowed at the stream ends when this pass ended, so it has no
+routed database, GDS or sign-off run yet (`runs/civet_aie_first_pass.rst`).
 The RTL is frozen (below). The open items are in
 `signoff/pending` and at the end of this page, and the base and ECO
 revisions are not delivered.
