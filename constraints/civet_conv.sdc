@@ -56,7 +56,8 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # scan_en is left free so that the gated array registers stay clocked and
 # the shift paths get hold repair. It is static in functional operation and
 # switches only between shift and capture, so it is bounded like an
-# asynchronous input instead of timed against clk.
-set_input_delay {*}$outside 0 [get_ports scan_en]
+# asynchronous input instead of timed against clk. The bound ignores clock
+# latency, so its input delay is taken at the ideal edge.
+set_input_delay -clock clk 0 [get_ports scan_en]
 set_max_delay 700 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]

@@ -9,3 +9,8 @@ export PRE_CTS_TCL = $(CIVET_LIB)/pre_cts.tcl
 # been read again with the tree built.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CIVET_LIB)/post_cts.tcl
+
+# Repair after global routing aims 20% under the slew limit. Without the
+# margin 88 pins of civet_conv and 22 of civet_contour ended over 140 ps
+# at SS with sign-off's extraction.
+export SLEW_MARGIN = 20

@@ -133,7 +133,7 @@ proc civet_scan_stitch {clock chains edge} {
       lappend members [lindex $entry 0]
     }
     set order [civet_scan_loop $members $edge]
-    if {[string match *stage1* [[lindex $order end] getName]]} {
+    if {[regexp {(^|/)stage1(\$\S*)?$} [[lindex $order end] getName]]} {
       set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
     }
 
