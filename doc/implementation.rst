@@ -337,9 +337,9 @@ and reg_rdata by a maximum delay of one clk period to the pin.
 These bounds ignore clock latency, so at the top their input and output
 delays are taken at the ideal clock edge. Taken at the registers' mean
 arrival, as the port budgets are, they would add the tree's latency to the
-bound (about 600 ps at the top). The partitions' files still take scan_en
-at the mean arrival, which costs civet_conv 34 ps of its 700 ps, and follow
-the top at their next build.
+bound (about 600 ps at the top). The partitions' files take scan_en the
+same way. Their first build took it at the mean arrival, which cost
+civet_conv 34 ps of its 700 ps.
 
 The specification's 70 ps clock transition is not judged by sign-off, whose
 clock check holds clock pins to 60 ps at the typical corner. The project's
@@ -418,9 +418,13 @@ estimated on M5, whose resistance is a third of the platform's clock
 estimate. The tree builder would put the SRAMs on a tree of their own and
 clock them well ahead of the registers, so their clock pins are taken off
 the clock net before the tree is built. Each SRAM then gets a buffer of its
-own, fed from the net above the nearest leaf buffer of the ungated
-register tree (``flow/lib/clock.tcl``). The feed is traced back through
-buffers to the root, so that an SRAM never hangs behind a clock gate.
+own beside the nearest leaf buffer of the ungated register tree, fed from
+the same net, and the buffer drives the wire to the SRAM
+(``flow/lib/clock.tcl``). The feed is traced back through buffers to the
+root, so that an SRAM never hangs behind a clock gate. In the partitions'
+first build the buffers stood at the SRAM pins, and the long wire from the
+upper tree gave them 123 ps (civet_conv) and 86 ps (civet_contour) of
+transition at SS.
 
 The top's tree is balanced against the partitions' insertion delays, which
 their views give as clock tree path arcs (187 to 318 ps for civet_conv at

@@ -136,21 +136,24 @@ absent.
 - The partitions miss sign-off on slews at SS (88 and 22 pins), civet_conv
   also on its scan-enable bound (-34.1 ps, an SDC fault that the top has
   already dropped) and on one hold path (-4.1 ps), and on two unbuffered
-  scan outputs. These call for a partition rebuild with the corrected SDC,
-  a slew margin in repair after global routing and a port buffer after scan
-  stitching, or for an ECO round on the routed databases.
-- The SRAM clock buffers stand at the SRAM pins and reach 122.8 ps
-  (civet_conv) and 85.6 ps (civet_contour) of transition at SS, over the
-  70 ps limit. They belong next to the leaf buffer that feeds them.
+  scan outputs. The corrected SDC and a slew margin in repair after global
+  routing are committed (ccb4372) but the partitions are not rebuilt with
+  them yet. The unbuffered scan outputs and the hold miss need a port
+  buffer after scan stitching and an ECO round on the routed databases.
+- The SRAM clock buffers of the first build stand at the SRAM pins and
+  reach 122.8 ps (civet_conv) and 85.6 ps (civet_contour) of transition at
+  SS, over the 70 ps limit. The flow now puts them beside the leaf buffer
+  that feeds them (ccb4372), not yet built.
 - civet_conv ends at 41.4% utilization against 52%, because its outline is
   larger than its cells need.
 - The requirements' cell estimates are exceeded by civet_conv (27,156
   against 23,000) and the contour (20,779 against 19,000), and the top is
   below them. P stays at 4 because P = 3 leaves under 20 cycles of latency
   margin, so the specification plans the synthesized sizes.
-- The flow's scan stitching guards chain ends by a name match on
-  ``stage1``, which also matches the stream stage flops. The scan shift
-  check would catch a chain that ends on a synchronizer's first stage.
+- The flow's scan stitching guarded chain ends by a name match on
+  ``stage1``, which also matched the stream stage flops; it now matches the
+  register's own name (ccb4372). The scan shift check catches a chain that
+  ends on a synchronizer's first stage either way.
 - Mutants 18 (an index bit that Verilator truncates), 23 (a clock gate's
   test enable, seen only in power or shift), 26, 92 and 96 (equivalent at
   the block's ports) survive; no test can kill them as the bench stands.
