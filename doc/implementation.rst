@@ -418,13 +418,15 @@ estimated on M5, whose resistance is a third of the platform's clock
 estimate. The tree builder would put the SRAMs on a tree of their own and
 clock them well ahead of the registers, so their clock pins are taken off
 the clock net before the tree is built. Each SRAM then gets a buffer of its
-own beside the nearest leaf buffer of the ungated register tree, fed from
-the same net, and the buffer drives the wire to the SRAM
-(``flow/lib/clock.tcl``). The feed is traced back through buffers to the
-root, so that an SRAM never hangs behind a clock gate. In the partitions'
-first build the buffers stood at the SRAM pins, and the long wire from the
-upper tree gave them 123 ps (civet_conv) and 86 ps (civet_contour) of
-transition at SS.
+own at its clock pin, fed from the net above the nearest leaf buffer of the
+ungated register tree (``flow/lib/clock.tcl``). The feed is traced back
+through buffers to the root, so that an SRAM never hangs behind a clock
+gate. The SRAMs' pin edges face their pin strips, where no register
+stands, so the feed runs 40 um or more and gave the buffers' inputs 123 ps
+(civet_conv) and 86 ps (civet_contour) of transition at SS. A buffer moved
+beside the leaf buffer instead was tried at the tree stage of civet_conv:
+even a BUFx24 then left 78 to 211 ps at the SRAM pins, since the long wire
+moves to the buffer's output. The branch needs repeaters.
 
 The top's tree is balanced against the partitions' insertion delays, which
 their views give as clock tree path arcs (187 to 318 ps for civet_conv at

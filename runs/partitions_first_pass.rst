@@ -140,3 +140,37 @@ structure check passes (``signoff run --only structure``).
 Not yet done on these layouts: the ECO round that would repair the slews,
 the one hold miss and the scan-enable path on the routed databases, and
 the SRAM clock buffer placement.
+
+Trial of the fixes
+------------------
+
+civet_conv was rebuilt through its tree with the partition SDC that takes
+scan_en from the ideal edge, the 20% slew margin and the SRAM clock buffers
+beside their leaf buffers (commit ccb4372, six threads). After the tree the
+flow read +114.6 ps of setup and +9.2 ps of hold, where the first pass read
++18.5 ps with scan_en the worst path. The moved SRAM buffers made matters
+worse, because the long wire moved to their outputs. With estimated
+parasitics at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - BUFx4 output
+     - BUFx12f at the SRAM pin
+     - BUFx24 at the SRAM pin
+   * - u_kernel
+     - 137.8 ps
+     - 216.7 ps
+     - 211.1 ps
+   * - u_tiles/u_ref_even
+     - 129.2 ps
+     - 140.7 ps
+     - 135.4 ps
+   * - u_tiles/u_cap_odd
+     - 91.6 ps
+     - 32.6 ps
+     - 28.1 ps
+
+The buffers are back at the SRAM pins, and the branch needs repeaters. The
+trial was stopped at global routing and is not the partitions' layout.

@@ -102,10 +102,9 @@ proc civet_nearest_leaf {x y root_name} {
   return $best
 }
 
-# Each SRAM gets a buffer beside the nearest leaf buffer, fed from the same
-# net, so that it is clocked about when the registers around it are. The
-# buffer drives the wire to the SRAM pin. Placed at the pin, it left that
-# wire to the upper tree, and its input reached 123 ps at SS.
+# Each SRAM gets a buffer next to its clock pin, fed from the net that feeds
+# the nearest leaf buffer, so that it is clocked about when the registers
+# around it are.
 proc civet_attach_sram_clocks {buffer_master detached} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
@@ -130,8 +129,7 @@ proc civet_attach_sram_clocks {buffer_master detached} {
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     $pin connect $net
-    lassign [$leaf getLocation] leaf_x leaf_y
-    $buffer setLocation $leaf_x $leaf_y
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts "civet: [$sram getName] clocked by $name from [$feed getName]"
   }

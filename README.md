@@ -140,10 +140,12 @@ absent.
   routing are committed (ccb4372) but the partitions are not rebuilt with
   them yet. The unbuffered scan outputs and the hold miss need a port
   buffer after scan stitching and an ECO round on the routed databases.
-- The SRAM clock buffers of the first build stand at the SRAM pins and
-  reach 122.8 ps (civet_conv) and 85.6 ps (civet_contour) of transition at
-  SS, over the 70 ps limit. The flow now puts them beside the leaf buffer
-  that feeds them (ccb4372), not yet built.
+- The SRAM clock buffers stand at the SRAM pins, at the end of feeds of
+  40 um or more, and their inputs reach 122.8 ps (civet_conv) and 85.6 ps
+  (civet_contour) of transition at SS, over the 70 ps limit. Moving them
+  beside the leaf buffer only moved the slow edge to the SRAM pin (78 to
+  211 ps at the tree stage, even with a BUFx24); the branch needs
+  repeaters.
 - civet_conv ends at 41.4% utilization against 52%, because its outline is
   larger than its cells need.
 - The requirements' cell estimates are exceeded by civet_conv (27,156
