@@ -148,7 +148,7 @@ civet_conv was rebuilt through its tree with the partition SDC that takes
 scan_en from the ideal edge, the 20% slew margin and the SRAM clock buffers
 beside their leaf buffers (commit ccb4372, six threads). After the tree the
 flow read +114.6 ps of setup and +9.2 ps of hold, where the first pass read
-+18.5 ps with scan_en the worst path. The moved SRAM buffers made matters
++21.0 ps with scan_en the worst path. The moved SRAM buffers made matters
 worse, because the long wire moved to their outputs. With estimated
 parasitics at SS:
 
