@@ -108,3 +108,14 @@ Figures
      - not reached
      -
      - 126 gcells overflowing after 25 iterations
+
+Scan after the tree
+-------------------
+
+``make scan-shift-civet_aie SCAN_STAGE=4_cts``, with the partitions' final
+netlists linked in, traced 24 chains over all 20,212 flops (855 to 920 in
+clk, 514 and 515 in strm_clk) and shifted a pattern through each. The
+three synchronizer first stages sit mid-chain (flop 501 of 514 on chain
+22, flops 607 and 850 of 906 on chain 20), and no chain starts or ends on
+one.
+

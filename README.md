@@ -49,7 +49,7 @@ revisions are not delivered.
 | SLVT share | at most 25% of cells | 0% at every level (the flow loads LVT and RVT only) | `make check-cells-LEVEL` |
 | hold-buffer area | under 10% of cell area | 2.65% (civet_conv), 1.87% (civet_contour); the top after its tree +9.8 ps (flow)BUF | `make check-cells-LEVEL`, af2b2c4 |
 | static IR drop | 3% per rail (1% per partition, 2% top) | 0.82% (civet_conv), 0.58% (civet_contour), fed at the landing points; the top not measured | partition sign-off runs |
-| scan | every flop on a chain, four chains per partition, 24 at the top | 100% of 3,423 and 3,679 flops on 4 chains each; shift simulation passes on the final netlists | `make scan-shift-LEVEL` |
+| scan | every flop on a chain, four chains per partition, 24 at the top | 100% of 3,423 and 3,679 flops on 4 chains each; the top 100% of 20,212 flops on 24 chains (855 to 920 flops in clk, 514 and 515 in strm_clk), none ending on a synchronizer's first stage; shift simulation passes on the partitions' final netlists and on the top after its tree linked with them | `make scan-shift-LEVEL` (the top with `SCAN_STAGE=4_cts`) |
 | coverage | 90% of lines and branches | 100%/100% (civet_conv), 99.6%/99.6% (civet_contour), 99.6%/99.6% (civet_aie) | sign-off coverage |
 | sign-off | SIGNOFF PASS at every level | civet_conv FAIL (slack, electrical), civet_contour FAIL (electrical); civet_aie not run | `runs/signoff.csv` |
 
