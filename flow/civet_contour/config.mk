@@ -32,3 +32,8 @@ export MAX_ROUTING_LAYER = M5
 # Placement
 export CIVET_SCAN_CHAINS = clk {0 1 2 3} east
 export PLACE_DENSITY = 0.62
+
+# Hold is repaired 20 ps past zero inside the partition: sign-off read a
+# 4.1 ps miss at FF after repair to 10 ps, and timing across the levels
+# reads hold inside a block a few ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 20

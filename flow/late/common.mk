@@ -3,6 +3,10 @@
 # Clock tree
 export CIVET_CLOCK_SLEW = 45
 export CIVET_SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+# Drivers and repeaters on the way from the leaf's feed to the SRAM buffer,
+# one for each CIVET_SRAM_CLOCK_SPAN um of Manhattan distance
+export CIVET_SRAM_CLOCK_DRIVER = BUFx6f_ASAP7_75t_L
+export CIVET_SRAM_CLOCK_SPAN = 40
 export PRE_CTS_TCL = $(CIVET_LIB)/pre_cts.tcl
 
 # Port budgets follow the tree, so timing is repaired only after the SDC has

@@ -102,12 +102,30 @@ proc civet_nearest_leaf {x y root_name} {
   return $best
 }
 
-# Each SRAM gets a buffer next to its clock pin, fed from the net that feeds
-# the nearest leaf buffer, so that it is clocked about when the registers
-# around it are.
+# Each SRAM is clocked from the net that feeds the nearest leaf buffer, so
+# that it is clocked about when the registers around it are. A driver next
+# to that leaf buffer takes the wire, repeaters split a long one, and a
+# buffer next to the SRAM's clock pin drives the pin (25 fF). A single
+# buffer at the pin, fed over the whole distance, left up to 122.8 ps of
+# transition at its input at SS; a single buffer at the leaf left up to
+# 211 ps at the pin.
+proc civet_clock_buffer {block master name feed x y} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
 proc civet_attach_sram_clocks {buffer_master detached} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
+  set driver [[ord::get_db] findMaster $::env(CIVET_SRAM_CLOCK_DRIVER)]
+  # Longest wire a driver takes, in database units
+  set span [expr {$::env(CIVET_SRAM_CLOCK_SPAN) * [$block getDbUnitsPerMicron]}]
   foreach pair $detached {
     lassign $pair sram_name root_name
     set sram [$block findInst $sram_name]
@@ -123,14 +141,87 @@ proc civet_attach_sram_clocks {buffer_master detached} {
       }
     }
     set name "clksram_[string map {/ _ . _} [$sram getName]]"
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block "${name}_clk"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
+    lassign [$leaf getLocation] x0 y0
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    set stages [expr {int(ceil(double($distance) / $span))}]
+    set net $feed
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set fx [expr {$x0 + ($x - $x0) * $stage / $stages}]
+      set fy [expr {$y0 + ($y - $y0) * $stage / $stages}]
+      set net [civet_clock_buffer $block $driver "${name}_r$stage" $net $fx $fy]
+    }
+    set net [civet_clock_buffer $block $master $name $net $x $y]
     $pin connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts "civet: [$sram getName] clocked by $name from [$feed getName]"
+    puts "civet: [$sram getName] clocked by $name from [$feed getName] over [expr {$distance / [$block getDbUnitsPerMicron]}] um, $stages drivers"
+    lappend ::civet_sram_chains [list $sram $name [expr {$stages > 0 ? "${name}_r0" : $name}] $feed]
   }
+  civet_balance_sram_clocks
+}
+
+# Median slow arrival (ps) at the registers' clock pins
+proc civet_register_arrival {} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [$inst getName]/CLK]
+    if {$clock_pin ne ""} {
+      lappend arrivals [get_property $clock_pin arrival_max_rise]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "civet: no register clock pins"
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+# The drivers and the pin buffer clock an SRAM later than the leaf buffer
+# clocks its registers (up to 108 ps in civet_conv with three drivers). The
+# chain's input then moves up the tree, one buffer level at a time, while
+# that brings the SRAM's clock closer to the registers' median arrival
+# (never through an inverter or a clock gate).
+proc civet_balance_sram_clocks {} {
+  if {![info exists ::civet_sram_chains]} {
+    return
+  }
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set target [civet_register_arrival]
+  foreach chain $::civet_sram_chains {
+    lassign $chain sram name first feed
+    set input [[$block findInst $first] findITerm A]
+    set pin_name "[$sram getName]/clk"
+    set late [expr {[get_property [get_pins $pin_name] arrival_max_rise] - $target}]
+    while {$late > 0} {
+      set driver [[$input getNet] getFirstOutput]
+      if {$driver eq "NULL"} break
+      set driver_master [[$driver getInst] getMaster]
+      if {![string match BUF* [$driver_master getName]]} break
+      set upper ""
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set upper [$iterm getNet]
+        }
+      }
+      if {$upper eq "" || $upper eq "NULL"} break
+      set lower [$input getNet]
+      $input disconnect
+      $input connect $upper
+      estimate_parasitics -placement
+      set moved [expr {[get_property [get_pins $pin_name] arrival_max_rise] - $target}]
+      if {abs($moved) >= abs($late)} {
+        $input disconnect
+        $input connect $lower
+        estimate_parasitics -placement
+        break
+      }
+      set late $moved
+    }
+    puts [format "civet: %s clocked %.1f ps after the registers' median (%.1f ps) from %s" \
+      [$sram getName] $late $target [[$input getNet] getName]]
+  }
+  unset ::civet_sram_chains
 }

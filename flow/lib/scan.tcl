@@ -145,14 +145,47 @@ proc civet_scan_stitch {clock chains edge} {
       $scan_input connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
-    set scan_output [$block findBTerm "scan_out\[$chain\]"]
-    set tie_net [$scan_output getNet]
-    $scan_output disconnect
-    $scan_output connect $previous
-    civet_remove_idle_ties $tie_net
+    civet_scan_output $chain $previous [lindex $order end]
+    civet_remove_idle_ties $::civet_scan_tie_net
     puts "civet: chain $chain on $clock has [llength $order] flops"
     incr band
   }
+}
+
+# The chain's end drives its scan_out port through a buffer, as every
+# output port is buffered. Ports are buffered before global placement,
+# ahead of stitching: the port buffer that the tie fed is reused, and a
+# port without one gets a new buffer next to the chain's last flop. The
+# net that fed the port before is left in ::civet_scan_tie_net.
+proc civet_scan_output {chain end_net last_flop} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port_net [$port getNet]
+  set port_buffer ""
+  if {$port_net ne "NULL"} {
+    set driver [$port_net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set port_buffer [$driver getInst]
+    }
+  }
+  if {$port_buffer ne ""} {
+    set input [$port_buffer findITerm A]
+    set ::civet_scan_tie_net [$input getNet]
+    $input disconnect
+    $input connect $end_net
+    return
+  }
+  set ::civet_scan_tie_net $port_net
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+  set net [odb::dbNet_create $block "scan_out_${chain}_port"]
+  [$buffer findITerm A] connect $end_net
+  [$buffer findITerm Y] connect $net
+  $port disconnect
+  $port connect $net
+  lassign [$last_flop getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 # The RTL ties unstitched scan outputs low. Once the chains own those
