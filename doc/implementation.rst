@@ -170,11 +170,11 @@ changes size moves the rest with it.
      - within 20 um of the centre line (he)
    * - stream in
      - N
-     - M7
-     - within 20 um of the centre of cw (255:0) and ce (511:256, valid)
+     - M3, M5, M7
+     - over the width of cw (255:0) and of ce (511:256, valid)
    * - stream out
      - S
-     - M7
+     - M3, M5, M7
      - as stream in
    * - clocks, resets, scan
      - S
@@ -182,9 +182,14 @@ changes size moves the rest with it.
      - within 8 um of the die's centre, under the contour partition
 
 The partitions route M1 to M5 only, so the top's M6 and M7 pins may stand
-over them. Each stream half lies within 20 um of its first stage at the
-north end of its channel, which is what the 450 ps from pin to stage 1
-allows.
+over them. Each stream half lies over its own channel, right above or below
+its stage at the channel's end, on the three vertical layers that the
+channel offers: on each layer two pitches apart, with the layers mixed
+along the channel, and the M5 pins clear of the channel's M5 straps
+(``flow/civet_aie/pins.tcl``). In the first pass each half was spread over
+40 um of M7, and global routing overflowed where 128 nets a side crossed
+the partition's edge on M6, the only horizontal layer that the top owns
+over a partition.
 
 civet_conv floorplan
 --------------------
@@ -417,22 +422,38 @@ Each level's tree is built for a transition of 45 ps with the clock wires
 estimated on M5, whose resistance is a third of the platform's clock
 estimate. The tree builder would put the SRAMs on a tree of their own and
 clock them well ahead of the registers, so their clock pins are taken off
-the clock net before the tree is built. Each SRAM then gets a buffer of its
-own at its clock pin, fed from the net above the nearest leaf buffer of the
-ungated register tree (``flow/lib/clock.tcl``). The feed is traced back
-through buffers to the root, so that an SRAM never hangs behind a clock
-gate. The SRAMs' pin edges face their pin strips, where no register
-stands, so the feed runs 40 um or more and gave the buffers' inputs 123 ps
-(civet_conv) and 86 ps (civet_contour) of transition at SS. A buffer moved
-beside the leaf buffer instead was tried at the tree stage of civet_conv:
-even a BUFx24 then left 78 to 211 ps at the SRAM pins, since the long wire
-moves to the buffer's output. The branch needs repeaters.
+the clock net before the tree is built. Each SRAM is then fed from the net
+above the nearest leaf buffer of the ungated register tree
+(``flow/lib/clock.tcl``); the feed is traced back through buffers to the
+root, so that an SRAM never hangs behind a clock gate. The SRAMs' pin edges
+face their pin strips, where no register stands, so the feed runs 5 to
+107 um. One buffer at the SRAM pin fed over the whole distance gave its
+input 123 ps (civet_conv) and 86 ps (civet_contour) of transition at SS in
+the first pass; one buffer beside the leaf buffer instead left 78 to 211 ps
+at the SRAM pin (25 fF). The branch now has a BUFx6f driver beside the leaf
+buffer, another for every further 40 um of Manhattan distance, and a BUFx4
+at the SRAM pin.
+
+Those buffers clock the SRAM later than the leaf buffer clocks the
+registers around it: up to 108 ps in civet_conv (the kernel store, three
+drivers), which turned into hold repair at every SRAM input. After the
+chains are built, each chain's input therefore moves up the tree one buffer
+level at a time, as long as that brings the SRAM's slow arrival closer to
+the registers' median arrival. In the tree stage of the second build the
+SRAMs ended 14.7 ps before to 5.1 ps after the median (civet_conv, median
+230.3 ps) and 4.2 to 12.9 ps after it (civet_contour, median 163.6 ps).
 
 The top's tree is balanced against the partitions' insertion delays, which
-their views give as clock tree path arcs (187 to 318 ps for civet_conv at
-SS). The partitions' flops still end up clocked up to about 100 ps before
-the top's, so the top's repair may add hold buffers up to 60% of its
-instances instead of the resizer's default of 20%.
+their views give as clock tree path arcs (274.8 ps rising for civet_conv at
+SS in the second build's tree-stage view). In the first pass the
+partitions' flops still ended up clocked about 100 ps before the top's, and
+hold repair at the top needed 4,090 buffers. After the tree, each
+partition's clock pin is now delayed by BUFx4 buffers beside it until its
+internal flops (the pin's slow arrival plus the view's insertion delay)
+come within 15 ps of the mean slow arrival at the top's flops in clk
+(``flow/late/civet_aie_clock_align.tcl``). The top's repair may still add
+hold buffers up to 60% of its instances instead of the resizer's default of
+20%.
 
 Tracks and pins
 ---------------
@@ -489,7 +510,10 @@ After detailed placement, setup is repaired, and check_placement, the macro
 check and check_power_grid on every placed instance must pass.
 
 The top places its own cells inside fences, one for each channel and one
-for each stream end (``flow/civet_aie/pre_global_place.tcl``). Global
+for each stream end, 40 um long (``flow/civet_aie/pre_global_place.tcl``).
+At 20 um the stream ends were 70 to 75% full, and the three to four hold
+buffers that every stream input needs were legalized below them, so that
+each input ran down the channel and back up to its stage. Global
 placement spreads filler cells over the whole core, and with 88% of the
 core under partitions almost all of them start over a partition, which made
 the unfenced placement diverge. With every movable cell fenced, each fence

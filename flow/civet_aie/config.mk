@@ -46,7 +46,10 @@ export MAX_ROUTING_LAYER = M7
 # cell of a channel module must end within CIVET_FENCE_SLACK um of its
 # fence.
 export PLACE_DENSITY = 0.55
-export CIVET_STREAM_END = 20
+# The stream ends are 40 um long: at 20 um their cells filled 70 to 75% of
+# the rows, and the hold buffers that every stream input needs were
+# legalized below them, so each input ran down and back up the channel.
+export CIVET_STREAM_END = 40
 export CIVET_FENCE_SLACK = 2
 export GPL_TIMING_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1

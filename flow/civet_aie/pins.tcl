@@ -2,6 +2,54 @@
 # M7, which the top owns over the partitions.
 source $::env(CIVET_LIB)/civet.tcl
 
+# Pins over one channel's width on the vertical layers M3, M5 and M7, on
+# their tracks, two pitches apart on each layer, evenly spread along the
+# channel with the layers mixed. M5 pins keep clear of the channel's M5
+# straps (VDD and VSS, 0.216 um at 1.35 and 4.05 um in every 5.4 um from
+# the core's west edge, as the power grid script draws them).
+proc civet_place_channel_pins {names edge from to core_west} {
+  set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [[ord::get_db_block] getDieArea]
+  set height [expr {[$die dy] / double($micron)}]
+  set margin 0.1
+  set candidates {}
+  foreach {layer offset} {M3 0.009 M5 0.012 M7 0.016} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set pitch [expr {[$tech_layer getPitch] / double($micron)}]
+    set step [expr {2 * $pitch}]
+    set first [expr {int(ceil(($from + $margin - $offset) / $step))}]
+    for {set k $first} {$offset + $k * $step <= $to - $margin} {incr k} {
+      set x [expr {$offset + $k * $step}]
+      if {$layer eq "M5"} {
+        set phase [expr {fmod($x - $core_west, 5.4)}]
+        if {($phase > 1.15 && $phase < 1.80) || ($phase > 3.85 && $phase < 4.50)} {
+          continue
+        }
+      }
+      lappend candidates [list $x $layer [expr {[$tech_layer getWidth] / double($micron)}]]
+    }
+  }
+  set candidates [lsort -real -index 0 $candidates]
+  set count [llength $names]
+  set available [llength $candidates]
+  if {$available < $count} {
+    error "civet: $count pins do not fit over the channel from $from to $to ($available places)"
+  }
+  set index 0
+  foreach name $names {
+    lassign [lindex $candidates [expr {int(($index + 0.5) * $available / $count)}]] x layer width
+    set depth [expr {4 * $width}]
+    switch $edge {
+      south { set location [list $x 0] }
+      north { set location [list $x $height] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width $depth] \
+      -force_to_die_boundary
+    incr index
+  }
+  puts "civet: [llength $names] pins on the $edge edge from $from to $to, $available places"
+}
+
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [[ord::get_db_block] getDieArea]
 set middle_y [expr {[$die dy] / 2.0 / $micron}]
@@ -33,17 +81,23 @@ set register [concat [civet_bus reg_req] [civet_bus reg_we] [civet_bus reg_addr]
 civet_place_pins $register east M6 [expr {$middle_y - 20}] [expr {$middle_y + 20}]
 
 # Stream in on the north edge over cw (bits 255:0) and ce (511:256 and
-# valid), each half within 20 um of its first stage
+# valid), each half within its channel's own width on M3, M5 and M7, so
+# that no stream net turns across a partition to reach its stage. Spread
+# over 40 um of M7, the fan-in overflowed global routing at the four
+# stream ends, where only M6 crosses the partitions.
+set cw_span [list [expr {$core_west + $conv_width}] [expr {$core_west + $conv_width + $channel}]]
+set ce_west [expr {$core_west + $conv_width + $channel + $contour_width}]
+set ce_span [list $ce_west [expr {$ce_west + $channel}]]
 set stream_in [civet_bus strm_in_data]
-civet_place_pins [lrange $stream_in 0 255] north M7 [expr {$cw - 20}] [expr {$cw + 20}]
-civet_place_pins [concat [lrange $stream_in 256 511] [civet_bus strm_in_valid]] north M7 \
-  [expr {$ce - 20}] [expr {$ce + 20}]
+civet_place_channel_pins [lrange $stream_in 0 255] north {*}$cw_span $core_west
+civet_place_channel_pins [concat [lrange $stream_in 256 511] [civet_bus strm_in_valid]] north \
+  {*}$ce_span $core_west
 
 # Stream out on the south edge, the same way
 set stream_out [civet_bus strm_out_data]
-civet_place_pins [lrange $stream_out 0 255] south M7 [expr {$cw - 20}] [expr {$cw + 20}]
-civet_place_pins [concat [lrange $stream_out 256 511] [civet_bus strm_out_valid]] south M7 \
-  [expr {$ce - 20}] [expr {$ce + 20}]
+civet_place_channel_pins [lrange $stream_out 0 255] south {*}$cw_span $core_west
+civet_place_channel_pins [concat [lrange $stream_out 256 511] [civet_bus strm_out_valid]] south \
+  {*}$ce_span $core_west
 
 # Clocks, resets and scan on the south edge under the contour partition
 set test [concat [civet_bus clk] [civet_bus strm_clk] [civet_bus rst_n] [civet_bus strm_rst_n] \
