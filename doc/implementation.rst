@@ -445,15 +445,21 @@ SRAMs ended 14.7 ps before to 5.1 ps after the median (civet_conv, median
 
 The top's tree is balanced against the partitions' insertion delays, which
 their views give as clock tree path arcs (274.8 ps rising for civet_conv at
-SS in the second build's tree-stage view). In the first pass the
-partitions' flops still ended up clocked about 100 ps before the top's, and
-hold repair at the top needed 4,090 buffers. After the tree, each
-partition's clock pin is now delayed by BUFx4 buffers beside it until its
-internal flops (the pin's slow arrival plus the view's insertion delay)
-come within 15 ps of the mean slow arrival at the top's flops in clk
-(``flow/late/civet_aie_clock_align.tcl``). The top's repair may still add
-hold buffers up to 60% of its instances instead of the resizer's default of
-20%.
+SS in the second build's tree-stage view). The tree builder puts the
+partitions and the clock gates on macro trees of their own and balances
+them against the register tree only coarsely. A trial on the tree-stage
+views moved each partition's clock pin up the tree or put buffers in front
+of it, and did the same for the clock gates, until each group came within
+15 ps of the mean arrival at the top's ungated flops. Aligned at the slow
+corner, hold repair then needed 7,272 buffers; aligned at the fast corner,
+4,937; without the alignment, 3,312. The corners disagree by up to about
+100 ps on the partitions' offset against the top's flops, because the top's
+long tree wires do not speed up with the cells, so no single alignment
+serves both. The flow leaves the tree builder's balance as it is, and the
+top's repair may add hold buffers up to 60% of its instances instead of the
+resizer's default of 20%. Most of those buffers serve the stream inputs and
+the partitions' registered ports, whose port budgets start at the mean
+arrival of the registers while each register has its own latency.
 
 Tracks and pins
 ---------------
