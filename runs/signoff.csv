@@ -1,31 +1,31 @@
 name,figure,value
 civet_contour,bench_lanes,4
 civet_contour,bench_site_cycles,21265
-civet_contour,cell_area_um2,3326.25
+civet_contour,cell_area_um2,3476.37
 civet_contour,core_area_um2,9125.91
 civet_contour,die_area_um2,9398.56
 civet_contour,excepted_endpoints,7358
 civet_contour,exceptions,3
-civet_contour,hold_slack_ns,0.005408
+civet_contour,hold_slack_ns,0.016367
 civet_contour,max_delays_ns,0.7
 civet_contour,period_ns,0.943
-civet_contour,power_mw,39.5452
-civet_contour,setup_slack_ns,0.042558
+civet_contour,power_mw,39.5505
+civet_contour,setup_slack_ns,0.132962
 civet_contour,synth_cells,20779
 civet_contour,timed_endpoints,19193
-civet_contour,wire_length_um,140855
+civet_contour,wire_length_um,144447
 civet_conv,bench_lanes,4
 civet_conv,bench_site_cycles,21265
-civet_conv,cell_area_um2,4194.37
+civet_conv,cell_area_um2,4302.49
 civet_conv,core_area_um2,12035.5
 civet_conv,die_area_um2,12275.4
 civet_conv,excepted_endpoints,6862
 civet_conv,exceptions,3
-civet_conv,hold_slack_ns,-0.004149
+civet_conv,hold_slack_ns,0.012018
 civet_conv,max_delays_ns,0.7
 civet_conv,period_ns,0.943
-civet_conv,power_mw,38.4752
-civet_conv,setup_slack_ns,-0.034099
+civet_conv,power_mw,38.4466
+civet_conv,setup_slack_ns,0.012448
 civet_conv,synth_cells,27156
 civet_conv,timed_endpoints,18141
-civet_conv,wire_length_um,142953
+civet_conv,wire_length_um,144699
