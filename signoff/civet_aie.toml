@@ -1,6 +1,10 @@
 include = ["signoff/civet_aie.limits.toml", "signoff/civet_aie.sources.toml"]
 design = "design.json"
 
+# The top reads every partition's GDS into its DRC, LVS and IR runs, about
+# 150,000 cells flat, so each tool gets three times its default time.
+patience = 3
+
 [files]
 synth = "build/civet_aie/results/asap7/civet_aie/base/1_2_yosys.v"
 odb = "build/civet_aie/results/asap7/civet_aie/base/6_final.odb"
