@@ -82,12 +82,6 @@ from = ["reg_req"]
 reason = "The register request comes from the host's clock and is synchronized into clk by two flops. reg_we, reg_addr and reg_wdata are held stable while it is high."
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "strm_rst_n", "reg_req"]
-modes = ["shift"]
-reason = "In shift mode the synchronizer flops are chain links fed by their scan inputs, and no reset or request is applied."
-
-[[crossing]]
 scheme = "static"
 from = ["scan_en"]
 modes = ["func"]

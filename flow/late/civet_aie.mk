@@ -12,3 +12,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(CIVET_LATE)civet_aie_pre_grt.tcl
 # overflow at the stream ends, where the detailed router has more room than
 # the global router's estimate; any violation it leaves is reported.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# The partitions' own GDS, merged into the top's
+export ADDITIONAL_GDS = $(CIVET_ROOT)/build/civet_conv/results/asap7/civet_conv/base/6_final.gds \
+                        $(CIVET_ROOT)/build/civet_contour/results/asap7/civet_contour/base/6_final.gds
