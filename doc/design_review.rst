@@ -122,8 +122,9 @@ full pass to GDS.
        reporting overlaps and the free width in front of each pin edge, then
        global-route congestion in the strips
 
-The runs that close the layout findings, from the first pass to GDS
-(commit af2b2c4 for the partitions):
+The runs that close the layout findings. The partitions' figures are from
+the second pass (flow of commit d7bd521, sign-off record runs); the first
+pass's are in ``runs/partitions_first_pass.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -133,31 +134,35 @@ The runs that close the layout findings, from the first pass to GDS
      - run and figure
      - state
    * - DR-6
-     - civet_conv sign-off in shift mode: the constrained check is clean, so
-       no gated register is unclocked. Shift setup +5,654 ps at SS, shift
-       hold -4.1 ps at FF at one tile-bank input.
-     - closed for the clocking; the hold miss is open
+     - civet_conv and civet_contour sign-off in shift mode: the constrained
+       check is clean, so no gated register is unclocked, and the slack
+       check passes in both modes (civet_conv hold +12.0 ps at FF over both
+       modes; the first pass's 4.1 ps shift hold miss is gone)
+     - closed
    * - DR-8
-     - civet_conv IR run fed at its 198 + 218 landing points: 5.16 mV (0.82%)
-       on VDD and 4.59 mV (0.73%) on VSS. civet_contour: 0.40% and 0.58%.
-       Both within the partitions' 1%. The comparison run fed on the M5
-       pins was not made, and the top's run was not reached in this pass
-     - open until the top's run and the sum over the levels
+     - civet_conv IR run fed at its landing points: 5.16 mV (0.82%) on VDD
+       and 4.59 mV (0.73%) on VSS. civet_contour: 0.34% and 0.58%. Both
+       within the partitions' 1%. The comparison run fed on the M5 pins was
+       not made. The top's first sign-off run (second pass) read 16.8% on
+       VDD and 18.3% on VSS at the contour partition's middle
+       (159.975, 104.76), against the top's 2%; its cause was not read
+     - open
    * - DR-9
-     - the floorplan check on the routed partitions: civet_contour 53.5%
-       against 54%, civet_conv 41.4% against 52%
+     - the floorplan check on the routed partitions: civet_contour 55.8%
+       (window 52 to 56%), civet_conv 42.5% against 52%
      - civet_contour closed; civet_conv open (its outline is larger than
        its cells need)
    * - DR-10
      - the top's grid check after the grid is built (``civet_check_power``
-       in the flow, on VDD and VSS) passes at every placement of the top;
-       sign-off's grid check on the routed top was not reached in this pass
-     - open until the top's sign-off run
+       in the flow, on VDD and VSS) passes at every placement of the top.
+       Sign-off's grid check on the routed top passes (7 of 7 items, first
+       top sign-off run of the second pass)
+     - closed
    * - DR-11
      - civet_conv global routing with no overflow; detailed routing first
        found no path to pins at the R0 tile banks' edge, because the banks
        stood 12 nm off the M4 tracks, and routed clean once the SRAMs were
-       moved onto them
+       moved onto them. The second pass routed with 0 violations.
      - closed
 
 A second reading of the plan against the requirements found four more

@@ -194,6 +194,46 @@ is the router's violation count, then sign-off's drc check.
      - 126 edges after 25 iterations
      - not routed
      -
+   * - second pass, sign-off record run
+     - civet_conv
+     - 27,156
+     - GDS, SIGNOFF PASS
+     - +12.4 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0, pass
+     - 4,302.5
+   * - second pass, sign-off record run
+     - civet_contour
+     - 20,779
+     - GDS, SIGNOFF PASS
+     - +133.0 (sign-off)
+     - 0
+     - +16.4 (sign-off)
+     - 0
+     - 0, pass
+     - 3,476.4
+   * - stream pins over the channels, 40 um stream ends (trial on tree-stage views)
+     - civet_aie
+     - 7,817 (top only)
+     - global routing
+     -
+     -
+     -
+     - 0 after 7 extra iterations
+     - not routed
+     -
+   * - second pass, first sign-off run
+     - civet_aie
+     - 7,817 (top only)
+     - GDS, SIGNOFF FAIL
+     - -12.9 (sign-off)
+     - -12.9
+     - -1.4 (sign-off)
+     - 0 after 7 extra iterations
+     - 1 (router); sign-off drc not finished when recorded
+     - 2,389.8
 
 Records:
 
@@ -210,3 +250,8 @@ Records:
   reserve.
 - ``civet_aie_first_pass.rst``: the top to GDS on the routed partitions'
   views, its asynchronous bounds and its M4 tracks.
+- ``second_pass.rst``: both partitions rebuilt with the SRAM clock driver
+  chains and their balancing, buffered scan outputs and a 20 ps hold
+  margin, to SIGNOFF PASS.
+- ``civet_aie_second_pass.rst``: the stream pins over the channels, the
+  clock alignment trial, and the top to GDS and its first sign-off run.

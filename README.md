@@ -21,14 +21,15 @@ cells in its four 12 um channels.
 
 ## Status
 
-The design is not signed off. Both partitions are routed to GDS and have
-had a full `signoff run`: DRC, LVS, equivalence, crossings, power, IR drop,
-gate-level simulation and coverage pass, and both fail on slews at SS,
-civet_conv also on one 4 ps hold miss and its scan-enable bound. The top
-is built on their views through the clock tree, and its global routing
-still overflowed at the stream ends when this pass ended, so it has no
-routed database, GDS or sign-off run yet (`runs/civet_aie_first_pass.rst`).
-The RTL is frozen (below). The open items are in
+The design is not signed off as a whole. In the second pass both
+partitions were rebuilt from synthesis to GDS and reach SIGNOFF PASS in a
+full `signoff run` (record runs in `runs/signoff.csv`). The top is built
+on their views and routed to GDS, with one router violation left (an M2
+spacing at a partition's edge), and fails its first full `signoff run` on
+clock slews and port skew from one tree branch that crosses the contour
+partition, one functional-mode scan path (-12.9 ps), two hold endpoints
+(-1.4 ps) and an IR drop of 17 to 18% at the contour partition's middle
+(`runs/civet_aie_second_pass.rst`). The RTL is frozen (below). The open items are in
 `signoff/pending` and at the end of this page, and the base and ECO
 revisions are not delivered.
 
@@ -36,22 +37,22 @@ revisions are not delivered.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS | 0.943 ns | sign-off setup -34.1 ps (civet_conv, scan_en bound only), +42.6 ps (civet_contour); the top after its tree +3.2 ps (flow, estimated parasitics) | partition sign-off runs, af2b2c4 (`runs/partitions_first_pass.rst`) |
-| hold at FF | 0 ps | -4.1 ps (civet_conv, one SRAM input), +5.4 ps (civet_contour); the top after its tree +9.8 ps (flow) | as above |
-| stream clock at SS | 1.000 ns | not measured after placement (+192.0 ps there) | |
+| core clock at SS | 0.943 ns | sign-off setup +12.4 ps (civet_conv), +133.0 ps (civet_contour); civet_aie -12.9 ps (one scan path in functional mode, budgeted by the project) | partition sign-off record runs, d7bd521 (`runs/second_pass.rst`) |
+| hold at FF | 0 ps | sign-off hold +12.0 ps (civet_conv), +16.4 ps (civet_contour); civet_aie -1.4 ps (two partition outputs into the top) | as above |
+| stream clock at SS | 1.000 ns | no strm_clk path fails at sign-off in either mode (the top's slack misses are all in clk) | |
 | site latency x lanes | at most 88,000 | 21,265 x 4 = 85,060 | bench `test=workload`, cf2cc8d |
 | sizing parameter P | 3 to 5 | 4 | |
-| cells | 23,000 conv, 19,000 contour, 10,000 top | 27,156, 20,779, 7,817 at synthesis | sign-off `synth_cells`, af2b2c4 |
+| cells | 23,000 conv, 19,000 contour, 10,000 top | 27,156, 20,779, 7,817 at synthesis | sign-off `synth_cells`, second pass |
 | SRAMs | 24 | 24 | |
-| utilization (routed, specification's definition) | 52% conv, 54% contour | 41.4% and 53.5% | `make check-floorplan-LEVEL`, af2b2c4 |
+| utilization (routed, specification's definition) | 52% conv, 54% contour | 42.5% and 55.8% | `make check-floorplan-LEVEL`, second pass |
 | top channel width | at most 12 um | 11.988 um (cw, ce), 11.880 um (hw, he) | `make check-channels`, 280a433 |
-| max transition | 140 ps data, 70 ps clock | data: 88 pins (civet_conv) and 22 pins (civet_contour) over at SS; clock: 122.8 ps and 85.6 ps at SS, at the SRAM clock buffers | sign-off electrical, `make clock-report-LEVEL`, af2b2c4 |
-| SLVT share | at most 25% of cells | 0% at every level (the flow loads LVT and RVT only) | `make check-cells-LEVEL` |
-| hold-buffer area | under 10% of cell area | 2.65% (civet_conv), 1.87% (civet_contour); the top after its tree +9.8 ps (flow)BUF | `make check-cells-LEVEL`, af2b2c4 |
-| static IR drop | 3% per rail (1% per partition, 2% top) | 0.82% (civet_conv), 0.58% (civet_contour), fed at the landing points; the top not measured | partition sign-off runs |
-| scan | every flop on a chain, four chains per partition, 24 at the top | 100% of 3,423 and 3,679 flops on 4 chains each; the top 100% of 20,212 flops on 24 chains (855 to 920 flops in clk, 514 and 515 in strm_clk), none ending on a synchronizer's first stage; shift simulation passes on the partitions' final netlists and on the top after its tree linked with them | `make scan-shift-LEVEL` (the top with `SCAN_STAGE=4_cts`) |
+| max transition | 140 ps data, 70 ps clock | data: no pin over at either partition (sign-off electrical); clock at SS: 113.4 ps (civet_conv, at the tree's first buffer behind the clk port) and 85.4 ps (civet_contour, at an SRAM pin buffer); at FF 61.6 and 49.5 ps; civet_aie: 64 clock pins over 140 ps at SS (worst 269.2 ps) on one tree net across the contour partition | sign-off electrical, `make clock-report-LEVEL`, second pass |
+| SLVT share | at most 25% of cells | 0% at both partitions (the flow loads LVT and RVT only); 0% at the top | `make check-cells-LEVEL` |
+| hold-buffer area | under 10% of cell area | 4.76% (civet_conv, 2,812 buffers), 6.02% (civet_contour, 2,871); civet_aie 10.37% (3,401 buffers), over the target | `make check-cells-LEVEL`, second pass |
+| static IR drop | 3% per rail (1% per partition, 2% top) | 0.82% (civet_conv), 0.58% (civet_contour), fed at the landing points; civet_aie 16.8% (VDD) and 18.3% (VSS) at the contour partition's middle | sign-off record runs; the top's first sign-off run |
+| scan | every flop on a chain, four chains per partition, 24 at the top | 100% of 3,423 and 3,679 flops on 4 chains each, shifted through the final netlists; the top: 24 chains over all 2,841 of its registers, the twelve partition chains passed through, shift simulation through the final netlists of all three levels passes on every chain | `make scan-shift-LEVEL`, second pass |
 | coverage | 90% of lines and branches | 100%/100% (civet_conv), 99.6%/99.6% (civet_contour), 99.6%/99.6% (civet_aie) | sign-off coverage |
-| sign-off | SIGNOFF PASS at every level | civet_conv FAIL (slack, electrical), civet_contour FAIL (electrical); civet_aie not run | `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at every level | civet_conv PASS, civet_contour PASS; civet_aie FAIL (slack, electrical, clocks, ir; see the open items) | `runs/signoff.csv` |
 
 The testbench passes all twelve runs against the reference model. Mutants
 catch 27 of 30 drawn over all modules and 18 of 20 in control logic at the
@@ -128,25 +129,24 @@ absent.
 
 ## Open items
 
-- civet_aie is built on the routed partitions' views through the clock
-  tree, and global routing still overflows where each half of the stream
-  fans in from its pins to its channel. Its detailed routing, GDS and
-  sign-off run were not reached in this pass, so the top's timing, IR
-  drop, flat timing and the IR sum over the levels are not measured.
-- The partitions miss sign-off on slews at SS (88 and 22 pins), civet_conv
-  also on its scan-enable bound (-34.1 ps, an SDC fault that the top has
-  already dropped) and on one hold path (-4.1 ps), and on two unbuffered
-  scan outputs. The corrected SDC and a slew margin in repair after global
-  routing are committed (ccb4372) but the partitions are not rebuilt with
-  them yet. The unbuffered scan outputs and the hold miss need a port
-  buffer after scan stitching and an ECO round on the routed databases.
-- The SRAM clock buffers stand at the SRAM pins, at the end of feeds of
-  40 um or more, and their inputs reach 122.8 ps (civet_conv) and 85.6 ps
-  (civet_contour) of transition at SS, over the 70 ps limit. Moving them
-  beside the leaf buffer only moved the slow edge to the SRAM pin (78 to
-  211 ps at the tree stage, even with a BUFx24); the branch needs
-  repeaters.
-- civet_conv ends at 41.4% utilization against 52%, because its outline is
+- civet_aie misses sign-off. Its tree drives ten leaf buffers of ce from a
+  buffer in cw across the contour partition (clknet_3_7__leaf_clk_regs),
+  which breaks the 140 ps slew limit at 64 clock pins and the port skew
+  limit at 20 port registers; the tree's clusters need to stay within a
+  channel. The IR drop at the contour partition's middle (17 to 18%) was
+  not analysed. One functional-mode scan path misses by 12.9 ps and two
+  hold endpoints by 1.4 ps; an ECO round on the routed database is the
+  planned fix for those. The hold buffers take 10.37% of the top's cell
+  area, over the 10% target.
+- Flat timing across the levels and the IR sum over them need the top's
+  sign-off report, and had not run when this page was last updated.
+- Clock transition at SS is over the 70 ps limit at one pin of each
+  partition: 113.4 ps at civet_conv's first tree buffer, whose input net
+  runs 66 um from the clk port behind the SDC's BUFx2 driving cell, and
+  85.4 ps at civet_contour's BUFx4 that drives the u_store/u_cap_rows SRAM
+  clock pin (25 fF). A buffer at the port and a larger SRAM pin buffer are
+  clock-cell changes that the ECO stepping allows; neither is made.
+- civet_conv ends at 42.5% utilization against 52%, because its outline is
   larger than its cells need.
 - The requirements' cell estimates are exceeded by civet_conv (27,156
   against 23,000) and the contour (20,779 against 19,000), and the top is
