@@ -232,7 +232,7 @@ is the router's violation count, then sign-off's drc check.
      - -12.9
      - -1.4 (sign-off)
      - 0 after 7 extra iterations
-     - 1 (router); sign-off drc not finished when recorded
+     - 1 (router); sign-off drc fails (M4.W.3, M6.W.2)
      - 2,389.8
 
 Records:

@@ -116,8 +116,50 @@ middle was not analysed in this pass.
 
 Passed: placement, grid, size, structure, equivalence, parasitics,
 corners, design, macros, RTL, coverage, bench, exceptions, constrained,
-gate-level simulation, SDC, power, mutants. The drc, lvs, routing and levels checks had not finished when this record
-was written.
+gate-level simulation, SDC, power, mutants. LVS and
+levels pass. The run ended ``SIGNOFF FAIL`` after 2,604 s; besides the
+misses above, drc and routing fail:
+
+.. code-block:: text
+
+   fail rule/M4.W.3: 1152 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (181.47, 207.80) in civet_aie
+   fail rule/M6.W.2: 143 of 'Max. vertical width of M6 : 640nm' at (185.49, 207.36) in civet_aie, (131.49, 207.36) in civet_aie
+   fail rules/Metal_Spacing/M2: 1 in .../routing/violations.txt: inst:u_conv2 and net3987 at 194.502 116.559 um
+
+The DRC markers lie in the top's own cell near the north ends of the
+channels and of the contour partition, where the stream pins and the
+stream stages stand; they were not analysed in this pass. The record check
+fails because the top's figures have not been recorded yet.
+
+Flat timing and IR sum
+----------------------
+
+``make flat-timing`` on the final netlists and sign-off SPEF of all three
+levels:
+
+.. code-block:: text
+
+   FLAT  setup func SS: WNS -69.60 ps, TNS -24645.63 ps, 1039 of 62977 endpoints failing; sign-off of civet_aie -12.86 ps, flat minus sign-off -56.74 ps
+   FLAT  hold func FF: WNS -1.41 ps, TNS -2.12 ps, 2 of 42693 endpoints failing; sign-off of civet_aie -1.36 ps, flat minus sign-off -0.05 ps
+   FLAT  setup shift SS: WNS 540.84 ps, TNS 0.00 ps, 0 of 42729 endpoints failing; sign-off of civet_aie 540.84 ps, flat minus sign-off +0.00 ps
+   FLAT  hold shift FF: WNS -1.41 ps, TNS -2.12 ps, 2 of 42693 endpoints failing; sign-off of civet_aie -1.36 ps, flat minus sign-off -0.05 ps
+
+``make clock-report-civet_aie`` puts the partitions' clock pins at 161 to
+218 ps at SS and the top's registers at 161 to 502 ps (mean 370 ps), which
+the partitions' own port budgets do not foresee; the flat setup misses
+follow from it.
+
+``make ir-sum``:
+
+.. code-block:: text
+
+   FAIL  ir_sum/VDD  worst 108.129 mV (17.163% of 0.63 V) at u_contour/clkbuf_leaf_85_clk (170.640, 140.130): top 105.967 mV plus own 2.162 mV (at most 18.900 mV, 3%)
+   FAIL  ir_sum/VSS  worst 119.135 mV (18.910% of 0.63 V) at u_contour/u_store/u_ref_rows/u_macro (146.330, 187.068): top 115.507 mV plus own 3.628 mV (at most 18.900 mV, 3%)
+   VDD  channels      38.330     0.000    38.330   6.084
+
+Every landing point of every partition sits on an M5-M6 via of the top.
+The top's own drop is 6% even in the channels, so the mesh and bumps of
+the top, not the landings, are the first thing to redraw.
 
 The project's own checks on the top (``make check-floorplan-civet_aie
 check-cells-civet_aie scan-shift-civet_aie four-state-civet_aie

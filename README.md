@@ -28,12 +28,16 @@ on their views and routed to GDS, with one router violation left (an M2
 spacing at a partition's edge), and fails its first full `signoff run` on
 clock slews and port skew from one tree branch that crosses the contour
 partition, one functional-mode scan path (-12.9 ps), two hold endpoints
-(-1.4 ps) and an IR drop of 17 to 18% at the contour partition's middle
-(`runs/civet_aie_second_pass.rst`). The RTL is frozen (below). The open items are in
+(-1.4 ps), an IR drop of 17 to 18% at the contour partition's middle, two
+DRC rules in its own cell and one router violation
+(`runs/civet_aie_second_pass.rst`). Flat timing and the IR sum over the
+levels have run and fail (open items). The RTL is frozen (below). The open items are in
 `signoff/pending` and at the end of this page, and the base and ECO
 revisions are not delivered.
 
 ![civet_conv routed](runs/civet_conv_routed.png)
+
+![civet_aie routed](runs/civet_aie_routed.png)
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
@@ -49,7 +53,7 @@ revisions are not delivered.
 | max transition | 140 ps data, 70 ps clock | data: no pin over at either partition (sign-off electrical); clock at SS: 113.4 ps (civet_conv, at the tree's first buffer behind the clk port) and 85.4 ps (civet_contour, at an SRAM pin buffer); at FF 61.6 and 49.5 ps; civet_aie: 64 clock pins over 140 ps at SS (worst 269.2 ps) on one tree net across the contour partition | sign-off electrical, `make clock-report-LEVEL`, second pass |
 | SLVT share | at most 25% of cells | 0% at both partitions (the flow loads LVT and RVT only); 0% at the top | `make check-cells-LEVEL` |
 | hold-buffer area | under 10% of cell area | 4.76% (civet_conv, 2,812 buffers), 6.02% (civet_contour, 2,871); civet_aie 10.37% (3,401 buffers), over the target | `make check-cells-LEVEL`, second pass |
-| static IR drop | 3% per rail (1% per partition, 2% top) | 0.82% (civet_conv), 0.58% (civet_contour), fed at the landing points; civet_aie 16.8% (VDD) and 18.3% (VSS) at the contour partition's middle | sign-off record runs; the top's first sign-off run |
+| static IR drop | 3% per rail (1% per partition, 2% top) | 0.82% (civet_conv), 0.58% (civet_contour), fed at the landing points; civet_aie 16.8% (VDD) and 18.3% (VSS) at the contour partition's middle; summed over the levels 17.2% (VDD) and 18.9% (VSS) (`make ir-sum`) | sign-off record runs; the top's first sign-off run |
 | scan | every flop on a chain, four chains per partition, 24 at the top | 100% of 3,423 and 3,679 flops on 4 chains each, shifted through the final netlists; the top: 24 chains over all 2,841 of its registers, the twelve partition chains passed through, shift simulation through the final netlists of all three levels passes on every chain | `make scan-shift-LEVEL`, second pass |
 | coverage | 90% of lines and branches | 100%/100% (civet_conv), 99.6%/99.6% (civet_contour), 99.6%/99.6% (civet_aie) | sign-off coverage |
 | sign-off | SIGNOFF PASS at every level | civet_conv PASS, civet_contour PASS; civet_aie FAIL (slack, electrical, clocks, ir; see the open items) | `runs/signoff.csv` |
@@ -138,8 +142,20 @@ absent.
   hold endpoints by 1.4 ps; an ECO round on the routed database is the
   planned fix for those. The hold buffers take 10.37% of the top's cell
   area, over the 10% target.
-- Flat timing across the levels and the IR sum over them need the top's
-  sign-off report, and had not run when this page was last updated.
+- Flat timing across the levels (`make flat-timing`, each level's final
+  netlist and sign-off SPEF) fails in functional mode at SS: WNS -69.6 ps
+  at 1,039 of 62,977 endpoints, 56.7 ps worse than the top's own sign-off,
+  because the partitions' clock pins are reached at 161 to 218 ps while the
+  top's registers average 370 ps. Hold at FF reads -1.41 ps at the same two
+  endpoints as sign-off; shift mode at SS passes (+540.8 ps).
+- The IR drop summed over the levels (`make ir-sum`) is 17.2% on VDD and
+  18.9% on VSS at the contour partition, against 3% per rail; the top's
+  own share is 6% even in the channels, so its mesh and bumps need to be
+  redrawn.
+- The top's DRC (135 of 672 windows run by the deck) finds 1,152 M4.W.3
+  and 143 M6.W.2 markers in its own cell near the channels' north ends,
+  and the router left one M2 spacing violation; none was analysed. The
+  top's figures are not yet recorded in `runs/signoff.csv`.
 - Clock transition at SS is over the 70 ps limit at one pin of each
   partition: 113.4 ps at civet_conv's first tree buffer, whose input net
   runs 66 um from the clk port behind the SDC's BUFx2 driving cell, and
