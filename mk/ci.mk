@@ -79,12 +79,12 @@ $(CI_LEVELS:%=check-floorplan-%): check-floorplan-%:
 		$(OPENROAD_CHECK) scripts/check_floorplan.tcl
 
 $(CI_LEVELS:%=check-cells-%): check-cells-%:
-	CHECK_LEVEL=$* CHECK_ODB=$(or $(CHECK_ODB),$(call level_results,$*)/6_final.odb) \
+	CHECK_LEVEL=$(or $(CHECK_LEVEL_NAME),$*) CHECK_ODB=$(or $(CHECK_ODB),$(call level_results,$*)/6_final.odb) \
 		$(OPENROAD_CHECK) scripts/check_cells.tcl
 
 # Clock transition at SS, on the parasitics that sign-off extracted
 $(CI_LEVELS:%=check-clock-slew-%): check-clock-slew-%:
-	CHECK_LEVEL=$* CHECK_SDC=constraints/$*.sdc \
+	CHECK_LEVEL=$(or $(CHECK_LEVEL_NAME),$*) CHECK_SDC=$(or $(CHECK_SDC_FILE),constraints/$*.sdc) \
 	CHECK_ODB=$(or $(CHECK_ODB),$(call level_results,$*)/6_final.odb) \
 	CHECK_SPEF=$(or $(CHECK_SPEF),build/signoff/$*/parasitics/SS.spef) \
 	CHECK_LIBS="$(if $(filter civet_aie,$*),$(wildcard build/views/*_slow.lib))" \

@@ -10,6 +10,7 @@ SIGNOFF_LEVELS = civet_conv civet_contour civet_aie
 signoff: signoff-civet_conv signoff-civet_contour
 	$(MAKE) --no-print-directory signoff-civet_aie
 	$(MAKE) --no-print-directory -k own-checks
+	$(MAKE) --no-print-directory -k signoff-eco own-checks-eco
 
 $(SIGNOFF_LEVELS:%=signoff-%): signoff-%: final-%
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)

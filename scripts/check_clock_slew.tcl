@@ -1,10 +1,18 @@
-# Worst clock transition at SS in functional mode
+# Worst clock transition at SS in functional mode, against 70 ps for the
+# base revision or CHECK_CLOCK_LIMIT (55 ps for the second stepping)
 
 source [file join [file dirname [info script]] check_common.tcl]
 
 set level [setting CHECK_LEVEL]
 set sdc [setting CHECK_SDC]
 set odb [setting CHECK_ODB]
+set limit 70.0
+if {[info exists ::env(CHECK_CLOCK_LIMIT)]} {
+  if {![string is double -strict $::env(CHECK_CLOCK_LIMIT)]} {
+    cannot_run "CHECK_CLOCK_LIMIT is not a number: $::env(CHECK_CLOCK_LIMIT)"
+  }
+  set limit $::env(CHECK_CLOCK_LIMIT)
+}
 if {![file readable $sdc]} {
   cannot_run "cannot read the constraints $sdc"
 }
@@ -75,7 +83,7 @@ if {$pins == 0} {
   cannot_run "no clock reaches a pin"
 }
 
-result clocks/$level/transition_ss [expr {$worst <= 70.0}] \
-  [format "worst clock transition %.1f ps at %s over %d pins (at most 70)" $worst $where $pins]
+result clocks/$level/transition_ss [expr {$worst <= $limit}] \
+  [format "worst clock transition %.1f ps at %s over %d pins (at most %g)" $worst $where $pins $limit]
 
 finish

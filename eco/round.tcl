@@ -1,0 +1,53 @@
+# Second stepping: one ECO round of a partition (the flow's DESIGN_NAME) from
+# ECO_START to ECO_OUT
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] lib.tcl]
+set data_limit 100
+set clock_limit 55
+
+# Libraries, database and its parasitics at each corner
+suppress_message STA 1212
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START)
+read_spef -corner slow $::env(ECO_SLOW_SPEF)
+read_spef -corner fast $::env(ECO_FAST_SPEF)
+
+# The flow's copy of the constraints, without the port drivers, is what
+# the views are written from. Repair reads them as sign-off does.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $::env(ECO_OUT).sdc
+unset ::env(CIVET_FLOW)
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Repair and routing, unless the start meets every limit that a round can
+# mend. Each round runs in a session of its own, because a second
+# detailed_route in one session crashed in pin access.
+remove_fillers
+if {[eco_report start $data_limit $clock_limit] > 0} {
+  eco_round $data_limit $clock_limit 10 10
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# Results
+write_db $::env(ECO_OUT).odb
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(ECO_OUT).def
+write_verilog $::env(ECO_OUT).v -remove_cells [find_physical_only_masters]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_OUT).spef
+read_spef -corner slow $::env(ECO_OUT).spef
+read_spef -corner fast $::env(ECO_OUT).spef
+eco_report end $data_limit $clock_limit
+report_check_types -max_slew -scenes slow -violators > $::env(ECO_OUT)_slew.rpt

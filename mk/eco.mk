@@ -1,0 +1,65 @@
+# Second stepping: ECO rounds on the partitions' routed base databases
+
+ECO_LEVELS = civet_conv civet_contour
+
+# Inputs and work folder of each level's round. The base database and
+# sign-off's parasitics of it can be pointed elsewhere on make's command
+# line, for a round on a kept copy.
+eco_results = $(ECO_HOME_$(1))/results/asap7/$(1)/base
+eco_flow = ECO_SDC=$(CURDIR)/constraints/$(1)_eco.sdc \
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/late/$(1).mk WORK_HOME=$(abspath $(ECO_HOME_$(1))) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+# One round: level, start database, slow and fast parasitics, output
+# prefix, log name
+eco_round = ECO_START=$(abspath $(2)) ECO_SLOW_SPEF=$(abspath $(3)) ECO_FAST_SPEF=$(abspath $(4)) \
+	ECO_OUT=$(abspath $(5)) $(call eco_flow,$(1)) RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=$(6) run
+
+define eco_rules
+ECO_BASE_$(1) = $(call results,$(1))/6_final.odb
+ECO_PARASITICS_$(1) = build/signoff/$(1)/parasitics
+ECO_HOME_$(1) = build/$(1)/eco
+
+# The base revision's sign-off run extracts the parasitics that the round
+# starts from. A run that fails still leaves them.
+$$(ECO_PARASITICS_$(1))/SS.spef: $$(ECO_BASE_$(1))
+	$(MAKE) --no-print-directory signoff-$(1) || test $$@ -nt $$<
+
+# The first round starts from sign-off's parasitics of the base. The
+# second starts from the first's own extraction and mends what the
+# resizer's estimates of new nets missed, or only copies the first's
+# results if nothing is left to mend.
+$$(call eco_results,$(1))/6_final.odb: $$(ECO_BASE_$(1)) $$(ECO_PARASITICS_$(1))/SS.spef \
+		eco/round.tcl eco/lib.tcl constraints/$(1)_eco.sdc
+	rm -rf $$(call eco_results,$(1))
+	$$(call eco_round,$(1),$$(ECO_BASE_$(1)),$$(ECO_PARASITICS_$(1))/SS.spef,$$(ECO_PARASITICS_$(1))/FF.spef,$$(call eco_results,$(1))/eco_1,eco_1)
+	$$(call eco_round,$(1),$$(call eco_results,$(1))/eco_1.odb,$$(call eco_results,$(1))/eco_1.spef,$$(call eco_results,$(1))/eco_1.spef,$$(call eco_results,$(1))/6_final,eco_2)
+
+$$(call eco_results,$(1))/6_final.gds: $$(call eco_results,$(1))/6_final.odb
+	$$(call eco_flow,$(1)) do-gds
+
+.PHONY: eco-$(1) eco-count-$(1) signoff-eco-$(1) own-checks-eco-$(1)
+eco-$(1): $$(call eco_results,$(1))/6_final.gds
+
+eco-count-$(1): $$(call eco_results,$(1))/6_final.odb
+	ECO_LEVEL=$(1) ECO_BASE=$$(ECO_BASE_$(1)) ECO_RESULT=$$< \
+		openroad -no_init -no_splash -exit scripts/eco_count.tcl
+
+signoff-eco-$(1): eco-$(1)
+	signoff run signoff/$(1)_eco.toml -j $$(SIGNOFF_JOBS)
+
+# The stepping's targets that sign-off does not measure: the added and
+# moved counts, clock transition at 55 ps on the round's own extraction,
+# SLVT share and hold-buffer area
+own-checks-eco-$(1): $$(call eco_results,$(1))/6_final.odb
+	$(MAKE) --no-print-directory -k eco-count-$(1) check-clock-slew-$(1) check-cells-$(1) \
+		CHECK_LEVEL_NAME=$(1)_eco CHECK_ODB=$$(abspath $$<) CHECK_SPEF=$$(abspath $$(call eco_results,$(1))/6_final.spef) \
+		CHECK_SDC_FILE=constraints/$(1)_eco.sdc CHECK_CLOCK_LIMIT=55
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
+
+.PHONY: eco eco-count signoff-eco own-checks-eco
+eco: $(ECO_LEVELS:%=eco-%)
+eco-count: $(ECO_LEVELS:%=eco-count-%)
+signoff-eco: $(ECO_LEVELS:%=signoff-eco-%)
+own-checks-eco: $(ECO_LEVELS:%=own-checks-eco-%)
