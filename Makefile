@@ -33,6 +33,9 @@ stamp = @mkdir -p $(@D) && (echo $(filter-out FORCE,$^) && cat $(filter-out FORC
 SHARED = flow/common.mk $(addprefix flow/lib/,civet.tcl checks.tcl scan.tcl partition_pdn.tcl \
 	post_floorplan.tcl post_macro_place.tcl post_pdn.tcl post_global_place.tcl post_detail_place.tcl)
 LATE = flow/late/common.mk $(addprefix flow/lib/,clock.tcl pre_cts.tcl post_cts.tcl)
+# Later steps that only some levels read
+LATE_civet_conv = flow/lib/clock_delay.tcl
+LATE_civet_aie = flow/lib/clock_delay.tcl
 RTL_common = $(wildcard rtl/common/*.sv)
 RTL_civet_conv = $(RTL_common) $(wildcard rtl/conv/*.sv)
 RTL_civet_contour = $(RTL_common) $(wildcard rtl/contour/*.sv)
@@ -48,7 +51,7 @@ build/$(1)/synth.inputs: $(RTL_$(1)) constraints/$(1).sdc flow/$(1)/config.mk fl
 build/$(1)/physical.inputs: $(SHARED) $(wildcard flow/$(1)/*) FORCE
 	$$(stamp)
 
-build/$(1)/late.inputs: $(LATE) $(wildcard flow/late/$(1)*) FORCE
+build/$(1)/late.inputs: $(LATE) $(LATE_$(1)) $(wildcard flow/late/$(1)*) FORCE
 	$$(stamp)
 
 $(call results,$(1))/1_synth.odb: build/$(1)/synth.inputs

@@ -8,17 +8,20 @@ include $(CIVET_LATE)common.mk
 export POST_CTS_TCL = $(CIVET_LATE)civet_aie_post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(CIVET_LATE)civet_aie_pre_grt.tcl
 
-# Global routing goes on to detailed routing when a few gcells still
-# overflow at the stream ends, where the detailed router has more room than
-# the global router's estimate; any violation it leaves is reported.
+# Global routing. A 10% capacity reserve on every layer and 30 congestion
+# iterations left 23 gcells over at the stream ends, but bought that with
+# detours: a 60 um crossing of the contour went 231 um on M7, a 12 um net
+# at a stream end went round over the contour partition (guides of the
+# third pass), and 552 pins ended over the slew limit at up to 1.38 ns,
+# which the repair after global routing then rerouted net by net in the
+# congestion (2,000 of 17,424 nets in 35 minutes). The reserve is kept on
+# M2 and M3, where the cells' pins are, and dropped on M4 to M7: on the
+# same placement that routed in 40 s with one gcell over, setup -14.6 ps
+# and two slew violations before repair, and in 8 minutes with repair to
+# no overflow, +8.5 ps and no slew violation (scratch runs on the third
+# pass's tree).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-
-# No repair after global routing. In the third pass it worked through 2,000
-# of 17,424 nets in 35 minutes, because every change routed the congested
-# stream ends again; 30 congestion iterations had taken 19 minutes and
-# left 24 gcells over by one track (10 iterations left 197). What remains
-# after routing is repaired on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+export CIVET_GRT_ADJUSTMENTS = M2-M3 0.10 M4-M7 0.0
 
 # No antenna repair: the kit has no antenna rules, and the repair's own
 # incremental route left no routes for the parasitics estimate that

@@ -6,6 +6,8 @@
 # partition branch gets delay buffers ahead of it until its registers' mean
 # arrival is within half a buffer of the latest one's.
 
+source $::env(CIVET_LIB)/clock_delay.tcl
+
 # Register clock pins below a net, through buffers, inverters and clock gates
 proc civet_region_registers {net} {
   set registers {}
@@ -33,44 +35,6 @@ proc civet_region_registers {net} {
     }
   }
   return $registers
-}
-
-proc civet_mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-# Delay buffers ahead of an instance's clock input until the mean arrival
-# that a script gives is within half a buffer of a target (never above it
-# by more), or the allowance is spent. Returns the count.
-proc civet_delay_to {inst_name measure target} {
-  set block [ord::get_db_block]
-  set start [eval $measure]
-  set now $start
-  set added 0
-  set step 0.0
-  while {$added < $::env(CIVET_CLOCK_MAX_DELAY_BUFFERS)} {
-    if {$added > 0} {
-      set step [expr {($now - $start) / $added}]
-    }
-    if {$target - $now <= max($step / 2, 5.0)} {
-      break
-    }
-    set inst [$block findInst $inst_name]
-    set input [$inst findITerm A]
-    lassign [$inst getLocation] x y
-    set delayed [civet_tree_buffer $::env(CIVET_CLOCK_DELAY_BUFFER) ${inst_name}_d$added \
-      [$input getNet] $x $y]
-    $input disconnect
-    $input connect $delayed
-    incr added
-    estimate_parasitics -placement
-    set now [eval $measure]
-  }
-  return [list $added $start $now]
 }
 
 # The partitions' own insertion, from their slow views
