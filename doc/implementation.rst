@@ -490,9 +490,11 @@ face their pin strips, where no register stands, so the feed runs 5 to
 107 um. One buffer at the SRAM pin fed over the whole distance gave its
 input 123 ps (civet_conv) and 86 ps (civet_contour) of transition at SS in
 the first pass; one buffer beside the leaf buffer instead left 78 to 211 ps
-at the SRAM pin (25 fF). The branch now has a BUFx6f driver beside the leaf
+at the SRAM pin (25 fF). The branch now has a driver beside the leaf
 buffer, another for every further 40 um of Manhattan distance, and a
-buffer at the SRAM pin.
+buffer at the SRAM pin. The drivers are BUFx6f in civet_contour and
+BUFx12f in civet_conv, where a BUFx6f over a 40 um span left 76.8 ps at the
+pin buffer's input at SS in the third pass.
 
 Those buffers clock the SRAM later than the leaf buffer clocks the
 registers around it: up to 108 ps in civet_conv (the kernel store, three
@@ -511,6 +513,19 @@ pass. The SRAM pin buffer is a BUFx12f, because a BUFx4 driving the 25 fF
 pin read 85 ps at SS. The tree builder takes a net that a buffer already
 drives for a finished tree, so it is named the port buffer's net and every
 clock gate's output.
+
+The tree builder balances the clock gates' branches against the ungated
+registers only coarsely. In civet_conv's third pass the ungated registers
+(configuration, broadcast and return stages, the sequencer) were clocked
+at 185 to 190 ps at SS and the gated MAC arrays at 257 to 286 ps, so the
+346 port registers spread 53.8 ps about their mean against the port skew
+limit of 47.2 ps. After the tree, each leaf net of civet_conv's ungated
+tree gets BUFx4f delay buffers ahead of its leaf buffer until its
+registers' mean arrival is within half a buffer of the gated registers'
+mean (``flow/late/civet_conv_post_cts.tcl``, with the procedures of
+``flow/lib/clock_delay.tcl`` that the top's balance uses too). In the
+fourth pass's tree stage 57 leaves took two to five buffers each and came
+to 241.6 to 258.7 ps against a mean of 250.0 ps.
 
 The top's clock is built as a structure before the tree builder runs
 (``flow/late/civet_aie_clock.tcl``). Each clock enters at the south end of

@@ -527,6 +527,24 @@ proc eco_round {data_limit clock_limit slew_margin hold_margin} {
   eco_destroy_wires $start_nets $changes
   set name [file tail $::env(ECO_OUT)]
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${name}_congestion.rpt
+  # The router can stop at a pin without an access point on a net that
+  # the round did not touch (DRT-1231, on civet_contour's third-pass base).
+  # The round's database before routing is kept, and a session of its own
+  # routes it again with every wire removed (eco_reroute_all), because a
+  # second detailed_route in one session crashed in pin access.
+  write_db $::env(ECO_OUT)_preroute.odb
+  if {[catch {eco_detailed_route $name} message]} {
+    if {[string match *DRT-1231* $message]} {
+      set marker [open $::env(ECO_OUT)_reroute w]
+      puts $marker $message
+      close $marker
+      puts "eco: $message; $::env(ECO_OUT)_preroute.odb is to be routed again with every wire removed"
+    }
+    error $message
+  }
+}
+
+proc eco_detailed_route {name} {
   set route_args {-verbose 1 -drc_report_iter_step 5}
   append_env_var route_args dbProcessNode -db_process_node 1
   append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -536,4 +554,23 @@ proc eco_round {data_limit clock_limit slew_margin hold_margin} {
   if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
   }
+}
+
+# Every signal wire removed and the whole block routed again along the
+# guides that the database keeps: those of the base for untouched nets and
+# the round's incremental global route for the rest
+proc eco_reroute_all {} {
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "eco: every wire removed ($removed nets), routed again along the kept guides"
+  eco_detailed_route [file tail $::env(ECO_OUT)]_reroute
 }

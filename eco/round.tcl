@@ -10,8 +10,13 @@ set clock_limit 55
 suppress_message STA 1212
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START)
-read_spef -corner slow $::env(ECO_SLOW_SPEF)
-read_spef -corner fast $::env(ECO_FAST_SPEF)
+# A rerouting session (ECO_REROUTE) starts from a round's own database
+# before detailed routing, whose new nets the start's parasitics lack
+set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)}]
+if {!$reroute} {
+  read_spef -corner slow $::env(ECO_SLOW_SPEF)
+  read_spef -corner fast $::env(ECO_FAST_SPEF)
+}
 
 # The flow's copy of the constraints, without the port drivers, is what
 # the views are written from. Repair reads them as sign-off does.
@@ -28,9 +33,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Repair and routing, unless the start meets every limit that a round can
 # mend. Each round runs in a session of its own, because a second
 # detailed_route in one session crashed in pin access.
-remove_fillers
-if {[eco_report start $data_limit $clock_limit] > 0} {
-  eco_round $data_limit $clock_limit 10 10
+if {$reroute} {
+  eco_reroute_all
+} else {
+  remove_fillers
+  if {[eco_report start $data_limit $clock_limit] > 0} {
+    eco_round $data_limit $clock_limit 10 10
+  }
 }
 
 # Fill and supplies

@@ -1,6 +1,9 @@
 # Second stepping: ECO rounds on the partitions' routed base databases
 
 ECO_LEVELS = civet_conv civet_contour
+# Rounds run with a thread count of their own, so that they repeat exactly
+# whatever NUM_CORES the base was built with
+ECO_CORES = 4
 
 # Inputs and work folder of each level's round. The base database and
 # sign-off's parasitics of it can be pointed elsewhere on make's command
@@ -8,12 +11,17 @@ ECO_LEVELS = civet_conv civet_contour
 eco_results = $(ECO_HOME_$(1))/results/asap7/$(1)/base
 eco_flow = ECO_SDC=$(CURDIR)/constraints/$(1)_eco.sdc \
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/late/$(1).mk WORK_HOME=$(abspath $(ECO_HOME_$(1))) \
-	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+	NUM_CORES=$(ECO_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 # One round: level, start database, slow and fast parasitics, output
 # prefix, log name
-eco_round = ECO_START=$(abspath $(2)) ECO_SLOW_SPEF=$(abspath $(3)) ECO_FAST_SPEF=$(abspath $(4)) \
+eco_session = ECO_START=$(abspath $(2)) ECO_SLOW_SPEF=$(abspath $(3)) ECO_FAST_SPEF=$(abspath $(4)) \
 	ECO_OUT=$(abspath $(5)) $(call eco_flow,$(1)) RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=$(6) run
+# Where the router stops at a pin without an access point, the round leaves
+# OUT_reroute and its database before routing, and a second session routes
+# that again with every wire removed
+eco_round = $(call eco_session,$(1),$(2),$(3),$(4),$(5),$(6)) || \
+	{ test -f $(5)_reroute && ECO_REROUTE=1 $(call eco_session,$(1),$(5)_preroute.odb,$(3),$(4),$(5),$(6)_reroute); }
 
 define eco_rules
 ECO_BASE_$(1) = $(call results,$(1))/6_final.odb
