@@ -71,3 +71,86 @@ now the top's (``flow/late/civet_aie.mk``): ``CIVET_GRT_ADJUSTMENTS = M2-M3
 that session's checks are the session-only fanout limit of 16 at the
 clock tree's leaf buffers (32 and 33 loads), a limit of the top's repair
 settings, not of the constraints.
+
+civet_conv from its tree: port skew
+-----------------------------------
+
+The third pass's civet_conv failed sign-off on port skew alone:
+
+.. code-block:: text
+
+   port_skew/func/SS/clk  0.053765 ns (at most 0.04715), u_config/cfg_rdata[30]$_DFFE_PP_/CLK at 0.1847, mean 0.2384; 66 of 346 port registers over
+
+Its ungated registers were clocked at 185 to 190 ps and those behind the
+lane clock gates at 257 to 286 ps. The fourth pass rebuilt civet_conv from
+its tree (``make final-civet_conv``, commit 34d7703) with a step after the
+tree that puts BUFx4f delay buffers ahead of each leaf of the ungated tree
+until its registers' mean arrival meets the gated registers' mean
+(``flow/late/civet_conv_post_cts.tcl``), and with BUFx12f drivers in the
+SRAM clock chains. At the tree stage the 57 ungated leaves took two to five
+buffers each and came to 241.6 to 258.7 ps against a mean of 250.0 ps; the
+SRAMs ended 4.6 ps before to 5.6 ps after the registers' median (250.2 ps).
+The tree-stage repair inserted 3,276 hold buffers (2,777 in the second
+pass). Detailed routing ended with no violation.
+
+Sign-off of the rebuilt partition (``signoff run signoff/civet_conv.toml
+--record``):
+
+.. code-block:: text
+
+   port_skew/func/SS/clk  0.012625 ns (at most 0.04715), tin_ref_reg[58]$_DFF_P_/CLK at 0.2716, mean 0.259; 0 of 346 port registers over
+   slew/func/TT           37.33 ps (at most 60); 0 of 3423 pins over
+   setup/func/SS          0.11125 ns
+   hold/func/FF           0.016101 ns
+   drop/VDD               0.57032 % (at most 1)
+
+The first run still failed the clocks group, because the pending row of the
+fixed item was left in ``signoff/pending`` ("nothing fails under the
+pending row civet_conv:clocks:port_skew/*: remove the row"); the row was
+removed and the record run made again on the same data.
+
+Top routing: where the detailed router is held up
+-------------------------------------------------
+
+With the reserve on M2 and M3 only, the scratch copy of the third pass's
+top (1,001 hold buffers at each north end) went on from global routing
+into detailed routing at 6 threads. Its iterations took 12 to 25 minutes
+each and left 12,258, 5,555, 5,897, 4,113, 3,820 and 3,509 violations.
+The router's report after the sixth iteration places 3,158 of the 3,509
+at the two north stream ends (1,531 in cw, 1,627 in ce, nearly all
+between y = 180 and 198 um, where the 257 pins of each half enter the
+channel), 279 more in cw's middle and south, and 50 in hw; by layer 1,245
+on M3, 780 on M5 and 562 on M4; by kind 1,389 end-of-line keep-outs, 1,059
+shorts and 364 spacings. The run was stopped there.
+
+Two causes were taken up. The hold buffers: every stream input had taken
+about four, because only buffers were free for hold repair. With the kit's
+hold cells free for that repair (commit d590d5d) the tree stage of the
+fourth pass's top placed 805 hold buffers in all (2,473 in the third pass)
+and one a stream input, and the north ends fell from 55.7% to 45.9% (cw)
+and 43.5% (ce) of their area. The pins: 257 a channel within 11.88 um on
+M3, M5 and M7 at two pitches. A scratch copy of the fourth pass with the
+M7 places reaching 20 um over the contour partition (59 pins a channel
+there, clear of the top's M7 landing straps) was built from the same
+synthesis through the first routing iteration at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top build
+     - hold buffers at the tree stage
+     - violations after the first routing iteration
+   * - third pass (scratch copy, buffers only)
+     - 2,473
+     - 12,258
+   * - fourth pass (``make final-civet_aie``, hold cells free)
+     - 805
+     - 8,451
+   * - fourth pass, M7 pins 20 um over the contour (scratch copy)
+     - 797
+     - 7,118
+
+Both changes are kept. The fourth pass's top was still in detailed routing
+when this record was written, with the pins within the channels; the
+routing run, the top's final stage and its sign-off did not finish in this
+pass.

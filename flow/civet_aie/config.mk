@@ -53,6 +53,13 @@ export PLACE_DENSITY = 0.55
 # the rows, and the hold buffers that every stream input needs were
 # legalized below them, so each input ran down and back up the channel.
 export CIVET_STREAM_END = 40
+# The stream pins' M7 places reach 20 um over the contour partition beside
+# each channel (flow/civet_aie/pins.tcl): with the pins within the channel
+# alone, nine in ten of the top's routing violations stood at the north
+# ends, where 257 pins a channel enter 11.88 um; 59 of them then stand over
+# the contour, and the first routing iteration left 7,118 violations
+# against 8,451 (scratch copy of the fourth pass, runs/fourth_pass.rst).
+export CIVET_STREAM_PIN_SPREAD ?= 20
 export CIVET_FENCE_SLACK = 2
 export GPL_TIMING_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1

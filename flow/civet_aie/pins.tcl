@@ -7,7 +7,7 @@ source $::env(CIVET_LIB)/civet.tcl
 # channel with the layers mixed. M5 pins keep clear of the channel's M5
 # straps (VDD and VSS, 0.216 um at 1.35 and 4.05 um in every 5.4 um from
 # the core's west edge, as the power grid script draws them).
-proc civet_place_channel_pins {names edge from to core_west} {
+proc civet_place_channel_pins {names edge from to core_west {m7_from ""} {m7_to ""}} {
   set micron [[ord::get_db_tech] getDbUnitsPerMicron]
   set die [[ord::get_db_block] getDieArea]
   set height [expr {[$die dy] / double($micron)}]
@@ -17,9 +17,24 @@ proc civet_place_channel_pins {names edge from to core_west} {
     set tech_layer [[ord::get_db_tech] findLayer $layer]
     set pitch [expr {[$tech_layer getPitch] / double($micron)}]
     set step [expr {2 * $pitch}]
-    set first [expr {int(ceil(($from + $margin - $offset) / $step))}]
-    for {set k $first} {$offset + $k * $step <= $to - $margin} {incr k} {
+    set low $from
+    set high $to
+    if {$layer eq "M7" && $m7_from ne ""} {
+      set low $m7_from
+      set high $m7_to
+    }
+    set first [expr {int(ceil(($low + $margin - $offset) / $step))}]
+    for {set k $first} {$offset + $k * $step <= $high - $margin} {incr k} {
       set x [expr {$offset + $k * $step}]
+      # Over the contour partition, M7 pins keep clear of the top's M7
+      # landing straps (0.544 um, one above each of the partition's M5
+      # straps, every 2.7 um from its west edge)
+      if {$layer eq "M7" && ($x < $from || $x > $to)} {
+        set phase [expr {fmod($x - $::civet_contour_west, 2.7)}]
+        if {$phase < 0.45 || $phase > 2.25} {
+          continue
+        }
+      }
       if {$layer eq "M5"} {
         set phase [expr {fmod($x - $core_west, 5.4)}]
         if {($phase > 1.15 && $phase < 1.80) || ($phase > 3.85 && $phase < 4.50)} {
@@ -81,23 +96,32 @@ set register [concat [civet_bus reg_req] [civet_bus reg_we] [civet_bus reg_addr]
 civet_place_pins $register east M6 [expr {$middle_y - 20}] [expr {$middle_y + 20}]
 
 # Stream in on the north edge over cw (bits 255:0) and ce (511:256 and
-# valid), each half within its channel's own width on M3, M5 and M7, so
-# that no stream net turns across a partition to reach its stage. Spread
-# over 40 um of M7, the fan-in overflowed global routing at the four
-# stream ends, where only M6 crosses the partitions.
+# valid), each half over its channel's own width on M3, M5 and M7, and on
+# M7 also over the contour partition beside it. Spread over 40 um of M7 on
+# both sides, the fan-in overflowed global routing at the four stream ends
+# while the router held 10% of M6 and M7 in reserve (second pass); within
+# the channel alone, the pins crowded the detailed router at the north
+# ends (fourth pass).
 set cw_span [list [expr {$core_west + $conv_width}] [expr {$core_west + $conv_width + $channel}]]
 set ce_west [expr {$core_west + $conv_width + $channel + $contour_width}]
 set ce_span [list $ce_west [expr {$ce_west + $channel}]]
+# The M7 pins may also stand CIVET_STREAM_PIN_SPREAD um over the contour
+# partition beside their channel, which the top owns on M7, clear of the
+# scan ports on the convolution partitions' side.
+set spread $::env(CIVET_STREAM_PIN_SPREAD)
+set ::civet_contour_west [expr {$core_west + $conv_width + $channel}]
+set cw_m7 [list [lindex $cw_span 0] [expr {[lindex $cw_span 1] + $spread}]]
+set ce_m7 [list [expr {[lindex $ce_span 0] - $spread}] [lindex $ce_span 1]]
 set stream_in [civet_bus strm_in_data]
-civet_place_channel_pins [lrange $stream_in 0 255] north {*}$cw_span $core_west
+civet_place_channel_pins [lrange $stream_in 0 255] north {*}$cw_span $core_west {*}$cw_m7
 civet_place_channel_pins [concat [lrange $stream_in 256 511] [civet_bus strm_in_valid]] north \
-  {*}$ce_span $core_west
+  {*}$ce_span $core_west {*}$ce_m7
 
 # Stream out on the south edge, the same way
 set stream_out [civet_bus strm_out_data]
-civet_place_channel_pins [lrange $stream_out 0 255] south {*}$cw_span $core_west
+civet_place_channel_pins [lrange $stream_out 0 255] south {*}$cw_span $core_west {*}$cw_m7
 civet_place_channel_pins [concat [lrange $stream_out 256 511] [civet_bus strm_out_valid]] south \
-  {*}$ce_span $core_west
+  {*}$ce_span $core_west {*}$ce_m7
 
 # Clock ports at the south end of their home channels, where their trunks
 # start: clk under cw, strm_clk under ce
