@@ -103,32 +103,36 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # these views from synthesis on, because the abstract's obstructions follow
 # the routing and sign-off holds the top to the LEF that it was made with.
 VIEWS = build/views
+# Hand-off sets of every level and revision (mk/signoff.mk, mk/eco.mk)
+HANDOFF = build/handoff
 
 # The stock Liberty of write_timing_model misreads the partitions' ports at
 # the top (see flow/view_timing.tcl), so each view's checks and
 # clock-to-output arcs are written again from the partition's netlist,
 # constraints and parasitics.
-# view_timing: partition, source stage, corner, view, folder
+# view_timing: partition, source stage, corner, view, folder, results
+# folder (the base revision's when empty)
 view_timing = CIVET_VIEW_DESIGN=$(1) CIVET_VIEW_SOURCE=$(2) CIVET_VIEW_CORNER=$(3) \
-	CIVET_VIEW_ROLE=$(4) CIVET_VIEW_RESULTS=$(call results,$(1)) CIVET_VIEW_OUT=$(5)/$(1)_$(4).lib \
+	CIVET_VIEW_ROLE=$(4) CIVET_VIEW_RESULTS=$(or $(6),$(call results,$(1))) CIVET_VIEW_OUT=$(5)/$(1)_$(4).lib \
 	sta -no_init -no_splash -threads $(NUM_CORES) -exit flow/view_timing.tcl
 
-# view_rules: partition, source stage, folder, flow
+# view_rules: partition, source stage, folder, flow, results folder (the
+# base revision's when empty)
 define view_rules
-$(3)/$(1)_slow.lib: $(call results,$(1))/$(2).odb flow/view_timing.tcl
+$(3)/$(1)_slow.lib: $(or $(5),$(call results,$(1)))/$(2).odb flow/view_timing.tcl
 	mkdir -p $(3)
 	$$(call $(4),$(1)) ABSTRACT_SOURCE=$(2) CORNERS=slow do-generate_abstract
-	$$(call view_timing,$(1),$(2),SS,slow,$(3))
-	cp $(call results,$(1))/$(1).lef $(3)/
+	$$(call view_timing,$(1),$(2),SS,slow,$(3),$(5))
+	cp $(or $(5),$(call results,$(1)))/$(1).lef $(3)/
 
-$(3)/$(1)_fast.lib: $(call results,$(1))/$(2).odb $(3)/$(1)_slow.lib
+$(3)/$(1)_fast.lib: $(or $(5),$(call results,$(1)))/$(2).odb $(3)/$(1)_slow.lib
 	$$(call $(4),$(1)) ABSTRACT_SOURCE=$(2) CORNERS=fast do-generate_abstract
-	$$(call view_timing,$(1),$(2),FF,fast,$(3))
+	$$(call view_timing,$(1),$(2),FF,fast,$(3),$(5))
 
-$(3)/$(1)_typical.lib: $(call results,$(1))/$(2).odb $(3)/$(1)_fast.lib
+$(3)/$(1)_typical.lib: $(or $(5),$(call results,$(1)))/$(2).odb $(3)/$(1)_fast.lib
 	$$(call $(4),$(1)) ABSTRACT_SOURCE=$(2) CORNERS=typical \
 		TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' do-generate_abstract
-	$$(call view_timing,$(1),$(2),TT,typical,$(3))
+	$$(call view_timing,$(1),$(2),TT,typical,$(3),$(5))
 
 $(3)/$(1).lef: $(3)/$(1)_slow.lib
 endef

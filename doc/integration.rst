@@ -7,15 +7,39 @@ what it gets from the block. Port timing and the register map are in the
 interface specification, and the floorplan and power grid in the
 implementation notes.
 
-Views
------
+Views and revisions
+-------------------
 
-The top's own views (GDS, LEF, Liberty for SS and FF, netlist, SPEF and SDC)
-come from its final routed database. This revision is placed but not yet
-routed, so only the partitions' placed views exist. The partitions' LEF and Liberty are written for the top only, one
-corner a session and without a driving cell on the clock port, and are not
-needed at chip level. The SRAMs are the kit's fakeram views, whose Liberty
-is a typical-only model, so every SRAM timing figure is an estimate.
+The block has two revisions: the base revision, built by the flow from the
+RTL, and the second stepping, made from the base's routed databases by the
+ECO rounds in ``eco/`` (hold uncertainty 10 ps, transitions of 100 ps on
+data and 55 ps on clocks). Function, floorplan, pins and clock-tree
+topology are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - base revision
+     - second stepping
+   * - partitions' routed databases and GDS
+     - ``build/LEVEL/results/asap7/LEVEL/base/6_final.*``
+     - ``build/LEVEL/eco/results/asap7/LEVEL/base/6_final.*``
+   * - partitions' LEF and Liberty (SS, TT, FF)
+     - ``build/views`` (``make views``)
+     - not yet written
+   * - hand-off set (GDS, LEF, Liberty per corner, netlist, SPEF, SDC by
+       mode)
+     - ``build/handoff/LEVEL`` (``make handoff``)
+     - not yet written
+
+The top's own views come from its final routed database, which the current
+revision does not have yet: the top has not been routed on the partitions'
+present views (see the README's open items). The partitions' LEF and
+Liberty are written for the top only, one corner a session and without a
+driving cell on the clock port, and are not needed at chip level. The
+SRAMs are the kit's fakeram views, whose Liberty is a typical-only model,
+so every SRAM timing figure is an estimate.
 
 Clocks and resets
 -----------------
@@ -36,6 +60,34 @@ Clocks and resets
        strm_in_valid low at the first four strm_clk edges after releasing it
    * - scan_en
      - 0 in functional operation, 1 while shifting at 100 MHz
+
+Inside the block clk reaches the top's registers at about 510 ps at SS
+(fourth pass's tree stage), and each partition's clock pin is tapped so
+that its registers line up with them. The partitions' own insertion delay
+from their clock pin to their registers, at sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - registers at SS (min / mean / max)
+     - registers at FF (min / mean / max)
+     - run
+   * - civet_conv
+     - 221.1 / 259.0 / 308.8 ps
+     - 129.6 / 153.4 / 185.4 ps
+     - fourth pass, ``make clock-report-civet_conv``
+   * - civet_contour
+     - 170.8 / 199.0 / 227.6 ps
+     - 103.9 / 123.5 / 143.8 ps
+     - third pass, ``make clock-report-civet_contour``
+
+Port budgets are set in the interface specification (Top ports). Each
+input and output delay counts from the mean arrival of the clock at the
+registers of its domain, not from the clock pin, so the chip's clock
+reaches the block's pin balanced with the registers that talk to it.
+reg_req, rst_n, strm_rst_n and scan_en are bounded from the ideal edge
+instead, and reg_ack and reg_rdata go to the host's own synchronizer.
 
 Each reset is synchronized inside the block and resets only its own domain.
 The register port's request is synchronized into clk, and reg_ack and
@@ -64,8 +116,21 @@ Power
 -----
 
 The block's supply pins are its M9 straps. The chip's bumps should feed
-each rail on a 40 um pitch over the block. The 3% static IR limit per rail
-is shared as 2% for the top's grid and 1% inside each partition.
+each rail on a 40 um pitch over the block, in the checkerboard that
+``signoff/civet_aie.sources.toml`` lists (40 VDD and 35 VSS points). The
+3% static IR limit per rail is shared as 2% for the top's grid and 1%
+inside each partition. The partitions are fed at landing points, the
+crossings of the top's M6 rows with the partitions' M5 straps, on a grid
+fixed in each partition's own frame (``make landing-points``). Measured
+shares: civet_conv 0.57% (VDD) and 0.38% (VSS) in the fourth pass,
+civet_contour 0.49% on the worse rail in the third; the top's share on its redrawn grid is
+not measured yet.
+
+Register map
+------------
+
+The register map (units 0 to 5 on reg_addr[15:12]) is in the interface
+specification, section Register port.
 
 Test
 ----

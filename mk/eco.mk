@@ -66,7 +66,25 @@ own-checks-eco-$(1): $$(call eco_results,$(1))/6_final.odb
 endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
 
-.PHONY: eco eco-count signoff-eco own-checks-eco
+# Hand-off views of the second stepping, as the base's (mk/signoff.mk),
+# into build/handoff/LEVEL_eco
+define eco_handoff_rules
+$(eval $(call view_rules,$(1),6_final,$(HANDOFF)/$(1)_eco,eco_flow,$(call eco_results,$(1))))
+.PHONY: handoff-eco-$(1)
+handoff-eco-$(1): $$(call eco_results,$(1))/6_final.gds $(addprefix $(HANDOFF)/$(1)_eco/$(1),.lef _slow.lib _typical.lib _fast.lib)
+	cp $$(call eco_results,$(1))/6_final.gds $(HANDOFF)/$(1)_eco/$(1).gds
+	cp $$(call eco_results,$(1))/6_final.v $(HANDOFF)/$(1)_eco/$(1).v
+	cp $$(call eco_results,$(1))/6_final.spef $(HANDOFF)/$(1)_eco/$(1).spef
+	cp constraints/$(1)_eco.sdc constraints/$(1).sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)_eco/
+
+# Routed picture of the second stepping, for the run records
+runs/$(1)_eco_routed.png: $$(call eco_results,$(1))/6_final.gds flow/routed_picture.py
+	CIVET_GDS=$$< CIVET_PICTURE=$$@ klayout -zz -r flow/routed_picture.py
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_handoff_rules,$(level))))
+
+.PHONY: eco eco-count signoff-eco own-checks-eco handoff-eco
+handoff-eco: $(ECO_LEVELS:%=handoff-eco-%)
 eco: $(ECO_LEVELS:%=eco-%)
 eco-count: $(ECO_LEVELS:%=eco-count-%)
 signoff-eco: $(ECO_LEVELS:%=signoff-eco-%)

@@ -29,7 +29,6 @@ $(SIGNOFF_LEVELS:%=own-checks-%): own-checks-%:
 # Hand-off views of every level: GDS, LEF, Liberty for each corner, netlist,
 # SPEF and SDC, in build/handoff/LEVEL. The partitions' LEF and Liberty are
 # the views that the top is built on; the top's are written the same way.
-HANDOFF = build/handoff
 $(eval $(call view_rules,civet_aie,6_final,$(HANDOFF)/civet_aie,late_flow))
 
 handoff_views_civet_conv = $(addprefix $(VIEWS)/civet_conv,.lef _slow.lib _typical.lib _fast.lib)

@@ -305,6 +305,67 @@ is the router's violation count, then sign-off's drc check.
      - not routed
      -
 
+   * - fourth pass, reserve on M2 and M3 only (scratch copy of the third pass's tree)
+     - civet_aie
+     - 7,817 (top only)
+     - global routing with the flow's repair
+     - +8.5 (global route)
+     - 0
+     - not read
+     - 0 (1 gcell without repair, 40 s)
+     - not routed
+     -
+   * - third pass's tree, reserve on M2 and M3 only, detailed routing (scratch copy)
+     - civet_aie
+     - 7,817 (top only)
+     - detailed routing, stopped after 6 iterations
+     - +8.5 (global route)
+     - 0
+     - not read
+     - 0
+     - 12,258, 5,555, 5,897, 4,113, 3,820, 3,509 (router)
+     -
+   * - fourth pass, ungated tree delayed, sign-off record run
+     - civet_conv
+     - 27,156
+     - GDS, SIGNOFF PASS
+     - +111.3
+     - 0
+     - +16.1
+     - 0
+     - 0; drc pass
+     - 4,347
+   * - fourth pass, hold cells free for hold repair
+     - civet_aie
+     - 7,817 (top only)
+     - detailed routing, not finished in the pass
+     - +11.3 (global route)
+     - 0
+     - +10.0 (tree)
+     - 0
+     - 8,451, 1,848, 1,996 after the first three iterations (router)
+     -
+   * - fourth pass, M7 stream pins 20 um over the contour (scratch copy)
+     - civet_aie
+     - 7,817 (top only)
+     - first detailed-routing iteration, stopped
+     - +8.4 (tree)
+     - 0
+     - +10.0 (tree)
+     - 0
+     - 7,118 after the first iteration (router)
+     -
+   * - second stepping, two ECO rounds on the third pass's base
+     - civet_contour
+     - 20,456
+     - GDS (first round routed again after DRT-1231)
+     - +137.7 (round's extraction)
+     - 0
+     - +10.2 (10 ps uncertainty)
+     - 0
+     - see runs/fourth_pass.rst
+     - 821 cells added (3.06%)
+
 Records:
 
 - ``first_synthesis.rst``: cell counts against the plan, and the die sizes
@@ -328,3 +389,6 @@ Records:
 - ``third_pass.rst``: the partitions on their specified outlines, their
   clock port drivers, views rewritten with derates and pin transitions, and
   the top's designed clock structure.
+- ``fourth_pass.rst``: the top's global-routing detours and their cause,
+  where its detailed routing is held up, civet_conv's port skew fix, and the
+  second stepping's rounds on civet_contour.

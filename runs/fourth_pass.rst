@@ -154,3 +154,64 @@ Both changes are kept. The fourth pass's top was still in detailed routing
 when this record was written, with the pins within the channels; the
 routing run, the top's final stage and its sign-off did not finish in this
 pass.
+
+Second stepping on civet_contour
+--------------------------------
+
+``make eco-civet_contour`` (eco scripts of commit 89cda00, 4 threads) ran
+two rounds on civet_contour's signed-off third-pass base with sign-off's
+parasitics of it. The first attempt of the first round stopped in detailed
+routing:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_join/held_cap\[144\]$_DFFE_PP_/SI does not have access point
+
+on a net that the round had not touched. The round now keeps its database
+before routing, and a session of its own removed every signal wire and
+routed the block again along the kept guides (about an hour at 4
+threads); the second round routed its 140 touched nets directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (sign-off parasitics, ECO constraints)
+     - after round 1
+     - after round 2 (its own extraction)
+   * - setup WNS at SS
+     - +141.3 ps
+     - +137.6 ps
+     - +137.7 ps
+   * - hold WNS at FF, 10 ps uncertainty
+     - +11.1 ps
+     - +9.5 ps
+     - +10.2 ps
+   * - data transition at SS
+     - 120.1 ps, 706 pins over 100 ps
+     - 109.9 ps, 10 pins over
+     - 90.5 ps, 0 over
+   * - clock transition at SS
+     - 54.6 ps, 0 pins over 55 ps
+     - 55.1 ps, 1 pin over (clkport_clk/A)
+     - 54.7 ps, 0 over
+   * - cells added (round)
+     -
+     - 735 (712 slew buffers in 372 nets, 23 hold)
+     - 86 (83 slew buffers in 47 nets, 3 hold)
+
+``make own-checks-eco-civet_contour``: 821 cells added, 3.06% of the base's
+26,811 against at most 3% (FAIL, listed in ``signoff/pending``), 14 moved
+(0.05%), 41 resized, no clock net with other pins; clock transition 54.7
+ps at SS (at most 55); SLVT 0%; hold buffers 5.94% of cell area. The
+second round's slew margin of 10 ps takes in nets between 90 and 100 ps,
+so it buffered 47 nets where 10 pins were over the limit; that margin kept
+the first round's new nets under 100 ps after extraction, so it was not
+lowered without a run to show it.
+
+``signoff run signoff/civet_contour_eco.toml --record``: SIGNOFF PASS, 29
+checks passed, with [frozen] (logic, ports, pins, pin order, outline from
+the base database) and equivalence; setup +137.7 ps, hold +10.2 ps. The
+hand-off set of this revision is in ``build/handoff/civet_contour_eco``
+(``make handoff-eco-civet_contour``). civet_conv's rounds on its
+fourth-pass base were still running when this record was written.

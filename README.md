@@ -21,49 +21,52 @@ cells in its four 12 um channels.
 
 ## Status
 
-The design is not signed off as a whole. In the third pass both
-partitions were redrawn to the specified utilization on outlines that put
-every copy's pins on the top's own tracks, and built again to GDS.
-civet_contour reaches SIGNOFF PASS in a record run. civet_conv fails one
-check, port skew (53.8 ps against 47.2 ps), because its ungated registers
-are clocked about 70 ps before those behind its lane clock gates. The
-partitions' views are now rewritten from their netlists with the derates
-and the pins' transitions, which brought the top's timing within 1.7 ps of
-flat timing on the second pass's data, against 56.7 ps before. The top is
-rebuilt on them with a designed clock structure (trunks, one crossing of
-the contour partition, a tap per channel region, regions and partition
-branches aligned within 10 ps at SS) and a power grid redrawn at the cause
-of its IR drop. The top's third-pass build reached global routing (23
-gcells over by one track), where the flow's repair was too slow to finish
-and without it the top reads -368 ps, so it was not routed; the top's
-figures below are still the second pass's
-(`runs/third_pass.rst`, `runs/civet_aie_second_pass.rst`). The open items
-are in `signoff/pending` and at the end of this page, and the base and ECO
-revisions are not delivered.
+The design is not signed off as a whole. Both partitions now reach
+SIGNOFF PASS in record runs on the specified outlines: civet_contour in
+the third pass, and civet_conv in the fourth, after a step after its tree
+delays the ungated registers to the gated arrays' arrival (port skew 12.6
+ps against 47.2 ps, from 53.8). The top has not been routed on these
+views. Its global routing is fixed at the cause: the 10% capacity reserve
+on M4 to M7 made the congestion iterations detour nets around the stream
+ends (552 slew violations, -368 ps); with the reserve on M2 and M3 only the
+fourth pass's top routes globally with no overflow, and the flow's repair
+after it runs in minutes. Detailed routing is then held up at the north
+stream ends, where 257 pins a channel enter the 11.88 um channel: freeing
+the kit's hold cells for hold repair cut the top's tree-stage hold
+buffers from 2,473 to 805 and the first routing iteration's violations
+from 12,258 to 8,451 (1,848 after the second), and the stream pins now
+also stand on M7 over the contour partition (7,118 in a scratch copy).
+The fourth pass's top was still in detailed routing when this was
+written, so the top's figures below are still the second pass's
+(`runs/fourth_pass.rst`, `runs/third_pass.rst`). The second stepping's
+ECO rounds ran on civet_contour's signed-off base: 821 cells added, 3.06%
+against the 3% budget, so that stepping is not met either. The open items
+are in `signoff/pending` and at the end of this page.
 
 ![civet_conv routed](runs/civet_conv_routed.png)
 
 ![civet_aie routed](runs/civet_aie_routed.png)
 
-| target (specification) | limit | measured | run, commit |
-|---|---|---|---|
-| core clock at SS | 0.943 ns | sign-off setup +110.1 ps (civet_conv), +141.4 ps (civet_contour); civet_aie -12.9 ps in the second pass (one scan path in functional mode, budgeted by the project) | partition sign-off record runs of the third pass, 7957f95 (`runs/third_pass.rst`) |
-| hold at FF | 0 ps | sign-off hold +8.7 ps (civet_conv), +16.1 ps (civet_contour); civet_aie -1.4 ps in the second pass (two partition outputs into the top) | as above |
-| stream clock at SS | 1.000 ns | no strm_clk path fails at sign-off in either mode (the top's slack misses are all in clk) | |
-| site latency x lanes | at most 88,000 | 21,265 x 4 = 85,060 | bench `test=workload`, cf2cc8d |
-| sizing parameter P | 3 to 5 | 4 | |
-| cells | 23,000 conv, 19,000 contour, 10,000 top | 27,156, 20,456, 7,817 at synthesis | sign-off `synth_cells`, third pass (top: second pass) |
-| SRAMs | 24 | 24 | |
-| utilization (routed, specification's definition) | 52% conv, 54% contour | 52.0% and 54.1% | `make check-floorplan-LEVEL`, third pass |
-| die area (locked goals) | at most 10,500, 9,700 and 60,500 um2 | 10,370 (civet_conv), 9,500 (civet_contour), 59,945 (civet_aie floorplan) um2 | sign-off `die_area_um2` of the partitions' record runs; the top's floorplan, third pass |
-| top channel width | at most 12 um | 11.88 um in all four channels (placed top, third pass); 11.988 and 11.880 um routed in the second pass | `make check-channels CHECK_STAGE=place` on the third pass's placed top; 280a433 |
-| max transition | 140 ps data, 70 ps clock | data: no pin over at either partition (sign-off electrical); clock at SS: 76.8 ps (civet_conv, at an SRAM pin buffer's input) and 54.6 ps (civet_contour), over the base's own 50 ps target at both; at FF 63.7 and 47.7 ps; civet_aie (second pass): 64 clock pins over 140 ps at SS (worst 269.2 ps) on one tree net across the contour partition | sign-off electrical, `make clock-report-LEVEL`, third pass (top: second pass) |
-| SLVT share | at most 25% of cells | 0% at both partitions (the flow loads LVT and RVT only); 0% at the top | `make check-cells-LEVEL` |
-| hold-buffer area | under 10% of cell area | 4.96% (civet_conv, 2,926 buffers), 6.03% (civet_contour, 2,840); civet_aie 10.37% (3,401 buffers) in the second pass, over the target | `make check-cells-LEVEL`, third pass (top: second pass) |
-| static IR drop | 3% per rail (1% per partition, 2% top) | 0.57% (civet_conv), 0.49% (civet_contour), fed at the third pass's landing points; civet_aie (second pass, before the grid was redrawn) 16.8% (VDD) and 18.3% (VSS) at the contour partition's middle; summed over the levels 17.2% (VDD) and 18.9% (VSS) (`make ir-sum`) | sign-off record runs; the top's first sign-off run |
-| scan | every flop on a chain, four chains per partition, 24 at the top | 100% of 3,423 and 3,679 flops on 4 chains each, shifted through the final netlists; the top: 24 chains over all 2,841 of its registers, the twelve partition chains passed through, shift simulation through the final netlists of all three levels passes on every chain | `make scan-shift-LEVEL`, second pass |
-| coverage | 90% of lines and branches | 100%/100% (civet_conv), 99.6%/99.6% (civet_contour), 99.6%/99.6% (civet_aie) | sign-off coverage |
-| sign-off | SIGNOFF PASS at every level | civet_contour PASS; civet_conv FAIL (clocks: port skew); civet_aie FAIL in the second pass (slack, electrical, clocks, ir, drc; see the open items) | `runs/signoff.csv` |
+| target (specification) | limit | base revision: measured | second stepping (ECO): measured | run, commit |
+|---|---|---|---|---|
+| core clock at SS | 0.943 ns | sign-off setup +111.3 ps (civet_conv), +141.4 ps (civet_contour); civet_aie -12.9 ps in the second pass (one scan path in functional mode, budgeted by the project) | civet_contour +137.7 ps (the round's own extraction); civet_conv and the top not finished | civet_conv record run of the fourth pass, 34d7703; civet_contour record run of the third pass, 7957f95; ECO round of 89cda00 (`runs/fourth_pass.rst`) |
+| hold at FF | 0 ps (ECO: 10 ps of uncertainty) | sign-off hold +16.1 ps (civet_conv), +16.1 ps (civet_contour); civet_aie -1.4 ps in the second pass (two partition outputs into the top) | civet_contour +10.2 ps with 10 ps of uncertainty | as above |
+| stream clock at SS | 1.000 ns | no strm_clk path fails at sign-off in either mode (second pass; the top's slack misses are all in clk) | not run | |
+| site latency x lanes | at most 88,000 | 21,265 x 4 = 85,060 | unchanged function | bench `test=workload`, cf2cc8d |
+| sizing parameter P | 3 to 5 | 4 | 4 | |
+| cells | 23,000 conv, 19,000 contour, 10,000 top | 27,156, 20,456, 7,817 at synthesis | | sign-off `synth_cells` (top: second pass) |
+| SRAMs | 24 | 24 | 24 | |
+| utilization (routed, specification's definition) | 52% conv, 54% contour | 52.6% (civet_conv) and 54.1% (civet_contour) | | `make check-floorplan-LEVEL`, fourth pass (civet_conv) and third pass |
+| die area (locked goals) | at most 10,500, 9,700 and 60,500 um2 | 10,370 (civet_conv), 9,500 (civet_contour), 59,945 (civet_aie floorplan) um2 | frozen | sign-off `die_area_um2` of the record runs; the top's floorplan |
+| top channel width | at most 12 um | 11.88 um in all four channels (placed top, third pass); 11.988 and 11.880 um routed in the second pass | frozen | `make check-channels CHECK_STAGE=place`; 280a433 |
+| max transition | 140 ps data, 70 ps clock (ECO: 100 and 55 ps) | data: no pin over at either partition (sign-off electrical); clock at SS: 63.0 ps (civet_conv, a lane gate's leaf buffer) and 54.6 ps (civet_contour), over the base's own 50 ps target at both; at FF 58.3 and 47.7 ps; civet_aie (second pass): 64 clock pins over 140 ps at SS on one tree net across the contour partition | civet_contour: data 90.5 ps (the round's report), clock 54.7 ps at SS (`make own-checks-eco-civet_contour`) | sign-off electrical, `make clock-report-LEVEL`, fourth pass (civet_conv), third pass (civet_contour); the ECO round's report |
+| SLVT share | at most 25% of cells | 0% at both partitions and at the top | civet_contour 0% | `make check-cells-LEVEL`, `make own-checks-eco-civet_contour` |
+| hold-buffer area | under 10% of cell area | 5.61% (civet_conv, 3,344 buffers), 6.03% (civet_contour, 2,840); civet_aie 10.37% (3,401 buffers) in the second pass, over the target; 805 hold buffers at the fourth pass's tree stage | civet_contour 5.94% (2,857 buffers) | `make check-cells-LEVEL`, fourth pass (civet_conv), third pass (civet_contour) |
+| ECO size per partition | at most 3% added, 1% moved | | civet_contour 821 added (3.06% of 26,811, over) and 14 moved (0.05%); civet_conv not finished | `make eco-count-civet_contour`, 89cda00 |
+| static IR drop | 3% per rail (1% per partition, 2% top) | 0.57% (civet_conv), 0.49% (civet_contour), fed at their landing points; civet_aie (second pass, before the grid was redrawn) 16.8% (VDD) and 18.3% (VSS); summed over the levels 17.2% (VDD) and 18.9% (VSS) (`make ir-sum`) | | sign-off record runs; the top's first sign-off run |
+| scan | every flop on a chain, four chains per partition, 24 at the top | 100% of 3,423 and 3,679 flops on 4 chains each, shifted through the final netlists (civet_conv in the fourth pass); the top: 24 chains over all 2,841 of its registers, shift simulation through the final netlists of all three levels passes on every chain (second pass) | | `make scan-shift-LEVEL` |
+| coverage | 90% of lines and branches | 100%/100% (civet_conv), 99.6%/99.6% (civet_contour), 99.6%/99.6% (civet_aie) | | sign-off coverage |
+| sign-off | SIGNOFF PASS at every level | civet_conv PASS (fourth pass), civet_contour PASS (third pass); civet_aie FAIL in the second pass (slack, electrical, clocks, ir, drc; see the open items) and not routed since | civet_contour_eco: see `runs/fourth_pass.rst` | `runs/signoff.csv` |
 
 The testbench passes all twelve runs against the reference model. Mutants
 catch 27 of 30 drawn over all modules and 18 of 20 in control logic at the
@@ -142,34 +145,43 @@ absent.
 
 ## Open items
 
-- The top's third pass (redrawn outlines, designed clock structure,
-  redrawn grid, SRAM pin metal in its GDS, rewritten views) stopped at
-  global routing: the flow's repair after it worked through 2,000 of
-  17,424 nets in 35 minutes, and without it the top reads -368 ps and 552
-  slew violations (the tile broadcast into ce). The repair has to be made
-  fast at the congested stream ends before the top can be routed. The second pass's top figures stand in
-  `signoff/pending`: clock slews and port skew from a tree net across the
-  contour partition, a functional-mode scan path (-12.9 ps), two hold
-  endpoints (-1.4 ps), 16.8% and 18.3% of IR drop, 1,152 M4.W.3 and 143
-  M6.W.2 markers and one router violation, and 10.37% of hold-buffer area.
-  Each has a cause and a fix in this pass (`runs/third_pass.rst`), and
-  none is judged yet.
-- civet_conv fails port skew (53.8 ps against 47.2 ps): its ungated
-  registers are clocked at 185 to 190 ps at SS and those behind the lane
-  clock gates at 257 to 286 ps. A step after the tree that delays the
-  ungated tree is the fix; it needs civet_conv built again from its tree.
-- Clock transition at SS is 76.8 ps at the input of a civet_conv SRAM pin
-  buffer (the chain's BUFx6f driver is too small for the BUFx12f) and 54.6
-  ps at a civet_contour leaf buffer, over the base's own 50 ps target at
-  both and over 70 ps at civet_conv.
+- The top is not routed on the current views. In the fourth pass its
+  global routing reached no overflow (reserve on M2 and M3 only, commit
+  34d7703), and its detailed routing went from 8,451 violations after the
+  first iteration to 1,848 and 1,996 after the next two, most of them at
+  the north stream ends; the run had not finished when this was
+  written. The stream pins' M7 places reach over the contour partition from
+  commit 3bc1bfb on, which the fourth pass's routing run does not yet have.
+  The second pass's top figures stand in `signoff/pending`: clock slews and
+  port skew from a tree net across the contour partition, a
+  functional-mode scan path (-12.9 ps), two hold endpoints (-1.4 ps), 16.8%
+  and 18.3% of IR drop, 1,152 M4.W.3 and 143 M6.W.2 markers and one router
+  violation, and 10.37% of hold-buffer area. Each has a cause and a fix in
+  the third or fourth pass (`runs/third_pass.rst`, `runs/fourth_pass.rst`),
+  and none is judged yet; the top's scripted ECO stage after routing is not
+  written.
+- Clock transition at SS is 63.0 ps at a civet_conv lane gate's leaf buffer
+  and 54.6 ps at a civet_contour leaf buffer: under the 70 ps limit, over
+  the base's own 50 ps target.
+- The second stepping: civet_contour's two ECO rounds added 821 cells,
+  3.06% of its 26,811 against 3%. The first round buffered 372 nets (712
+  buffers) with a 10 ps slew margin under the 100 ps limit, and the
+  second, started from the first's own extraction, buffered 47 nets that
+  the margin also takes in (83 buffers) where 10 pins were over 100 ps.
+  The first round's detailed route stopped once at a pin without an access
+  point (DRT-1231) and was routed again with every wire removed, as the
+  rounds now do. civet_conv's rounds on its fourth-pass base had not
+  finished when this was written. The hand-off views of the ECO revision
+  are not yet built by `make handoff`.
 - Flat timing on the second pass's data: scan_en takes 536 ps from the
   top's pin to u_conv0 and civet_conv needs 477 ps of it inside, 1,013 ps
   against one clk period; the top's share of the bound is 243 ps. With the
   rewritten views the top's own timing shows this miss as flat timing does.
-- The top's clk tree is aligned at 480 ps at SS, because the crossing sits
-  behind the cw root and the partitions in ce set the target. A trunk split
-  at the port, with the crossing at the south end, would take about 60 ps
-  off.
+- The top's clk tree is aligned at about 510 ps at SS in the fourth pass
+  (480 ps in the third; civet_conv's registers now sit about 60 ps later
+  behind its pin), because the crossing sits behind the cw root and the
+  partitions in ce set the target. A trunk split at the port, with the
+  crossing at the south end, would take about 60 ps off.
 - The requirements' cell estimates are exceeded by civet_conv (27,156
   against 23,000) and the contour (20,779 against 19,000), and the top is
   below them. P stays at 4 because P = 3 leaves under 20 cycles of latency
@@ -189,5 +201,3 @@ absent.
 - The testbench holds twelve runs, the most that sign-off's bench check
   takes, so the new cases (an asynchronous host clock, distinct column
   carries, tags 32,768 apart) are steps inside existing runs.
-- The ECO stepping's scripts are being written and tried on the partitions'
-  second-pass databases; none has landed.
