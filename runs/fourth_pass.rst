@@ -150,10 +150,26 @@ synthesis through the first routing iteration at 4 threads:
      - 797
      - 7,118
 
-Both changes are kept. The fourth pass's top was still in detailed routing
-when this record was written, with the pins within the channels; the
-routing run, the top's final stage and its sign-off did not finish in this
-pass.
+Both changes are kept. The fourth pass's own detailed routing (pins within
+the channels, ``make final-civet_aie`` at commit d590d5d's settings, 8
+threads) then converged: 8,451, 1,848, 1,996, 431, 27 and 12 violations
+after the first six iterations, and 12 from there to its last (21
+iterations). The 12 are all of one kind on the two clock crossing nets:
+
+.. code-block:: text
+
+   violation type: Rect Only
+   	srcs: net:clkcross_clk_launch_clk
+   	bbox = (125.0880, 96.1840) - (125.1240, 96.2080) on Layer M5
+
+three at each end of each crossing (x = 125.0 and 174.5 um, the channel
+edges beside the contour partition), where the crossing's non-default
+rule (double width and spacing, ``create_ndr ... {M5:M7 *2}`` in
+``flow/late/civet_aie_clock.tcl``) widens its M5 wire into a shape that
+M5's rectangle-only rule forbids. The plan draws the crossing on M6 or M7;
+the rule is to be limited to M6 and M7, which needs the top again from its
+tree, or the two nets rerouted by the top's ECO stage on the routed
+database, which is not written yet.
 
 Second stepping on civet_contour
 --------------------------------
@@ -215,3 +231,57 @@ the base database) and equivalence; setup +137.7 ps, hold +10.2 ps. The
 hand-off set of this revision is in ``build/handoff/civet_contour_eco``
 (``make handoff-eco-civet_contour``). civet_conv's rounds on its
 fourth-pass base were still running when this record was written.
+
+The top's routed database: finish and partial sign-off (scratch copy)
+--------------------------------------------------------------------
+
+The stream pin change (commit 3bc1bfb) was committed while the fourth
+pass's ``make final-civet_aie`` was in detailed routing. The flow's own
+finish step checks its inputs by date, saw the top's floorplan settings
+newer than its floorplan, and started the top again from its floorplan
+with the new pins; that run reached global routing with no overflow and
+was stopped in detailed routing at the end of the pass. The first run's
+routed database (``5_route.odb``, 12 violations) was kept, and the flow's
+finish and GDS steps were run on a copy of it
+(``/var/cache``, ``do-finish do-gds`` at commit 3bc1bfb's top settings,
+which leave the routed database as it is). ``signoff run`` then judged it
+with every check but the long ones (design, bench, coverage, mutants,
+gatesim, equiv, rtl, crossings, drc, lvs and record left out):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   FAIL  electrical   slew/func/SS: 33 pins over; worst rec_tdata[42] 0.1715 ns (at most 0.14), rec_tdata[26] 0.167 ns
+   FAIL  ir           drop/VSS: 2.0014 % (at most 2), 12.6 mV at u_contour (150.012, 99.9); drop/VDD 1.8722 % passes
+   FAIL  routing      rules/Rect_Only/M5: 12 (the two clock crossing nets)
+   FAIL  clocks       port_skew/func/SS/strm_clk: 0.10412 ns (at most 0.05), u_cw_stream_stage1/valid$_SDFF_PP0_/CLK at 0.3369, mean 0.441; 4 of 1028 port registers over
+   PASS  clocks       port_skew/func/SS/clk 0.012669 ns; slew/func/TT 28.051 ps
+   FAIL  goals        site_cycles_x_lanes: no bench figure in a run without the bench; die_area_um2 59,945 (at most 60,500) passes
+   figures: setup_slack_ns=0.007372 hold_slack_ns=0.002519 cell_area_um2=2198.3 power_mw=206.4
+
+Against the second pass's top sign-off run this closes the setup miss
+(-12.9 ps), the hold miss (-1.4 ps), the clock tree's slews (269.2 ps) and
+clk's port skew (70.3 ps); the IR drop falls from 16.8% and 18.3% to 1.87%
+and 2.00%. ``make check-cells``' script on the same database: 806 hold
+buffers, 3.74% of the top's cell area (10.37% in the second pass); SLVT
+0%. What is left, each with its cause:
+
+- strm_clk port skew: the four stream valid registers are clocked about
+  100 ps before the stream data registers, which sit behind the stages'
+  clock gates; the ungated strm_clk registers need the same delay step
+  as civet_conv's.
+- 33 output slews at the record port (rec_tdata) at SS: the output drivers
+  on the west edge see the port's 5 fF load behind their wire; a driver
+  resize on the routed database (the top's ECO stage) is the fix.
+- 12 Rect Only markers on M5 at the clock crossings' ends: the crossing
+  rule is to be limited to M6 and M7.
+- VSS drop 2.0014% against 2% at the contour partition's middle.
+
+The DRC deck, LVS, equivalence and the simulations were not run on this
+database, and its figures are not in ``runs/signoff.csv``, because it was
+not made by make alone.
+
+``civet_aie_fourth_pass_routed.png`` is that database's GDS, drawn by
+``flow/routed_picture.py`` (the generator of the other routed pictures)
+from the scratch copy; ``civet_aie_routed.png`` is still the second pass's
+make-built top.

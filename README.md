@@ -25,20 +25,23 @@ The design is not signed off as a whole. Both partitions now reach
 SIGNOFF PASS in record runs on the specified outlines: civet_contour in
 the third pass, and civet_conv in the fourth, after a step after its tree
 delays the ungated registers to the gated arrays' arrival (port skew 12.6
-ps against 47.2 ps, from 53.8). The top has not been routed on these
-views. Its global routing is fixed at the cause: the 10% capacity reserve
-on M4 to M7 made the congestion iterations detour nets around the stream
-ends (552 slew violations, -368 ps); with the reserve on M2 and M3 only the
-fourth pass's top routes globally with no overflow, and the flow's repair
-after it runs in minutes. Detailed routing is then held up at the north
-stream ends, where 257 pins a channel enter the 11.88 um channel: freeing
-the kit's hold cells for hold repair cut the top's tree-stage hold
-buffers from 2,473 to 805 and the first routing iteration's violations
-from 12,258 to 8,451 (1,848 after the second), and the stream pins now
-also stand on M7 over the contour partition (7,118 in a scratch copy).
-The fourth pass's top was still in detailed routing when this was
-written, so the top's figures below are still the second pass's
-(`runs/fourth_pass.rst`, `runs/third_pass.rst`). The second stepping's
+ps against 47.2 ps, from 53.8). The top was routed on these
+views in the fourth pass. Its global routing is fixed at the cause: the
+10% capacity reserve on M4 to M7 made the congestion iterations detour
+nets around the stream ends (552 slew violations, -368 ps); with the
+reserve on M2 and M3 only it routes with no overflow and the flow's repair
+after it runs in minutes. Freeing the kit's hold cells for hold repair cut
+the top's hold buffers from 2,473 to 805, and detailed routing then
+converged to 12 violations (8,451 after its first iteration), all on the
+two clock crossing nets' M5 ends. That routed database was finished and
+judged in a scratch copy, because the make run was restarted from its
+floorplan by the flow's date check after the stream pin change was
+committed during it: setup +7.4 ps and hold +2.5 ps at every corner in
+both modes, clk port skew 12.7 ps, IR drop 1.87% (VDD) and 2.0014% (VSS)
+against 2%, 3.74% of hold-buffer area; it fails on strm_clk port skew (four
+ungated valid registers), 33 record-port output slews and the 12 routing
+markers (`runs/fourth_pass.rst`). The top's rows below give both the
+second pass's make-built figures and these. The second stepping's
 ECO rounds ran on civet_contour's signed-off base: 821 cells added, 3.06%
 against the 3% budget, so that stepping is not met either. The open items
 are in `signoff/pending` and at the end of this page.
@@ -49,8 +52,8 @@ are in `signoff/pending` and at the end of this page.
 
 | target (specification) | limit | base revision: measured | second stepping (ECO): measured | run, commit |
 |---|---|---|---|---|
-| core clock at SS | 0.943 ns | sign-off setup +111.3 ps (civet_conv), +141.4 ps (civet_contour); civet_aie -12.9 ps in the second pass (one scan path in functional mode, budgeted by the project) | civet_contour +137.7 ps (the round's own extraction); civet_conv and the top not finished | civet_conv record run of the fourth pass, 34d7703; civet_contour record run of the third pass, 7957f95; ECO round of 89cda00 (`runs/fourth_pass.rst`) |
-| hold at FF | 0 ps (ECO: 10 ps of uncertainty) | sign-off hold +16.1 ps (civet_conv), +16.1 ps (civet_contour); civet_aie -1.4 ps in the second pass (two partition outputs into the top) | civet_contour +10.2 ps with 10 ps of uncertainty | as above |
+| core clock at SS | 0.943 ns | sign-off setup +111.3 ps (civet_conv), +141.4 ps (civet_contour); civet_aie -12.9 ps in the second pass (make-built), +7.4 ps on the fourth pass's routed top (scratch finish, partial sign-off) | civet_contour +137.7 ps (the round's own extraction); civet_conv and the top not finished | civet_conv record run of the fourth pass, 34d7703; civet_contour record run of the third pass, 7957f95; ECO round of 89cda00 (`runs/fourth_pass.rst`) |
+| hold at FF | 0 ps (ECO: 10 ps of uncertainty) | sign-off hold +16.1 ps (civet_conv), +16.1 ps (civet_contour); civet_aie -1.4 ps in the second pass, +2.5 ps on the fourth pass's routed top (scratch) | civet_contour +10.2 ps with 10 ps of uncertainty | as above |
 | stream clock at SS | 1.000 ns | no strm_clk path fails at sign-off in either mode (second pass; the top's slack misses are all in clk) | not run | |
 | site latency x lanes | at most 88,000 | 21,265 x 4 = 85,060 | unchanged function | bench `test=workload`, cf2cc8d |
 | sizing parameter P | 3 to 5 | 4 | 4 | |
@@ -61,12 +64,12 @@ are in `signoff/pending` and at the end of this page.
 | top channel width | at most 12 um | 11.88 um in all four channels (placed top, third pass); 11.988 and 11.880 um routed in the second pass | frozen | `make check-channels CHECK_STAGE=place`; 280a433 |
 | max transition | 140 ps data, 70 ps clock (ECO: 100 and 55 ps) | data: no pin over at either partition (sign-off electrical); clock at SS: 63.0 ps (civet_conv, a lane gate's leaf buffer) and 54.6 ps (civet_contour), over the base's own 50 ps target at both; at FF 58.3 and 47.7 ps; civet_aie (second pass): 64 clock pins over 140 ps at SS on one tree net across the contour partition | civet_contour: data 90.5 ps (the round's report), clock 54.7 ps at SS (`make own-checks-eco-civet_contour`) | sign-off electrical, `make clock-report-LEVEL`, fourth pass (civet_conv), third pass (civet_contour); the ECO round's report |
 | SLVT share | at most 25% of cells | 0% at both partitions and at the top | civet_contour 0% | `make check-cells-LEVEL`, `make own-checks-eco-civet_contour` |
-| hold-buffer area | under 10% of cell area | 5.61% (civet_conv, 3,344 buffers), 6.03% (civet_contour, 2,840); civet_aie 10.37% (3,401 buffers) in the second pass, over the target; 805 hold buffers at the fourth pass's tree stage | civet_contour 5.94% (2,857 buffers) | `make check-cells-LEVEL`, fourth pass (civet_conv), third pass (civet_contour) |
+| hold-buffer area | under 10% of cell area | 5.61% (civet_conv, 3,344 buffers), 6.03% (civet_contour, 2,840); civet_aie 10.37% (3,401 buffers) in the second pass, over the target; 3.74% (806) on the fourth pass's routed top (scratch) | civet_contour 5.94% (2,857 buffers) | `make check-cells-LEVEL`, fourth pass (civet_conv), third pass (civet_contour) |
 | ECO size per partition | at most 3% added, 1% moved | | civet_contour 821 added (3.06% of 26,811, over) and 14 moved (0.05%); civet_conv not finished | `make eco-count-civet_contour`, 89cda00 |
-| static IR drop | 3% per rail (1% per partition, 2% top) | 0.57% (civet_conv), 0.49% (civet_contour), fed at their landing points; civet_aie (second pass, before the grid was redrawn) 16.8% (VDD) and 18.3% (VSS); summed over the levels 17.2% (VDD) and 18.9% (VSS) (`make ir-sum`) | | sign-off record runs; the top's first sign-off run |
+| static IR drop | 3% per rail (1% per partition, 2% top) | 0.57% (civet_conv), 0.49% (civet_contour), fed at their landing points; civet_aie (second pass, before the grid was redrawn) 16.8% (VDD) and 18.3% (VSS), on the redrawn grid 1.87% and 2.0014% (fourth pass's routed top, scratch); summed over the levels 17.2% (VDD) and 18.9% (VSS) (`make ir-sum`) | | sign-off record runs; the top's first sign-off run |
 | scan | every flop on a chain, four chains per partition, 24 at the top | 100% of 3,423 and 3,679 flops on 4 chains each, shifted through the final netlists (civet_conv in the fourth pass); the top: 24 chains over all 2,841 of its registers, shift simulation through the final netlists of all three levels passes on every chain (second pass) | | `make scan-shift-LEVEL` |
 | coverage | 90% of lines and branches | 100%/100% (civet_conv), 99.6%/99.6% (civet_contour), 99.6%/99.6% (civet_aie) | | sign-off coverage |
-| sign-off | SIGNOFF PASS at every level | civet_conv PASS (fourth pass), civet_contour PASS (third pass); civet_aie FAIL in the second pass (slack, electrical, clocks, ir, drc; see the open items) and not routed since | civet_contour_eco: see `runs/fourth_pass.rst` | `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at every level | civet_conv PASS (fourth pass), civet_contour PASS (third pass); civet_aie FAIL in the second pass (slack, electrical, clocks, ir, drc); the fourth pass's routed top, finished and judged without the long checks in a scratch copy, fails routing, ir, clocks and electrical | civet_contour_eco: see `runs/fourth_pass.rst` | `runs/signoff.csv` |
 
 The testbench passes all twelve runs against the reference model. Mutants
 catch 27 of 30 drawn over all modules and 18 of 20 in control logic at the
@@ -145,21 +148,21 @@ absent.
 
 ## Open items
 
-- The top is not routed on the current views. In the fourth pass its
-  global routing reached no overflow (reserve on M2 and M3 only, commit
-  34d7703), and its detailed routing went from 8,451 violations after the
-  first iteration to 1,848 and 1,996 after the next two, most of them at
-  the north stream ends; the run had not finished when this was
-  written. The stream pins' M7 places reach over the contour partition from
-  commit 3bc1bfb on, which the fourth pass's routing run does not yet have.
-  The second pass's top figures stand in `signoff/pending`: clock slews and
-  port skew from a tree net across the contour partition, a
-  functional-mode scan path (-12.9 ps), two hold endpoints (-1.4 ps), 16.8%
-  and 18.3% of IR drop, 1,152 M4.W.3 and 143 M6.W.2 markers and one router
-  violation, and 10.37% of hold-buffer area. Each has a cause and a fix in
-  the third or fourth pass (`runs/third_pass.rst`, `runs/fourth_pass.rst`),
-  and none is judged yet; the top's scripted ECO stage after routing is not
-  written.
+- The top is not built to its end by make on the current settings. The
+  fourth pass's make run routed it to 12 violations (Rect Only on M5 at the
+  clock crossings' ends) and was then restarted from its floorplan by the
+  flow's own date check, after the stream pin change (3bc1bfb) was
+  committed during it; the restarted run was stopped in detailed routing
+  at the end of the pass. The first run's routed database, finished in a
+  scratch copy, passes slack at every corner and mode, and fails strm_clk
+  port skew (104.1 ps against 50 ps: the four stream valid registers are
+  not behind the stages' clock gates), 33 record-port output slews (up to
+  171.5 ps), the VSS drop (2.0014% against 2%) and the 12 markers; the DRC
+  deck, LVS, equivalence and the simulations were not run on it. Fixes:
+  the ungated-register delay step for strm_clk, the crossing rule on M6
+  and M7 only, and the top's scripted ECO stage after routing (output
+  driver resizing), which is not written yet. Flat timing, the IR sum and
+  the top's clock report were not rerun.
 - Clock transition at SS is 63.0 ps at a civet_conv lane gate's leaf buffer
   and 54.6 ps at a civet_contour leaf buffer: under the 70 ps limit, over
   the base's own 50 ps target.
