@@ -285,3 +285,25 @@ not made by make alone.
 ``flow/routed_picture.py`` (the generator of the other routed pictures)
 from the scratch copy; ``civet_aie_routed.png`` is still the second pass's
 make-built top.
+
+Second stepping on civet_conv (not finished)
+--------------------------------------------
+
+``make eco-civet_conv`` started from civet_conv's fourth-pass base and
+sign-off's parasitics of it. Its first round routed directly (no DRT-1231):
+
+.. code-block:: text
+
+   eco: start setup WNS slow 111.3 ps, 0 endpoints failing
+   eco: start hold WNS fast 11.1 ps, 0 endpoints failing
+   eco: start data transition 127.1 ps at u_tiles/u_cap_even/place5171/Y, 457 pins over 100 ps
+   eco: start clock transition 63.0 ps at clkbuf_leaf_2_g_lane[3].u_lane/array_clock/A, 21 pins over 55 ps
+   eco: 453 cells added, 124 resized, 36 moved
+
+The clock cells were resized (40 in the first pass, among them the lane
+gates' leaf buffers, BUFx12); after the first round's own extraction setup
+read +52.2 ps, hold +9.0 ps (10 ps uncertainty), 4 data pins over 100 ps
+and the clock at 54.5 ps. The second round added 40 cells and was in its
+detailed route when the pass ended (493 cells added in all, about 1.6% of
+the partition's 31,746 placed cells, not counted by ``make eco-count-civet_conv``), so
+civet_conv's second stepping has no sign-off run yet.
