@@ -5,6 +5,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] lib.tcl]
 set data_limit 100
 set clock_limit 55
+# The resizer's slew margin (percent) is the round's: the first round aims
+# under the limit, the second only mends what is still over it
+if {![info exists ::env(ECO_SLEW_MARGIN)]} {
+  error "eco: ECO_SLEW_MARGIN is not set"
+}
 
 # Libraries, database and its parasitics at each corner
 suppress_message STA 1212
@@ -38,7 +43,7 @@ if {$reroute} {
 } else {
   remove_fillers
   if {[eco_report start $data_limit $clock_limit] > 0} {
-    eco_round $data_limit $clock_limit 10 10
+    eco_round $data_limit $clock_limit $::env(ECO_SLEW_MARGIN) 10
   }
 }
 

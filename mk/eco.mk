@@ -14,14 +14,14 @@ eco_flow = ECO_SDC=$(CURDIR)/constraints/$(1)_eco.sdc \
 	NUM_CORES=$(ECO_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 # One round: level, start database, slow and fast parasitics, output
-# prefix, log name
-eco_session = ECO_START=$(abspath $(2)) ECO_SLOW_SPEF=$(abspath $(3)) ECO_FAST_SPEF=$(abspath $(4)) \
+# prefix, log name, slew margin (percent)
+eco_session = ECO_SLEW_MARGIN=$(7) ECO_START=$(abspath $(2)) ECO_SLOW_SPEF=$(abspath $(3)) ECO_FAST_SPEF=$(abspath $(4)) \
 	ECO_OUT=$(abspath $(5)) $(call eco_flow,$(1)) RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=$(6) run
 # Where the router stops at a pin without an access point, the round leaves
 # OUT_reroute and its database before routing, and a second session routes
 # that again with every wire removed
-eco_round = $(call eco_session,$(1),$(2),$(3),$(4),$(5),$(6)) || \
-	{ test -f $(5)_reroute && ECO_REROUTE=1 $(call eco_session,$(1),$(5)_preroute.odb,$(3),$(4),$(5),$(6)_reroute); }
+eco_round = $(call eco_session,$(1),$(2),$(3),$(4),$(5),$(6),$(7)) || \
+	{ test -f $(5)_reroute && ECO_REROUTE=1 $(call eco_session,$(1),$(5)_preroute.odb,$(3),$(4),$(5),$(6)_reroute,$(7)); }
 
 define eco_rules
 ECO_BASE_$(1) = $(call results,$(1))/6_final.odb
@@ -33,15 +33,18 @@ ECO_HOME_$(1) = build/$(1)/eco
 $$(ECO_PARASITICS_$(1))/SS.spef: $$(ECO_BASE_$(1))
 	$(MAKE) --no-print-directory signoff-$(1) || test $$@ -nt $$<
 
-# The first round starts from sign-off's parasitics of the base. The
-# second starts from the first's own extraction and mends what the
-# resizer's estimates of new nets missed, or only copies the first's
-# results if nothing is left to mend.
+# The first round starts from sign-off's parasitics of the base and aims
+# 10% under the slew limit. The second starts from the first's own
+# extraction and mends what the resizer's estimates of new nets missed,
+# with no margin, or only copies the first's results if nothing is left to
+# mend. With the margin in the second round too, civet_contour's second
+# round added 83 buffers where 10 pins were over the limit, and the
+# stepping ended at 3.06% added against 3%.
 $$(call eco_results,$(1))/6_final.odb: $$(ECO_BASE_$(1)) $$(ECO_PARASITICS_$(1))/SS.spef \
 		eco/round.tcl eco/lib.tcl constraints/$(1)_eco.sdc
 	rm -rf $$(call eco_results,$(1))
-	$$(call eco_round,$(1),$$(ECO_BASE_$(1)),$$(ECO_PARASITICS_$(1))/SS.spef,$$(ECO_PARASITICS_$(1))/FF.spef,$$(call eco_results,$(1))/eco_1,eco_1)
-	$$(call eco_round,$(1),$$(call eco_results,$(1))/eco_1.odb,$$(call eco_results,$(1))/eco_1.spef,$$(call eco_results,$(1))/eco_1.spef,$$(call eco_results,$(1))/6_final,eco_2)
+	$$(call eco_round,$(1),$$(ECO_BASE_$(1)),$$(ECO_PARASITICS_$(1))/SS.spef,$$(ECO_PARASITICS_$(1))/FF.spef,$$(call eco_results,$(1))/eco_1,eco_1,10)
+	$$(call eco_round,$(1),$$(call eco_results,$(1))/eco_1.odb,$$(call eco_results,$(1))/eco_1.spef,$$(call eco_results,$(1))/eco_1.spef,$$(call eco_results,$(1))/6_final,eco_2,0)
 
 $$(call eco_results,$(1))/6_final.gds: $$(call eco_results,$(1))/6_final.odb
 	$$(call eco_flow,$(1)) do-gds

@@ -263,6 +263,7 @@ proc civet_make_fences {} {
 proc civet_place_port_buffers {} {
   set block [ord::get_db_block]
   set moved 0
+  set upsized 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -291,8 +292,24 @@ proc civet_place_port_buffers {} {
     $inst setLocation $x $y
     $inst setOrient $orient
     incr moved
+
+    # An output buffer far from its pin drives the port's load behind that
+    # wire, which the resizer does not count against the buffer: in the
+    # fourth pass 33 record-port buffers (BUFx2) stood 41 to 66 um from
+    # their west-edge pins over civet_conv and reached 171.5 ps at SS
+    # against 140 ps. They get a stronger size of the same flavour.
+    if {[$bterm getIoType] eq "OUTPUT" && $nearest > 15 * [$block getDbUnitsPerMicron]} {
+      set size [expr {$nearest > 30 * [$block getDbUnitsPerMicron] ? "BUFx6f" : "BUFx4f"}]
+      set name [regsub {^BUF[^_]*} [[$inst getMaster] getName] $size]
+      set master [[ord::get_db] findMaster $name]
+      if {$master eq "NULL"} {
+        error "civet: no $name for port buffer [$inst getName]"
+      }
+      $inst swapMaster $master
+      incr upsized
+    }
   }
-  puts "civet: $moved port buffers moved to the rows at their pins"
+  puts "civet: $moved port buffers moved to the rows at their pins, $upsized output buffers upsized"
 }
 
 # The fences bind global placement only. Repair, clock and hold buffers

@@ -114,3 +114,66 @@ foreach clock {clk strm_clk} {
       $inst_name $now [get_property [get_pins $inst_name/clk] arrival_max_rise] $start $target $added]
   }
 }
+
+# Ungated stream registers. In each strm_clk region the stream data
+# registers sit behind the stages' clock gates and the valid registers do
+# not; the tree builder clocked the four valid registers about 100 ps
+# before the data registers (fourth pass: strm_clk port skew 104.1 ps at
+# SS against 50 ps). Each ungated register group gets delay buffers until
+# its mean arrival is within half a buffer of its region's gated registers.
+# clk is left as it is: its port skew passed (12.7 ps).
+proc civet_delay_region_ungated {tap clock name} {
+  set block [ord::get_db_block]
+  set tap_net [[[$block findInst $tap] findITerm Y] getNet]
+  set ungated [dict create]
+  set gated {}
+  foreach pin [civet_region_registers $tap_net] {
+    set net [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
+    if {[civet_on_root_tree $net [$tap_net getName]]} {
+      dict lappend ungated [$net getName] $pin
+    } else {
+      lappend gated $pin
+    }
+  }
+  if {[dict size $ungated] == 0 || [llength $gated] == 0} {
+    puts "civet: $clock $name has no ungated or no gated registers"
+    return
+  }
+  set target [civet_mean_arrival $gated]
+  set index 0
+  dict for {net_name pins} $ungated {
+    if {$target - [civet_mean_arrival $pins] <= 10.0} {
+      continue
+    }
+    # The group gets a buffer of its own at its centre, fed from its leaf
+    set net [$block findNet $net_name]
+    set x 0
+    set y 0
+    foreach pin $pins {
+      set box [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set count [llength $pins]
+    set buffer clkdelay_${name}_$index
+    set feed [civet_clock_buffer $block [[ord::get_db] findMaster $::env(CIVET_CLOCK_DELAY_BUFFER)] \
+      $buffer $net [expr {$x / $count}] [expr {$y / $count}]]
+    foreach pin $pins {
+      set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    incr index
+    estimate_parasitics -placement
+    lassign [civet_delay_to $buffer [list civet_mean_arrival $pins] $target] added start now
+    puts [format "civet: %s %-8s %3d ungated registers at %6.1f ps, %6.1f before, gated %6.1f, %d delay buffers" \
+      $clock $name $count $now $start $target $added]
+  }
+}
+
+foreach region $::civet_regions {
+  lassign $region clock name tap
+  if {$clock eq "strm_clk"} {
+    civet_delay_region_ungated $tap $clock $name
+  }
+}

@@ -176,8 +176,11 @@ foreach {clock home away home_regions away_regions} $plan {
   }
 }
 
-# The crossings keep a wide, spaced rule through routing
-create_ndr -name civet_clock_crossing -spacing {M5:M7 *2} -width {M5:M7 *2}
+# The crossings keep a wide, spaced rule through routing, on the layers
+# that cross the contour partition. With M5 in the rule, the router left
+# 12 Rect Only markers on M5 at the crossings' ends (fourth pass), where a
+# double-width M5 wire drops to the repeaters' pins.
+create_ndr -name civet_clock_crossing -spacing {M6:M7 *2} -width {M6:M7 *2}
 foreach net_name $::civet_crossings {
   assign_ndr -ndr civet_clock_crossing -net $net_name
 }
