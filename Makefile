@@ -14,6 +14,11 @@ flow = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/$(1) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE)'
 results = build/$(1)/results/asap7/$(1)/base
+# The database that each level is signed off and handed off from: the
+# top's closing stage (mk/closing.mk) after its flow, the partitions' flow
+CLOSING_HOME = build/civet_aie/closing
+CLOSING_RESULTS = $(CLOSING_HOME)/results/asap7/civet_aie/base
+final_results = $(if $(filter civet_aie,$(1)),$(CLOSING_RESULTS),$(call results,$(1)))
 
 # From the clock tree on, each level reads flow/late/LEVEL.mk, which adds the
 # later stages' settings to its config.mk. Those settings then rerun only the
@@ -147,6 +152,17 @@ $(SRAM_PINS): flow/sram_pins.py
 	CIVET_SRAM_LEFS='$(SRAM_LEFS)' CIVET_SRAM_PINS=$@ klayout -zz -r flow/sram_pins.py
 $(call results,civet_aie)/6_final.odb: $(SRAM_PINS)
 
+# Each partition's GDS as the top holds it, with the SRAM pin metal in its
+# SRAM cells: the GDS that the partition is signed off on and that the top
+# names as the partition's library view
+partition_gds = build/$(1)/gds/$(1).gds
+define partition_gds_rules
+$(call partition_gds,$(1)): $(call results,$(1))/6_final.gds $(SRAM_PINS) flow/partition_gds.py
+	mkdir -p $$(@D)
+	CIVET_GDS=$$< CIVET_SRAM_PINS=$(SRAM_PINS) CIVET_OUT=$$@ klayout -zz -r flow/partition_gds.py
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_gds_rules,$(partition))))
+
 view_files = $(foreach partition,$(PARTITIONS),$(addprefix $(1)/$(partition),.lef _slow.lib _fast.lib))
 PARTITION_VIEWS = $(call view_files,$(VIEWS))
 $(call results,civet_aie)/1_synth.odb: $(PARTITION_VIEWS)
@@ -178,7 +194,7 @@ $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 
 # Routed layout pictures, from each level's GDS
 define routed_picture_rules
-runs/$(1)_routed.png: $(call results,$(1))/6_final.gds flow/routed_picture.py
+runs/$(1)_routed.png: $(call final_results,$(1))/6_final.gds flow/routed_picture.py
 	CIVET_GDS=$$< CIVET_PICTURE=$$@ klayout -zz -r flow/routed_picture.py
 endef
 $(foreach level,$(LEVELS),$(eval $(call routed_picture_rules,$(level))))

@@ -75,23 +75,23 @@ CHECK_STAGE ?= final
 .PHONY: $(CI_LEVELS:%=check-floorplan-%) $(CI_LEVELS:%=check-cells-%) $(CI_LEVELS:%=check-clock-slew-%) check-channels
 $(CI_LEVELS:%=check-floorplan-%): check-floorplan-%:
 	CHECK_LEVEL=$* CHECK_STAGE=$(CHECK_STAGE) CHECK_CHAINS=required CHECK_CONFIG=flow/$*/config.mk \
-	CHECK_ODB=$(or $(CHECK_ODB),$(call level_results,$*)/6_final.odb) \
+	CHECK_ODB=$(or $(CHECK_ODB),$(call final_results,$*)/6_final.odb) \
 		$(OPENROAD_CHECK) scripts/check_floorplan.tcl
 
 $(CI_LEVELS:%=check-cells-%): check-cells-%:
-	CHECK_LEVEL=$(or $(CHECK_LEVEL_NAME),$*) CHECK_ODB=$(or $(CHECK_ODB),$(call level_results,$*)/6_final.odb) \
+	CHECK_LEVEL=$(or $(CHECK_LEVEL_NAME),$*) CHECK_ODB=$(or $(CHECK_ODB),$(call final_results,$*)/6_final.odb) \
 		$(OPENROAD_CHECK) scripts/check_cells.tcl
 
 # Clock transition at SS, on the parasitics that sign-off extracted
 $(CI_LEVELS:%=check-clock-slew-%): check-clock-slew-%:
 	CHECK_LEVEL=$(or $(CHECK_LEVEL_NAME),$*) CHECK_SDC=$(or $(CHECK_SDC_FILE),constraints/$*.sdc) \
-	CHECK_ODB=$(or $(CHECK_ODB),$(call level_results,$*)/6_final.odb) \
+	CHECK_ODB=$(or $(CHECK_ODB),$(call final_results,$*)/6_final.odb) \
 	CHECK_SPEF=$(or $(CHECK_SPEF),build/signoff/$*/parasitics/SS.spef) \
 	CHECK_LIBS="$(if $(filter civet_aie,$*),$(wildcard build/views/*_slow.lib))" \
 		$(OPENROAD_CHECK) scripts/check_clock_slew.tcl
 
 check-channels:
-	CHECK_ODB=$(or $(CHECK_ODB),$(call level_results,civet_aie)/6_final.odb) \
+	CHECK_ODB=$(or $(CHECK_ODB),$(call final_results,civet_aie)/6_final.odb) \
 		$(OPENROAD_CHECK) scripts/check_channels.tcl
 
 # IR feed points, generated from the top's floorplan: each partition's

@@ -18,7 +18,7 @@ $(SIM_CELLS):
 # either. SCAN_BREAK=1 crosses two chains in a copy of the level's own
 # netlist, and the check must then fail.
 SCAN_STAGE = 6_final
-scan_netlist = $(if $(filter 6_final,$(SCAN_STAGE)),$(call results,$(1))/6_final.v,build/scan/$(1)/netlist/$(SCAN_STAGE).v)
+scan_netlist = $(if $(filter 6_final,$(SCAN_STAGE)),$(call final_results,$(1))/6_final.v,build/scan/$(1)/netlist/$(SCAN_STAGE).v)
 SCAN_NETLIST_civet_conv = $(call scan_netlist,civet_conv)
 SCAN_NETLIST_civet_contour = $(call scan_netlist,civet_contour)
 SCAN_NETLIST_civet_aie = $(call scan_netlist,civet_aie)

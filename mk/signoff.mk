@@ -15,7 +15,10 @@ signoff: signoff-civet_conv signoff-civet_contour
 $(SIGNOFF_LEVELS:%=signoff-%): signoff-%: final-%
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
 
-signoff-civet_aie: views
+signoff-civet_aie handoff-civet_aie: views closing-civet_aie
+# Sign-off holds each partition in the top's GDS to this view of it
+$(foreach partition,$(PARTITIONS),$(eval signoff-$(partition): $(call partition_gds,$(partition))))
+signoff-civet_aie: $(foreach partition,$(PARTITIONS),$(call partition_gds,$(partition)))
 
 # The project's own targets on the final databases and sign-off's
 # parasitics
@@ -29,7 +32,7 @@ $(SIGNOFF_LEVELS:%=own-checks-%): own-checks-%:
 # Hand-off views of every level: GDS, LEF, Liberty for each corner, netlist,
 # SPEF and SDC, in build/handoff/LEVEL. The partitions' LEF and Liberty are
 # the views that the top is built on; the top's are written the same way.
-$(eval $(call view_rules,civet_aie,6_final,$(HANDOFF)/civet_aie,late_flow))
+$(eval $(call view_rules,civet_aie,6_final,$(HANDOFF)/civet_aie,closing_flow,$(CLOSING_RESULTS)))
 
 handoff_views_civet_conv = $(addprefix $(VIEWS)/civet_conv,.lef _slow.lib _typical.lib _fast.lib)
 handoff_views_civet_contour = $(addprefix $(VIEWS)/civet_contour,.lef _slow.lib _typical.lib _fast.lib)
@@ -41,8 +44,8 @@ handoff: $(SIGNOFF_LEVELS:%=handoff-%)
 $(SIGNOFF_LEVELS:%=handoff-%): handoff-%: final-%
 	$(MAKE) --no-print-directory $(handoff_views_$*)
 	mkdir -p $(HANDOFF)/$*
-	cp $(call results,$*)/6_final.gds $(HANDOFF)/$*/$*.gds
-	cp $(call results,$*)/6_final.v $(HANDOFF)/$*/$*.v
-	cp $(call results,$*)/6_final.spef $(HANDOFF)/$*/$*.spef
+	cp $(call final_results,$*)/6_final.gds $(HANDOFF)/$*/$*.gds
+	cp $(call final_results,$*)/6_final.v $(HANDOFF)/$*/$*.v
+	cp $(call final_results,$*)/6_final.spef $(HANDOFF)/$*/$*.spef
 	cp constraints/$*.sdc constraints/$*_shift.sdc $(HANDOFF)/$*/
 	$(if $(filter civet_aie,$*),,cp $(handoff_views_$*) $(HANDOFF)/$*/)

@@ -44,3 +44,18 @@ civet_conv,setup_slack_ns,0.111251
 civet_conv,synth_cells,27156
 civet_conv,timed_endpoints,18141
 civet_conv,wire_length_um,138812
+civet_conv_eco,bench_lanes,4
+civet_conv_eco,bench_site_cycles,21265
+civet_conv_eco,cell_area_um2,4380.82
+civet_conv_eco,core_area_um2,10150.5
+civet_conv_eco,die_area_um2,10370.5
+civet_conv_eco,excepted_endpoints,6862
+civet_conv_eco,exceptions,3
+civet_conv_eco,hold_slack_ns,0.009996
+civet_conv_eco,max_delays_ns,0.7
+civet_conv_eco,period_ns,0.943
+civet_conv_eco,power_mw,38.6069
+civet_conv_eco,setup_slack_ns,0.052364
+civet_conv_eco,synth_cells,27156
+civet_conv_eco,timed_endpoints,18141
+civet_conv_eco,wire_length_um,139640
