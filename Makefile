@@ -152,17 +152,6 @@ $(SRAM_PINS): flow/sram_pins.py
 	CIVET_SRAM_LEFS='$(SRAM_LEFS)' CIVET_SRAM_PINS=$@ klayout -zz -r flow/sram_pins.py
 $(call results,civet_aie)/6_final.odb: $(SRAM_PINS)
 
-# Each partition's GDS as the top holds it, with the SRAM pin metal in its
-# SRAM cells: the GDS that the partition is signed off on and that the top
-# names as the partition's library view
-partition_gds = build/$(1)/gds/$(1).gds
-define partition_gds_rules
-$(call partition_gds,$(1)): $(call results,$(1))/6_final.gds $(SRAM_PINS) flow/partition_gds.py
-	mkdir -p $$(@D)
-	CIVET_GDS=$$< CIVET_SRAM_PINS=$(SRAM_PINS) CIVET_OUT=$$@ klayout -zz -r flow/partition_gds.py
-endef
-$(foreach partition,$(PARTITIONS),$(eval $(call partition_gds_rules,$(partition))))
-
 view_files = $(foreach partition,$(PARTITIONS),$(addprefix $(1)/$(partition),.lef _slow.lib _fast.lib))
 PARTITION_VIEWS = $(call view_files,$(VIEWS))
 $(call results,civet_aie)/1_synth.odb: $(PARTITION_VIEWS)

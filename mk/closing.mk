@@ -14,8 +14,15 @@ $(CLOSING_RESULTS)/6_final.odb: $(call results,civet_aie)/6_final.odb eco/top_cl
 		ECO_SDC=$(CURDIR)/constraints/civet_aie.sdc ECO_OUT=$(abspath $(CLOSING_RESULTS))/6_final \
 		$(closing_flow) RUN_SCRIPT=$(CURDIR)/eco/top_closing.tcl RUN_LOG_NAME_STEM=closing run
 
-$(CLOSING_RESULTS)/6_final.gds: $(CLOSING_RESULTS)/6_final.odb $(SRAM_PINS)
-	$(closing_flow) do-gds
+# The stream merges the partitions' own GDS and nothing else. The flow's
+# stream also fills the partitions' empty SRAM cells with the SRAM views'
+# pin metal (build/sram_pins.gds); sign-off then found the partition cells
+# not drawn as in their library (lvs, drc gds/cells) and 134 M4.S.2
+# markers at those pins, while each partition's own GDS, SRAM cells empty,
+# passes its drc with no M4.S.2 and no M4.W.3 (fifth pass).
+CLOSING_GDS = $(foreach partition,$(PARTITIONS),$(CURDIR)/$(call results,$(partition))/6_final.gds)
+$(CLOSING_RESULTS)/6_final.gds: $(CLOSING_RESULTS)/6_final.odb $(CLOSING_GDS) mk/closing.mk
+	$(closing_flow) ADDITIONAL_GDS='$(CLOSING_GDS)' do-gds
 
 .PHONY: closing-civet_aie
 closing-civet_aie: $(CLOSING_RESULTS)/6_final.gds

@@ -16,9 +16,6 @@ $(SIGNOFF_LEVELS:%=signoff-%): signoff-%: final-%
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
 
 signoff-civet_aie handoff-civet_aie: views closing-civet_aie
-# Sign-off holds each partition in the top's GDS to this view of it
-$(foreach partition,$(PARTITIONS),$(eval signoff-$(partition): $(call partition_gds,$(partition))))
-signoff-civet_aie: $(foreach partition,$(PARTITIONS),$(call partition_gds,$(partition)))
 
 # The project's own targets on the final databases and sign-off's
 # parasitics

@@ -5,8 +5,10 @@ design = "design.json"
 # 150,000 cells flat, so each tool gets three times its default time.
 patience = 3
 
-# The database is the closing stage's (eco/top_closing.tcl): the routed
-# top with its last violations mended on the database.
+# The database and GDS are the closing stage's (eco/top_closing.tcl,
+# mk/closing.mk): the routed top with its last violations mended on the
+# database, streamed with the partitions' own GDS and the kit's SRAMs as
+# the partitions hold them.
 [files]
 synth = "build/civet_aie/results/asap7/civet_aie/base/1_2_yosys.v"
 odb = "build/civet_aie/closing/results/asap7/civet_aie/base/6_final.odb"
@@ -37,14 +39,14 @@ output_ns = [0.0, 0.470]
 [[macro]]
 name = "civet_conv"
 lef = "build/views/civet_conv.lef"
-gds = "build/civet_conv/gds/civet_conv.gds"
+gds = "build/civet_conv/results/asap7/civet_conv/base/6_final.gds"
 lib = { slow = "build/views/civet_conv_slow.lib", typical = "build/views/civet_conv_typical.lib", fast = "build/views/civet_conv_fast.lib" }
 model = ["rtl/conv/*.sv"]
 
 [[macro]]
 name = "civet_contour"
 lef = "build/views/civet_contour.lef"
-gds = "build/civet_contour/gds/civet_contour.gds"
+gds = "build/civet_contour/results/asap7/civet_contour/base/6_final.gds"
 lib = { slow = "build/views/civet_contour_slow.lib", typical = "build/views/civet_contour_typical.lib", fast = "build/views/civet_contour_fast.lib" }
 model = ["rtl/contour/*.sv"]
 

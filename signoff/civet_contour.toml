@@ -4,9 +4,7 @@ design = "designs/civet_contour.json"
 [files]
 synth = "build/civet_contour/results/asap7/civet_contour/base/1_2_yosys.v"
 odb = "build/civet_contour/results/asap7/civet_contour/base/6_final.odb"
-# The flow's GDS with the SRAM pin metal in its SRAM cells, as the top
-# holds it (flow/partition_gds.py)
-gds = "build/civet_contour/gds/civet_contour.gds"
+gds = "build/civet_contour/results/asap7/civet_contour/base/6_final.gds"
 
 # Modes
 

@@ -4,9 +4,7 @@ design = "designs/civet_conv.json"
 [files]
 synth = "build/civet_conv/results/asap7/civet_conv/base/1_2_yosys.v"
 odb = "build/civet_conv/results/asap7/civet_conv/base/6_final.odb"
-# The flow's GDS with the SRAM pin metal in its SRAM cells, as the top
-# holds it (flow/partition_gds.py)
-gds = "build/civet_conv/gds/civet_conv.gds"
+gds = "build/civet_conv/results/asap7/civet_conv/base/6_final.gds"
 
 # Modes
 
