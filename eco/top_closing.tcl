@@ -8,13 +8,86 @@ source [file join [file dirname [info script]] lib.tcl]
 set data_limit 140
 set clock_limit 70
 
+# Where the router stops at a pin without an access point (DRT-1231), the
+# round leaves ECO_OUT_reroute and its database before routing
+# (ECO_OUT_preroute.odb). A rerouting session (ECO_REROUTE) starts from that
+# database, removes the wires of every net with a pin on a cell within 3 um
+# of each pin that the router named so far in the stage's logs, and routes
+# again; a new stop names another pin for the next session. The fifth pass's closing
+# stopped so at u_ce_stream_stage1/data_out[59]$_DFF_P_/SE, a scan enable
+# pin two iterations into its route.
+proc closing_named_pins {} {
+  set text ""
+  foreach log [glob -nocomplain $::env(LOG_DIR)/closing*.log] {
+    set channel [open $log]
+    append text [read $channel]
+    close $channel
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  set names {}
+  foreach {match name} $pins {
+    lappend names $name
+  }
+  if {[llength $names] == 0} {
+    error "closing: no pin named by DRT-1231 in the closing logs in $::env(LOG_DIR)"
+  }
+  return [lsort -unique $names]
+}
+
+proc closing_reroute_near {pin_names reach} {
+  set block [ord::get_db_block]
+  set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]
+  set nets {}
+  foreach pin_name $pin_names {
+    set inst [$block findInst [file dirname $pin_name]]
+    if {$inst eq "NULL" || [$inst findITerm [file tail $pin_name]] eq "NULL"} {
+      error "closing: no pin $pin_name"
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach other_iterm [$inst getITerms] {
+        set net [$other_iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  set removed 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "closing: wires of $removed nets removed near [join $pin_names {, }]"
+  eco_detailed_route [file tail $::env(ECO_OUT)]_reroute
+}
+
 # Libraries, the routed database and the flow's extraction of it, which
 # serves both corners as sign-off's one set of RC rules does
 suppress_message STA 1212
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_START)
-read_spef -corner slow $::env(ECO_SPEF)
-read_spef -corner fast $::env(ECO_SPEF)
+set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "1"}]
+if {$reroute} {
+  read_db $::env(ECO_OUT)_preroute.odb
+} else {
+  read_db $::env(ECO_START)
+  read_spef -corner slow $::env(ECO_SPEF)
+  read_spef -corner fast $::env(ECO_SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -23,9 +96,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Repair with no margins, and routing of the touched nets
-remove_fillers
-if {[eco_report start $data_limit $clock_limit] > 0} {
-  eco_round $data_limit $clock_limit 0 0
+if {$reroute} {
+  closing_reroute_near [closing_named_pins] 3.0
+} else {
+  remove_fillers
+  if {[eco_report start $data_limit $clock_limit] > 0} {
+    eco_round $data_limit $clock_limit 0 0
+  }
 }
 filler_placement $::env(FILL_CELLS)
 check_placement

@@ -6,13 +6,20 @@
 closing_flow = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/late/civet_aie.mk WORK_HOME=$(abspath $(CLOSING_HOME)) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
+# One session: start database, log name, and 1 for a rerouting session
+# after a stop at a pin without an access point (eco/top_closing.tcl)
+closing_session = ECO_REROUTE=$(3) ECO_START=$(abspath $(1)) ECO_SPEF=$(abspath $(call results,civet_aie)/6_final.spef) \
+	ECO_SDC=$(CURDIR)/constraints/civet_aie.sdc ECO_OUT=$(abspath $(CLOSING_RESULTS))/6_final \
+	$(closing_flow) RUN_SCRIPT=$(CURDIR)/eco/top_closing.tcl RUN_LOG_NAME_STEM=$(2) run
+
 $(CLOSING_RESULTS)/6_final.odb: $(call results,civet_aie)/6_final.odb eco/top_closing.tcl eco/lib.tcl \
 		constraints/civet_aie.sdc
 	rm -rf $(CLOSING_RESULTS)
 	mkdir -p $(CLOSING_RESULTS) $(CLOSING_HOME)/reports/asap7/civet_aie/base $(CLOSING_HOME)/logs/asap7/civet_aie/base
-	ECO_START=$(abspath $<) ECO_SPEF=$(abspath $(call results,civet_aie)/6_final.spef) \
-		ECO_SDC=$(CURDIR)/constraints/civet_aie.sdc ECO_OUT=$(abspath $(CLOSING_RESULTS))/6_final \
-		$(closing_flow) RUN_SCRIPT=$(CURDIR)/eco/top_closing.tcl RUN_LOG_NAME_STEM=closing run
+	$(call closing_session,$<,closing) || \
+		{ test -f $(CLOSING_RESULTS)/6_final_reroute && $(call closing_session,$<,closing_reroute_1,1); } || \
+		{ test -f $(CLOSING_RESULTS)/6_final_reroute && $(call closing_session,$<,closing_reroute_2,1); } || \
+		{ test -f $(CLOSING_RESULTS)/6_final_reroute && $(call closing_session,$<,closing_reroute_3,1); }
 
 # The stream merges the partitions' own GDS and nothing else. The flow's
 # stream also fills the partitions' empty SRAM cells with the SRAM views'
