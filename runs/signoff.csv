@@ -32,19 +32,19 @@ civet_contour,timed_endpoints,19108
 civet_contour,wire_length_um,135812
 civet_contour_eco,bench_lanes,4
 civet_contour_eco,bench_site_cycles,21265
-civet_contour_eco,cell_area_um2,3503.76
+civet_contour_eco,cell_area_um2,3496.11
 civet_contour_eco,core_area_um2,9237.89
 civet_contour_eco,die_area_um2,9500.33
 civet_contour_eco,excepted_endpoints,7324
 civet_contour_eco,exceptions,3
-civet_contour_eco,hold_slack_ns,0.010234
+civet_contour_eco,hold_slack_ns,0.010237
 civet_contour_eco,max_delays_ns,0.7
 civet_contour_eco,period_ns,0.943
-civet_contour_eco,power_mw,39.6147
-civet_contour_eco,setup_slack_ns,0.137739
+civet_contour_eco,power_mw,39.6133
+civet_contour_eco,setup_slack_ns,0.137593
 civet_contour_eco,synth_cells,20456
 civet_contour_eco,timed_endpoints,19108
-civet_contour_eco,wire_length_um,136212
+civet_contour_eco,wire_length_um,136186
 civet_conv,bench_lanes,4
 civet_conv,bench_site_cycles,21265
 civet_conv,cell_area_um2,4346.97
