@@ -1,24 +1,37 @@
-# civet_aie closing stage: the routed top's last violations mended on its
-# database to the base revision's limits (140 ps data, 70 ps clock, hold
-# with the base's own uncertainty), with the partitions' rounds' procedures.
-# Its result is the base revision of the top that sign-off judges.
+# civet_aie: one ECO round on the routed top, with the partitions' rounds'
+# procedures (eco/lib.tcl). The closing stage (mk/closing.mk) runs it at the
+# base revision's limits (140 ps data, 70 ps clock, hold with the base's own
+# uncertainty) and no margins; its result is the base revision of the top
+# that sign-off judges. The top's second stepping (mk/top_eco.mk) runs it
+# at the stepping's limits, on the closing stage's database, with the
+# partitions' second-stepping views.
+#
+# ECO_DATA_LIMIT, ECO_CLOCK_LIMIT: transition limits (ps)
+# ECO_SLEW_MARGIN, ECO_HOLD_MARGIN: the resizer's margins (percent, ps)
+# ECO_LOG_STEM: the first part of this round's log names
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] lib.tcl]
-set data_limit 140
-set clock_limit 70
+foreach name {ECO_DATA_LIMIT ECO_CLOCK_LIMIT ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_LOG_STEM} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "closing: $name is not set"
+  }
+}
+set data_limit $::env(ECO_DATA_LIMIT)
+set clock_limit $::env(ECO_CLOCK_LIMIT)
 
 # Where the router stops at a pin without an access point (DRT-1231), the
 # round leaves ECO_OUT_reroute and its database before routing
 # (ECO_OUT_preroute.odb). A rerouting session (ECO_REROUTE) starts from that
 # database, removes the wires of every net with a pin on a cell within 3 um
 # of each pin that the router named so far in the stage's logs, and routes
-# again; a new stop names another pin for the next session. The fifth pass's closing
+# again; a new stop names another pin for the next session. The logs read
+# are this round's (ECO_LOG_STEM*.log). The fifth pass's closing
 # stopped so at u_ce_stream_stage1/data_out[59]$_DFF_P_/SE, a scan enable
 # pin two iterations into its route.
 proc closing_named_pins {} {
   set text ""
-  foreach log [glob -nocomplain $::env(LOG_DIR)/closing*.log] {
+  foreach log [glob -nocomplain $::env(LOG_DIR)/$::env(ECO_LOG_STEM)*.log] {
     set channel [open $log]
     append text [read $channel]
     close $channel
@@ -29,7 +42,7 @@ proc closing_named_pins {} {
     lappend names $name
   }
   if {[llength $names] == 0} {
-    error "closing: no pin named by DRT-1231 in the closing logs in $::env(LOG_DIR)"
+    error "closing: no pin named by DRT-1231 in $::env(LOG_DIR)/$::env(ECO_LOG_STEM)*.log"
   }
   return [lsort -unique $names]
 }
@@ -95,13 +108,13 @@ write_sdc -no_timestamp $::env(ECO_OUT).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Repair with no margins, and routing of the touched nets
+# Repair and routing of the touched nets
 if {$reroute} {
   closing_reroute_near [closing_named_pins] 3.0
 } else {
   remove_fillers
   if {[eco_report start $data_limit $clock_limit] > 0} {
-    eco_round $data_limit $clock_limit 0 0
+    eco_round $data_limit $clock_limit $::env(ECO_SLEW_MARGIN) $::env(ECO_HOLD_MARGIN)
   }
 }
 filler_placement $::env(FILL_CELLS)

@@ -11,6 +11,7 @@ signoff: signoff-civet_conv signoff-civet_contour
 	$(MAKE) --no-print-directory signoff-civet_aie
 	$(MAKE) --no-print-directory -k own-checks
 	$(MAKE) --no-print-directory -k signoff-eco own-checks-eco
+	$(MAKE) --no-print-directory -k signoff-eco-civet_aie own-checks-eco-civet_aie
 
 $(SIGNOFF_LEVELS:%=signoff-%): signoff-%: final-%
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)

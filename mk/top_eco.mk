@@ -1,0 +1,75 @@
+# Second stepping of the top: ECO rounds on the closing stage's database
+# (the top's base revision), timed with the partitions' second-stepping
+# views, to the stepping's limits (constraints/civet_aie_eco.sdc: hold
+# uncertainty 10 ps, 100 ps on data and 55 ps on clocks). The round is the
+# closing stage's script (eco/top_closing.tcl) with the stepping's limits.
+
+TOP_ECO_HOME = build/civet_aie/eco
+TOP_ECO_RESULTS = $(TOP_ECO_HOME)/results/asap7/civet_aie/base
+TOP_ECO_LEFS = $(foreach partition,$(PARTITIONS),$(HANDOFF)/$(partition)_eco/$(partition).lef)
+top_eco_libs = $(foreach partition,$(PARTITIONS),$(HANDOFF)/$(partition)_eco/$(partition)_$(1).lib)
+TOP_ECO_GDS = $(foreach partition,$(PARTITIONS),$(call eco_results,$(partition))/6_final.gds)
+
+# The top's flow settings with the partitions' second-stepping views in
+# place of the base's
+top_eco_flow = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/late/civet_aie.mk WORK_HOME=$(abspath $(TOP_ECO_HOME)) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+	ADDITIONAL_LEFS='$(abspath $(TOP_ECO_LEFS))' ADDITIONAL_LIBS='$(abspath $(call top_eco_libs,slow))' \
+	SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $(abspath $(call top_eco_libs,slow))' \
+	FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $(abspath $(call top_eco_libs,fast))'
+
+# One session: start database, its parasitics, output name, log stem,
+# slew margin (percent), 1 for a rerouting session, log name
+top_eco_session = ECO_REROUTE=$(6) ECO_LOG_STEM=$(4) ECO_DATA_LIMIT=100 ECO_CLOCK_LIMIT=55 \
+	ECO_SLEW_MARGIN=$(5) ECO_HOLD_MARGIN=0 ECO_START=$(abspath $(1)) ECO_SPEF=$(abspath $(2)) \
+	ECO_SDC=$(CURDIR)/constraints/civet_aie_eco.sdc ECO_OUT=$(abspath $(TOP_ECO_RESULTS))/$(3) \
+	$(top_eco_flow) RUN_SCRIPT=$(CURDIR)/eco/top_closing.tcl RUN_LOG_NAME_STEM=$(7) run
+
+# One round, with up to three rerouting sessions after stops at pins
+# without an access point, as in the closing stage
+top_eco_round = $(call top_eco_session,$(1),$(2),$(3),$(4),$(5),0,$(4)) || \
+	{ test -f $(TOP_ECO_RESULTS)/$(3)_reroute && $(call top_eco_session,$(1),$(2),$(3),$(4),$(5),1,$(4)_reroute_1); } || \
+	{ test -f $(TOP_ECO_RESULTS)/$(3)_reroute && $(call top_eco_session,$(1),$(2),$(3),$(4),$(5),1,$(4)_reroute_2); } || \
+	{ test -f $(TOP_ECO_RESULTS)/$(3)_reroute && $(call top_eco_session,$(1),$(2),$(3),$(4),$(5),1,$(4)_reroute_3); }
+
+# As the partitions' stepping (mk/eco.mk): the first round aims 10% under
+# the slew limit, the second starts from the first's own extraction and
+# mends what is still over, or only writes the results again if nothing is
+$(TOP_ECO_RESULTS)/6_final.odb: $(CLOSING_RESULTS)/6_final.odb $(TOP_ECO_LEFS) $(call top_eco_libs,slow) \
+		$(call top_eco_libs,fast) eco/top_closing.tcl eco/lib.tcl constraints/civet_aie_eco.sdc \
+		constraints/civet_aie.sdc
+	rm -rf $(TOP_ECO_RESULTS)
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_HOME)/reports/asap7/civet_aie/base $(TOP_ECO_HOME)/logs/asap7/civet_aie/base
+	$(call top_eco_round,$<,$(CLOSING_RESULTS)/6_final.spef,eco_1,eco_1,10)
+	$(call top_eco_round,$(TOP_ECO_RESULTS)/eco_1.odb,$(TOP_ECO_RESULTS)/eco_1.spef,6_final,eco_2,0)
+
+# The stream merges the partitions' second-stepping GDS
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_GDS) mk/top_eco.mk
+	$(top_eco_flow) ADDITIONAL_GDS='$(abspath $(TOP_ECO_GDS))' do-gds
+
+# Hand-off views of the top's second stepping, as the base's
+$(eval $(call view_rules,civet_aie,6_final,$(HANDOFF)/civet_aie_eco,top_eco_flow,$(TOP_ECO_RESULTS)))
+
+.PHONY: eco-civet_aie signoff-eco-civet_aie own-checks-eco-civet_aie handoff-eco-civet_aie
+eco-civet_aie: $(TOP_ECO_RESULTS)/6_final.gds
+
+# The partitions' second-stepping runs are the levels check's reports
+signoff-eco-civet_aie: eco-civet_aie $(foreach partition,$(PARTITIONS),$(HANDOFF)/$(partition)_eco/$(partition)_typical.lib)
+	signoff run signoff/civet_aie_eco.toml -j $(SIGNOFF_JOBS)
+
+# Clock transition at 55 ps on the round's own extraction, SLVT share and
+# hold-buffer area. The 3% and 1% limits on added and moved cells are the
+# partitions'; the round's log gives the top's counts.
+own-checks-eco-civet_aie: $(TOP_ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory -k check-clock-slew-civet_aie check-cells-civet_aie \
+		CHECK_LEVEL_NAME=civet_aie_eco CHECK_ODB=$(abspath $<) CHECK_SPEF=$(abspath $(TOP_ECO_RESULTS)/6_final.spef) \
+		CHECK_SDC_FILE=constraints/civet_aie_eco.sdc CHECK_CLOCK_LIMIT=55
+
+handoff-eco-civet_aie: $(TOP_ECO_RESULTS)/6_final.gds $(addprefix $(HANDOFF)/civet_aie_eco/civet_aie,.lef _slow.lib _typical.lib _fast.lib)
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF)/civet_aie_eco/civet_aie.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(HANDOFF)/civet_aie_eco/civet_aie.v
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(HANDOFF)/civet_aie_eco/civet_aie.spef
+	cp constraints/civet_aie_eco.sdc constraints/civet_aie.sdc constraints/civet_aie_shift.sdc $(HANDOFF)/civet_aie_eco/
+
+runs/civet_aie_eco_routed.png: $(TOP_ECO_RESULTS)/6_final.gds flow/routed_picture.py
+	CIVET_GDS=$< CIVET_PICTURE=$@ klayout -zz -r flow/routed_picture.py
