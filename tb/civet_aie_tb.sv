@@ -1187,6 +1187,9 @@ module civet_aie_tb;
     reg_expect(15, 'h123, 0, "unmapped F123");
     reg_write(TOP, 'h005, 32'hFFFF_FFFF);
     reg_write(6, 'h800, 32'hFFFF_FFFF);
+
+    // 1401 differs from SHIFT only in bit 10, and check_controls below must still read the old value
+    reg_write(1, 'h401, 32'(~setups[0].shift[0]));
     reg_expect(TOP, STATUS, 0, "STATUS after unmapped writes");
 
     // Readable registers
@@ -1765,7 +1768,9 @@ module civet_aie_tb;
   // has a rising edge at 5, and 0, 403 or 0, 400 put it at 15 or 16. A line that ends 200, 90 has a falling
   // edge at 1978, and 428, 0 or 400, 0 put it at 1969 or 1968. A line that starts or ends at 109 has no
   // edge there. Shape 0 is the specification's example, 1 and 2 add four lines just inside the limit of
-  // W = 16 and four on it, and 3 has an edge at both ends.
+  // W = 16 and four on it, and 3 has an edge at both ends. Shape 4 stays clear of the ends. Its rising edge
+  // at 173 ends on 104 at n = 3, where T's high byte matches and the low bytes decide, and its falling edge
+  // from 115 to 51 divides exactly, to offset 15 at 1039. The captured line falls to 68 instead, at 1044.
   function automatic int border_level(input int shape, input bit captured, input int line, input int n);
     case (shape)
       0: begin
@@ -1781,6 +1786,13 @@ module civet_aie_tb;
         if (line < 24) return (n == 30) ? 200 : 90;
         if (line < 28) return (n == 30) ? 428 : 0;
         return (n == 30) ? 400 : 0;
+      end
+      4: begin
+        if (n < 3) return 90;
+        if (n == 3) return 104;
+        if (n < 16) return 200;
+        if (n == 16) return 115;
+        return (n == 17 && captured) ? 68 : 51;
       end
       default: begin
         return (n == 0) ? (captured ? 109 : 90) : (n == 31) ? (captured ? 90 : 109) : 200;
@@ -1843,6 +1855,12 @@ module civet_aie_tb;
     draw_border(1, 2, 1, 1);
     send_worked(0, 1, 0, {10'd4, 10'd0, 11'd0, 5'd0, 1'b0, 7'd0, 2'b00, 1'b0, 1'b1, 16'd0}, site);
     wait_records(4 * 23000);
+
+    // Both edges of every row pair, and the worst EPE is 5 at row 0's exact crossing
+    draw_border(0, 4, 0, 0);
+    draw_border(1, 4, 1, 0);
+    send_worked(0, 1, 0, {10'd0, 10'd0, 11'd1039, 5'd0, 1'b0, 7'd5, 2'b00, 1'b0, 1'b0, 16'd0}, site);
+    wait_records(23000);
 
     // With W = 0 every unpaired edge counts, here one at each end of every row
     reg_write(CONTOUR, WINDOW, 0);
@@ -1993,7 +2011,7 @@ module civet_aie_tb;
       "column_carry": watchdog_cycles = 135000;
       "extremes": watchdog_cycles = 170000;
       "tag_resync": watchdog_cycles = 200000;
-      "border": watchdog_cycles = 140000;
+      "border": watchdog_cycles = 160000;
       "reset_release": watchdog_cycles = 20000;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
