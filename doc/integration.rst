@@ -16,6 +16,10 @@ ECO rounds in ``eco/`` (hold uncertainty 10 ps, transitions of 100 ps on
 data and 55 ps on clocks). Function, floorplan, pins and clock-tree
 topology are the same in both.
 
+The partitions' second stepping comes first. The top's second stepping is
+then two rounds on the top's base database (``mk/top_eco.mk``), timed with
+the partitions' second-stepping views and streamed with their GDS.
+
 .. list-table::
    :header-rows: 1
 
@@ -25,17 +29,24 @@ topology are the same in both.
    * - partitions' routed databases and GDS
      - ``build/LEVEL/results/asap7/LEVEL/base/6_final.*``
      - ``build/LEVEL/eco/results/asap7/LEVEL/base/6_final.*``
-   * - partitions' LEF and Liberty (SS, TT, FF)
+       (``make eco-LEVEL``)
+   * - the top's routed database and GDS
+     - ``build/civet_aie/closing/results/asap7/civet_aie/base/6_final.*``:
+       the flow's routed top after its closing stage
+       (``make closing-civet_aie``, ``eco/top_closing.tcl``)
+     - ``build/civet_aie/eco/results/asap7/civet_aie/base/6_final.*``
+       (``make eco-civet_aie``)
+   * - partitions' LEF and Liberty (SS, TT, FF), as the top reads them
      - ``build/views`` (``make views``)
-     - not yet written
+     - ``build/handoff/LEVEL_eco`` (``make handoff-eco-LEVEL``)
    * - hand-off set (GDS, LEF, Liberty per corner, netlist, SPEF, SDC by
        mode)
      - ``build/handoff/LEVEL`` (``make handoff``)
-     - not yet written
+     - ``build/handoff/LEVEL_eco`` (``make handoff-eco`` for the
+       partitions, ``make handoff-eco-civet_aie`` for the top)
 
-The top's own views come from its final routed database, which the current
-revision does not have yet: the top has not been routed on the partitions'
-present views (see the README's open items). The partitions' LEF and
+The top's GDS holds each partition's own GDS, in which the kit's SRAMs are
+empty cells (the kit has no SRAM layout). The partitions' LEF and
 Liberty are written for the top only, one corner a session and without a
 driving cell on the clock port, and are not needed at chip level. The
 SRAMs are the kit's fakeram views, whose Liberty is a typical-only model,
@@ -62,7 +73,7 @@ Clocks and resets
      - 0 in functional operation, 1 while shifting at 100 MHz
 
 Inside the block clk reaches the top's registers at about 510 ps at SS
-(fourth pass's tree stage), and each partition's clock pin is tapped so
+(a target of 508.7 ps in the sixth pass's tree step), and each partition's clock pin is tapped so
 that its registers line up with them. The partitions' own insertion delay
 from their clock pin to their registers, at sign-off:
 
@@ -76,11 +87,11 @@ from their clock pin to their registers, at sign-off:
    * - civet_conv
      - 221.1 / 259.0 / 308.8 ps
      - 129.6 / 153.4 / 185.4 ps
-     - fourth pass, ``make clock-report-civet_conv``
+     - sixth pass, ``make clock-report-civet_conv``
    * - civet_contour
      - 170.8 / 199.0 / 227.6 ps
      - 103.9 / 123.5 / 143.8 ps
-     - third pass, ``make clock-report-civet_contour``
+     - sixth pass, ``make clock-report-civet_contour``
 
 Port budgets are set in the interface specification (Top ports). Each
 input and output delay counts from the mean arrival of the clock at the
@@ -116,15 +127,39 @@ Power
 -----
 
 The block's supply pins are its M9 straps. The chip's bumps should feed
-each rail on a 40 um pitch over the block, in the checkerboard that
-``signoff/civet_aie.sources.toml`` lists (40 VDD and 35 VSS points). The
-3% static IR limit per rail is shared as 2% for the top's grid and 1%
-inside each partition. The partitions are fed at landing points, the
-crossings of the top's M6 rows with the partitions' M5 straps, on a grid
-fixed in each partition's own frame (``make landing-points``). Measured
-shares: civet_conv 0.57% (VDD) and 0.38% (VSS) in the fourth pass,
-civet_contour 0.49% on the worse rail in the third; the top's share on its redrawn grid is
-not measured yet.
+each rail on a 40 um pitch over the block, as
+``signoff/civet_aie.sources.toml`` lists them, with the VSS grid centred on
+the contour partition's middle, where most of its current is drawn
+(``scripts/landing_points.tcl``). The 3% static IR limit per rail is
+shared as 2% for the top's grid and 1% inside each partition. The
+partitions are fed at landing points, the crossings of the top's M6 rows
+with the partitions' M5 straps, on a grid fixed in each partition's own
+frame (``make landing-points``). Measured shares, from sign-off's ir:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - run
+   * - civet_conv
+     - 0.57%
+     - 0.38%
+     - record run (sixth pass)
+   * - civet_contour
+     - 0.49%
+     - 0.33%
+     - record run (sixth pass)
+   * - civet_aie, the top's grid
+     - 1.87%
+     - 1.60%
+     - ``signoff run --only ir`` on the fourth pass's routed top with the
+       VSS bumps centred (fifth pass); under 2% on both rails in the fifth
+       pass's record run of the flow's database
+
+The sum over the levels (``make ir-sum``) has not been rerun on the
+redrawn grid.
 
 Register map
 ------------

@@ -365,6 +365,66 @@ is the router's violation count, then sign-off's drc check.
      - 0
      - see runs/fourth_pass.rst
      - 821 cells added (3.06%)
+   * - fifth pass, the top built to its end by make
+     - civet_aie
+     - 7,812 (top only)
+     - GDS (flow)
+     - +8.6 (global route)
+     - 0
+     - not read
+     - 0
+     - 7,145 after the first iteration, 0 after the fourteenth (router)
+     -
+   * - fifth pass, sign-off record run of the flow's top
+     - civet_aie
+     - 7,812 (top only)
+     - SIGNOFF FAIL (slack, electrical, lvs, drc)
+     - -4.2
+     - not read
+     - +2.2
+     - 0
+     - 0 (router); drc 134 M4.S.2 at the SRAM pin metal
+     - 2,189
+   * - fifth pass, closing stage with its rerouting session
+     - civet_aie
+     - 7,812 (top only)
+     - routed closing database and GDS
+     - +4.5 (flow's extraction)
+     - 0
+     - +2.3
+     - 0
+     - 302, 80, 74, 10, 10, 1, 0 (router, rerouting session)
+     -
+   * - sixth pass, the top rebuilt by make from an empty build folder
+     - civet_aie
+     - 7,812 (top only)
+     - GDS (flow), then the closing stage
+     - +5.6 (global route)
+     - 0
+     - +10.1 (global route)
+     - 0
+     - 7,173, 1,598, 1,141, 126, 21, 17, 17, 0 (router)
+     -
+   * - sixth pass, closing stage with two rerouting sessions
+     - civet_aie
+     - 7,812 (top only)
+     - detailed routing, stopped twice by DRT-1231, the second rerouting session unfinished
+     - +11.0 (repair, flow's extraction)
+     - 0
+     - +0.0 (repair, FF)
+     - 0
+     - 138, 76 (first session); 495, 83 (first rerouting session)
+     -
+   * - sixth pass, both partitions rebuilt and their second stepping repeated
+     - civet_conv, civet_contour
+     - 27,156, 20,456
+     - GDS, SIGNOFF PASS in both revisions
+     - +111.3, +141.4 (ECO +52.4, +137.6)
+     - 0
+     - +16.1, +16.1 (ECO +10.0, +10.2)
+     - 0
+     - 0; drc pass
+     - 4,347, 3,432
 
 Records:
 
@@ -392,3 +452,10 @@ Records:
 - ``fourth_pass.rst``: the top's global-routing detours and their cause,
   where its detailed routing is held up, civet_conv's port skew fix, and the
   second stepping's rounds on civet_contour.
+- ``fifth_pass.rst``: the top built to its end by make, its first full
+  sign-off, the closing stage and its rerouting session, and both
+  partitions' second stepping to SIGNOFF PASS.
+- ``sixth_pass.rst``: every level rebuilt by make from an empty build
+  folder, the top's record sign-off, the own checks across the levels, the
+  top's second stepping, and the bench steps for the partitions' mutant
+  survivors.

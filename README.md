@@ -21,59 +21,60 @@ cells in its four 12 um channels.
 
 ## Status
 
-The design is not signed off as a whole. Both partitions now reach
-SIGNOFF PASS in record runs on the specified outlines: civet_contour in
-the third pass, and civet_conv in the fourth, after a step after its tree
-delays the ungated registers to the gated arrays' arrival (port skew 12.6
-ps against 47.2 ps, from 53.8). The top was routed on these
-views in the fourth pass. Its global routing is fixed at the cause: the
-10% capacity reserve on M4 to M7 made the congestion iterations detour
-nets around the stream ends (552 slew violations, -368 ps); with the
-reserve on M2 and M3 only it routes with no overflow and the flow's repair
-after it runs in minutes. Freeing the kit's hold cells for hold repair cut
-the top's hold buffers from 2,473 to 805, and detailed routing then
-converged to 12 violations (8,451 after its first iteration), all on the
-two clock crossing nets' M5 ends. That routed database was finished and
-judged in a scratch copy, because the make run was restarted from its
-floorplan by the flow's date check after the stream pin change was
-committed during it: setup +7.4 ps and hold +2.5 ps at every corner in
-both modes, clk port skew 12.7 ps, IR drop 1.87% (VDD) and 2.0014% (VSS)
-against 2%, 3.74% of hold-buffer area; it fails on strm_clk port skew (four
-ungated valid registers), 33 record-port output slews and the 12 routing
-markers (`runs/fourth_pass.rst`). The top's rows below give both the
-second pass's make-built figures and these. The second stepping's
-ECO rounds ran on civet_contour's signed-off base: 821 cells added, 3.06%
-against the 3% budget, so that stepping is not met either. The open items
-are in `signoff/pending` and at the end of this page.
+The design is not signed off. Both partitions pass sign-off in record runs
+on the specified outlines, in the base revision and in the second stepping
+(ECO), and the project's own checks pass at both except the base's own
+50 ps clock transition target. The top is built to its end by make, its
+last violations are mended by a scripted closing stage on the routed
+database, and the GDS that sign-off reads merges only the partitions' own GDS. Its
+record run has not ended yet. In the fifth pass the machine stopped during
+it, after every check that had finished had passed, slack included. In the
+sixth, a rebuild of every level from an empty build folder, the closing
+stage's detailed route stopped twice at pins without an access point and
+was still routing when the pass ended. The top's second stepping is
+written (`mk/top_eco.mk`) and has not run. The open items are in
+`signoff/pending` and at the end of this page, and release 1.0 is not
+named.
 
 ![civet_conv routed](runs/civet_conv_routed.png)
 
 ![civet_aie routed](runs/civet_aie_routed.png)
 
+Figures come from the sixth pass (`runs/sixth_pass.rst`), in which every
+level was rebuilt by make from an empty build folder. Sign-off figures are
+those of the `signoff run --record` rows in `runs/signoff.csv`; the
+partitions' base rows were written in earlier passes and read the same in
+this one.
+
 | target (specification) | limit | base revision: measured | second stepping (ECO): measured | run, commit |
 |---|---|---|---|---|
-| core clock at SS | 0.943 ns | sign-off setup +111.3 ps (civet_conv), +141.4 ps (civet_contour); civet_aie -12.9 ps in the second pass (make-built), +7.4 ps on the fourth pass's routed top (scratch finish, partial sign-off) | civet_contour +137.7 ps (the round's own extraction); civet_conv and the top not finished | civet_conv record run of the fourth pass, 34d7703; civet_contour record run of the third pass, 7957f95; ECO round of 89cda00 (`runs/fourth_pass.rst`) |
-| hold at FF | 0 ps (ECO: 10 ps of uncertainty) | sign-off hold +16.1 ps (civet_conv), +16.1 ps (civet_contour); civet_aie -1.4 ps in the second pass, +2.5 ps on the fourth pass's routed top (scratch) | civet_contour +10.2 ps with 10 ps of uncertainty | as above |
-| stream clock at SS | 1.000 ns | no strm_clk path fails at sign-off in either mode (second pass; the top's slack misses are all in clk) | not run | |
-| site latency x lanes | at most 88,000 | 21,265 x 4 = 85,060 | unchanged function | bench `test=workload`, cf2cc8d |
+| core clock at SS | 0.943 ns | sign-off setup +111.3 ps (civet_conv), +141.4 ps (civet_contour), -4.2 ps (civet_aie, the flow's database, fifth pass record run), +4.5 ps after the closing stage on the flow's extraction, whose cut-off sign-off run passed slack (civet_aie) | +52.4 ps (civet_conv), +137.6 ps (civet_contour), civet_aie not run | record runs, sixth pass |
+| hold at FF | 0 ps (ECO: with 10 ps of uncertainty) | sign-off hold +16.1 ps, +16.1 ps, +2.2 ps (civet_aie, the flow's database) | +10.0 ps, +10.2 ps, civet_aie not run | record runs, sixth pass |
+| stream clock at SS | 1.000 ns | within the top's slack above, which sign-off takes over both clocks and modes | as the base | top record run |
+| site latency x lanes | at most 88,000 | 21,265 x 4 = 85,060 | unchanged function | bench `test=workload`, sign-off figures |
 | sizing parameter P | 3 to 5 | 4 | 4 | |
-| cells | 23,000 conv, 19,000 contour, 10,000 top | 27,156, 20,456, 7,817 at synthesis | | sign-off `synth_cells` (top: second pass) |
+| cells | 23,000 conv, 19,000 contour, 10,000 top | 27,156, 20,456, 7,812 at synthesis | unchanged netlist function | sign-off `synth_cells` |
 | SRAMs | 24 | 24 | 24 | |
-| utilization (routed, specification's definition) | 52% conv, 54% contour | 52.6% (civet_conv) and 54.1% (civet_contour) | | `make check-floorplan-LEVEL`, fourth pass (civet_conv) and third pass |
-| die area (locked goals) | at most 10,500, 9,700 and 60,500 um2 | 10,370 (civet_conv), 9,500 (civet_contour), 59,945 (civet_aie floorplan) um2 | frozen | sign-off `die_area_um2` of the record runs; the top's floorplan |
-| top channel width | at most 12 um | 11.88 um in all four channels (placed top, third pass); 11.988 and 11.880 um routed in the second pass | frozen | `make check-channels CHECK_STAGE=place`; 280a433 |
-| max transition | 140 ps data, 70 ps clock (ECO: 100 and 55 ps) | data: no pin over at either partition (sign-off electrical); clock at SS: 63.0 ps (civet_conv, a lane gate's leaf buffer) and 54.6 ps (civet_contour), over the base's own 50 ps target at both; at FF 58.3 and 47.7 ps; civet_aie (second pass): 64 clock pins over 140 ps at SS on one tree net across the contour partition | civet_contour: data 90.5 ps (the round's report), clock 54.7 ps at SS (`make own-checks-eco-civet_contour`) | sign-off electrical, `make clock-report-LEVEL`, fourth pass (civet_conv), third pass (civet_contour); the ECO round's report |
-| SLVT share | at most 25% of cells | 0% at both partitions and at the top | civet_contour 0% | `make check-cells-LEVEL`, `make own-checks-eco-civet_contour` |
-| hold-buffer area | under 10% of cell area | 5.61% (civet_conv, 3,344 buffers), 6.03% (civet_contour, 2,840); civet_aie 10.37% (3,401 buffers) in the second pass, over the target; 3.74% (806) on the fourth pass's routed top (scratch) | civet_contour 5.94% (2,857 buffers) | `make check-cells-LEVEL`, fourth pass (civet_conv), third pass (civet_contour) |
-| ECO size per partition | at most 3% added, 1% moved | | civet_contour 821 added (3.06% of 26,811, over) and 14 moved (0.05%); civet_conv not finished | `make eco-count-civet_contour`, 89cda00 |
-| static IR drop | 3% per rail (1% per partition, 2% top) | 0.57% (civet_conv), 0.49% (civet_contour), fed at their landing points; civet_aie (second pass, before the grid was redrawn) 16.8% (VDD) and 18.3% (VSS), on the redrawn grid 1.87% and 2.0014% (fourth pass's routed top, scratch); summed over the levels 17.2% (VDD) and 18.9% (VSS) (`make ir-sum`) | | sign-off record runs; the top's first sign-off run |
-| scan | every flop on a chain, four chains per partition, 24 at the top | 100% of 3,423 and 3,679 flops on 4 chains each, shifted through the final netlists (civet_conv in the fourth pass); the top: 24 chains over all 2,841 of its registers, shift simulation through the final netlists of all three levels passes on every chain (second pass) | | `make scan-shift-LEVEL` |
-| coverage | 90% of lines and branches | 100%/100% (civet_conv), 99.6%/99.6% (civet_contour), 99.6%/99.6% (civet_aie) | | sign-off coverage |
-| sign-off | SIGNOFF PASS at every level | civet_conv PASS (fourth pass), civet_contour PASS (third pass); civet_aie FAIL in the second pass (slack, electrical, clocks, ir, drc); the fourth pass's routed top, finished and judged without the long checks in a scratch copy, fails routing, ir, clocks and electrical | civet_contour_eco: see `runs/fourth_pass.rst` | `runs/signoff.csv` |
+| utilization (routed, specification's definition) | 52% conv, 54% contour | 52.6% (civet_conv), 54.1% (civet_contour) | | `make check-floorplan-LEVEL`, sixth pass |
+| die area (locked goals) | at most 10,500, 9,700 and 60,500 um2 | 10,370, 9,500 and 59,945 um2 | frozen | sign-off `die_area_um2` |
+| top channel width | at most 12 um | 11.88 um in all four channels (the fifth pass's closing database) | frozen | `make check-channels`, sixth pass |
+| max transition, data | 140 ps (ECO: 100 ps) | no pin over at the partitions; 3 pins over on the flow's database (146.7 ps), 138.7 ps after the closing stage (its report, fifth pass) at the top | 99.9 ps (civet_conv), 99.8 ps (civet_contour), civet_aie not run | sign-off electrical; the rounds' end reports |
+| max transition, clock | 70 ps (ECO: 55 ps); the base is built for 50 ps at SS | 63.0 ps (civet_conv, a lane gate's leaf buffer), 54.6 ps (civet_contour) at SS, and at the top 56.3 ps on the flow's extraction after the closing stage (fifth pass; 59.0 ps in the sixth); the 50 ps base target is missed at the partitions | 54.5 ps, 54.7 ps, civet_aie not run | `make clock-report-LEVEL`, `make own-checks-eco-LEVEL` |
+| SLVT share | at most 25% of cells | 0% at every level | 0% | `make check-cells-LEVEL` |
+| hold-buffer area | under 10% of cell area | 5.61% (3,344 buffers), 6.03% (2,840), 3.75% (804) at the top, on the fifth pass's closing database | 5.66% (3,403), 5.96% (2,857), civet_aie not run | `make check-cells-LEVEL`, `make own-checks-eco-LEVEL` |
+| ECO size per partition | at most 3% added, 1% moved | | civet_conv 462 added (1.39%), 36 moved (0.11%); civet_contour 742 added (2.77%), 14 moved (0.05%) | `make eco-count-LEVEL` |
+| static IR drop | 1% per partition, 2% at the top, 3% per rail in all | 0.57% (civet_conv), 0.49% (civet_contour) on the worse rail, fed at their landing points; under 2% on both rails at the top (sign-off ir, fifth pass record run of the flow's database); summed over the levels 17.2% (VDD) and 18.9% (VSS) in the second pass, before the top's grid was redrawn, and not rerun since | | sign-off ir; `make ir-sum` |
+| flat timing (both modes, SS and FF) | setup and hold met | second pass: setup -69.6 ps at SS, hold -1.41 ps at FF; not rerun, because it reads sign-off's outputs of the closing database | not run | `make flat-timing` |
+| scan | every flop on a chain, four chains per partition, 24 at the top | 3,423 and 3,662 flops on 4 chains at each partition, 24 chains over all 2,841 top registers (the fifth pass's closing database); shift simulation passes on every chain | | `make scan-shift-LEVEL` |
+| coverage | 90% of lines and branches | 100%/100% (civet_conv), 100%/100% (civet_contour), 99.8%/99.8% (civet_aie) | | sign-off coverage, CI run of 05db47c |
+| sign-off | SIGNOFF PASS at every level | civet_conv PASS, civet_contour PASS, civet_aie FAIL on the flow's database (fifth pass: slack, electrical, lvs, drc), no ended run of the closing database | civet_conv_eco PASS, civet_contour_eco PASS, civet_aie_eco not run | `runs/signoff.csv` |
 
-The testbench passes all twelve runs against the reference model. Mutants
-catch 27 of 30 drawn over all modules and 18 of 20 in control logic at the
-top, in the CI run of this commit's bench.
+The testbench passes all twelve runs against the reference model. In the CI
+run of 05db47c the mutants check caught 29 of 30 drawn mutants at
+civet_conv, 27 of 30 at civet_contour and 27 of 30 at the top (18 of 20 in
+control logic); the bench steps of 451795a then killed civet_conv 11 and
+civet_contour 0 and 10 (`signoff run --only bench,mutants` on each
+partition, `runs/sixth_pass.rst`).
 
 ### RTL freeze
 
@@ -102,18 +103,27 @@ The flow is driven by make, one stage at a time per level:
     make final-civet_conv final-civet_contour   # partitions to GDS, under build/LEVEL
     make views                                  # their LEF and Liberty for the top
     make final-civet_aie                        # the top on those views
+    make closing-civet_aie                      # the top's last violations mended on its database
+    make eco                                    # the partitions' second stepping
+    make eco-civet_aie                          # the top's second stepping
     make pictures                               # layout pictures in runs/
-    make handoff                                # GDS, LEF, Liberty, netlist, SPEF, SDC
+    make handoff handoff-eco handoff-eco-civet_aie   # GDS, LEF, Liberty, netlist, SPEF, SDC
     make signoff                                # all of it, sign-off and the own checks
 
 `make signoff` rebuilds every level from a clean checkout, runs `signoff
-run` on the partitions and then the top, and then the project's own
-checks: utilization, channel width, SLVT share, hold-buffer area, clock
+run` on the partitions and then the top, then the project's own checks
+(utilization, channel width, SLVT share, hold-buffer area, clock
 transition and clock reports, scan shift simulation through every chain,
-the four-state reset simulation (Icarus), flat timing across the levels
-and the IR drop summed over them. It runs outside CI and takes about three
-hours on eight cores. A stage reruns when the content of its inputs
-changes. `build/` may be a link to a cache folder.
+the four-state reset simulation in Icarus, flat timing across the levels
+and the IR drop summed over them), and then the second stepping with its
+sign-off and checks, partitions first. It runs outside CI. In the sixth
+pass the base revision took about four hours on 15 cores, with the
+partitions side by side at 8 threads each. A stage reruns when the content
+of its inputs changes. `build/` may be a link to a cache folder.
+
+The hand-off sets land in `build/handoff/LEVEL` (base) and
+`build/handoff/LEVEL_eco` (second stepping); `doc/integration.rst` lists
+them by revision.
 
 ## Tools
 
@@ -148,59 +158,51 @@ absent.
 
 ## Open items
 
-- The top is not built to its end by make on the current settings. The
-  fourth pass's make run routed it to 12 violations (Rect Only on M5 at the
-  clock crossings' ends) and was then restarted from its floorplan by the
-  flow's own date check, after the stream pin change (3bc1bfb) was
-  committed during it; the restarted run was stopped in detailed routing
-  at the end of the pass. The first run's routed database, finished in a
-  scratch copy, passes slack at every corner and mode, and fails strm_clk
-  port skew (104.1 ps against 50 ps: the four stream valid registers are
-  not behind the stages' clock gates), 33 record-port output slews (up to
-  171.5 ps), the VSS drop (2.0014% against 2%) and the 12 markers; the DRC
-  deck, LVS, equivalence and the simulations were not run on it. Fixes:
-  the ungated-register delay step for strm_clk, the crossing rule on M6
-  and M7 only, and the top's scripted ECO stage after routing (output
-  driver resizing), which is not written yet. Flat timing, the IR sum and
-  the top's clock report were not rerun.
+- The top's record run of the closing database. In the sixth pass the
+  closing stage's detailed route stopped with DRT-1231 at the scan enable
+  pins of two stream stage flops in u_ce
+  (`u_ce_stream_stage2/data_out[49]$_DFF_P_/SE`, then
+  `u_ce_stream_stage1/data_out[65]$_DFF_P_/SE` in the first rerouting
+  session); the fifth pass stopped once, at another such pin in the same
+  stage. The stage removes the wires around each named pin and routes
+  again, up to three times. The cause at these flops is not found yet.
+  Flat timing, the IR sum over the levels and the top's clock report read
+  sign-off's outputs of that database and were not rerun.
+- The top's second stepping (`make eco-civet_aie`, two rounds at 100 ps
+  and 55 ps with 10 ps of hold uncertainty, timed with the partitions'
+  second-stepping views, and `signoff/civet_aie_eco.toml`) is written and
+  has not run, because it starts from the closing database.
 - Clock transition at SS is 63.0 ps at a civet_conv lane gate's leaf buffer
-  and 54.6 ps at a civet_contour leaf buffer: under the 70 ps limit, over
-  the base's own 50 ps target.
-- The second stepping: civet_contour's two ECO rounds added 821 cells,
-  3.06% of its 26,811 against 3%. The first round buffered 372 nets (712
-  buffers) with a 10 ps slew margin under the 100 ps limit, and the
-  second, started from the first's own extraction, buffered 47 nets that
-  the margin also takes in (83 buffers) where 10 pins were over 100 ps.
-  The first round's detailed route stopped once at a pin without an access
-  point (DRT-1231) and was routed again with every wire removed, as the
-  rounds now do. civet_conv's rounds on its fourth-pass base had not
-  finished when this was written. The hand-off views of the ECO revision
-  are not yet built by `make handoff`.
-- Flat timing on the second pass's data: scan_en takes 536 ps from the
-  top's pin to u_conv0 and civet_conv needs 477 ps of it inside, 1,013 ps
-  against one clk period; the top's share of the bound is 243 ps. With the
-  rewritten views the top's own timing shows this miss as flat timing does.
-- The top's clk tree is aligned at about 510 ps at SS in the fourth pass
-  (480 ps in the third; civet_conv's registers now sit about 60 ps later
-  behind its pin), because the crossing sits behind the cw root and the
-  partitions in ce set the target. A trunk split at the port, with the
-  crossing at the south end, would take about 60 ps off.
+  and 54.6 ps at a civet_contour leaf buffer, under the 70 ps limit and
+  over the base's own 50 ps target. The gated trees are built for 45 ps on
+  the M5 wire estimate, and their extracted leaf nets come out longer. The
+  second stepping reaches 55 ps at both by resizing (54.5 and 54.7 ps).
 - The requirements' cell estimates are exceeded by civet_conv (27,156
-  against 23,000) and the contour (20,779 against 19,000), and the top is
+  against 23,000) and the contour (20,456 against 19,000), and the top is
   below them. P stays at 4 because P = 3 leaves under 20 cycles of latency
   margin, so the specification plans the synthesized sizes.
-- The flow's scan stitching guarded chain ends by a name match on
-  ``stage1``, which also matched the stream stage flops; it now matches the
-  register's own name (ccb4372). The scan shift check catches a chain that
-  ends on a synchronizer's first stage either way.
-- Mutants 18 (an index bit that Verilator truncates), 23 (a clock gate's
-  test enable, seen only in power), 26 (a one-cycle reset extension while
-  every input it could move is still at its reset value), 92 (the same
-  total on the same edge, since returns come 81 cycles apart) and 96 (a
-  stale return valid after reset, ignored until a site starts after a full
-  load) survive; no test at the block's ports can kill them.
+- The flow's own stream of the top still merges the SRAM pin metal
+  (`build/sram_pins.gds`); the signed-off GDS is the closing stage's, which
+  merges only the partitions' own GDS. Changing the flow's setting would
+  rebuild the top from its tree.
+- `duplicates` finds the closing stage's result writing in
+  `eco/top_closing.tcl` close to that of `eco/round.tcl`, and its
+  rerouting near a named pin close to a loop in `eco/lib.tcl`. They were
+  left apart, because moving either into `eco/lib.tcl` would change the
+  partitions' round inputs and rebuild their second stepping.
+- Mutant survivors that no test at the block's ports can kill: at the top
+  18 (an index bit that Verilator truncates), 23 (a clock gate's test
+  enable, seen only in power), 26 (a one-cycle reset extension while every
+  input it could move is still at its reset value), 92 (the same total on
+  the same edge, since returns come 81 cycles apart) and 96 (a stale return
+  valid after reset, ignored until a site starts after a full load); at
+  civet_contour 15 (bit 32 of the join's held reference inverted on load,
+  on u_conv1's copy, which arrives one cycle early and is restored on the
+  hold path before the pair adders read it). civet_conv 11 and
+  civet_contour 0 and 10 are killed by bench steps added in this pass.
 - The wrap of the SITES and ERRORS counters is not tested: both are 32-bit
   counters that only reset clears, and the bench cannot preset them.
 - The testbench holds twelve runs, the most that sign-off's bench check
-  takes, so the new cases (an asynchronous host clock, distinct column
-  carries, tags 32,768 apart) are steps inside existing runs.
+  takes, so the newer cases (an asynchronous host clock, distinct column
+  carries, tags 32,768 apart, the mutant steps) are steps inside existing
+  runs.
