@@ -69,12 +69,34 @@ database from this pass and no sign-off run. The whole stage ran from make
 this time.
 
 Every stop was at the scan enable pin of a stream stage flop in u_ce, and
-the flow's own detailed route of the same database met no such pin. The
-closing session's route is called with the flow's settings
-(``eco_detailed_route``), but on a database whose wires are kept, and
-where the router has to find access to a pin between wires that it did
-not draw in that session. Before the next run, the flops' pin access in
-that stage is to be read from the router's own report, instead of adding
+in this pass's database the three flops stand in one column, the westmost
+of the ce channel's cells, 1.2 um east of the contour partition's edge at
+174.312 um. All three are SDFHx1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flop
+     - stopped
+     - place (um)
+   * - ``u_ce_stream_stage1/data_out[59]``
+     - fifth pass
+     - 175.500, 186.570
+   * - ``u_ce_stream_stage2/data_out[49]``
+     - sixth pass, first session
+     - 175.500, 23.490
+   * - ``u_ce_stream_stage1/data_out[65]``
+     - sixth pass, first rerouting session
+     - 175.500, 180.090
+
+The stage added two buffers (``u_ce/wire5901`` at 184.572, 75.060 and
+``wire5900`` at 96.228, 98.280) and swapped the threshold of three cells,
+none of them near these flops. This points to the flops' place against the
+partition's edge, where the SE pin has little room for access once the
+wires around it are kept, rather than to the stage's edits. The flow's own
+route, which draws every wire at once, found access there. The fix to try
+next is to keep that column free of scan flops at placement, or to move
+such flops by a site in the closing stage before it routes, rather than
 more retries.
 
 Own checks and the second stepping

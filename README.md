@@ -165,7 +165,11 @@ absent.
   `u_ce_stream_stage1/data_out[65]$_DFF_P_/SE` in the first rerouting
   session); the fifth pass stopped once, at another such pin in the same
   stage. The stage removes the wires around each named pin and routes
-  again, up to three times. The cause at these flops is not found yet.
+  again, up to three times. All three flops stand in the ce channel's
+  westmost column of cells (x = 175.5 um), 1.2 um from the contour
+  partition's edge, and none stands near the stage's edits, so the next attempt
+  keeps that column free of scan flops or moves them by a site before the
+  stage routes.
   Flat timing, the IR sum over the levels and the top's clock report read
   sign-off's outputs of that database and were not rerun.
 - The top's second stepping (`make eco-civet_aie`, two rounds at 100 ps
