@@ -130,7 +130,10 @@ Own checks and the second stepping
 Both partitions' second stepping repeated the fifth pass's rounds cell for
 cell, and their records did not change. The ECO sign-off runs started
 after 451795a, so their bench and gate simulation ran the new bench steps.
-The partitions' base record runs started before it.
+The partitions' base record runs started before it, so
+``signoff run signoff/LEVEL.toml --only bench,gatesim`` was run again on
+both base netlists with the new bench: bench 15 of 15 and gatesim 24 of 24
+at both.
 
 The top's second stepping (``mk/top_eco.mk``, commit 05db47c) is written:
 two rounds of the closing script at 100 ps and 55 ps with the ECO's SDC
