@@ -64,8 +64,9 @@ that pin were removed and routed again. That session's route stopped in
 its turn at ``u_ce_stream_stage1/data_out[65]$_DFF_P_/SE`` (495 and 83
 violations after its first two iterations), and the second rerouting
 session, which removed the wires of 258 nets around both pins, was still
-in its first iteration when the pass ended, so the top has no closing
-database from this pass and no sign-off run. The whole stage ran from make
+routing when the pass ended (658, 85, 15, 12, 11 and 11 violations after
+its first six iterations, at 15:20), so the top has no closing database
+from this pass and no sign-off run. The whole stage ran from make
 this time.
 
 Every stop was at the scan enable pin of a stream stage flop in u_ce, and
