@@ -1,7 +1,7 @@
 # civet_aie: one ECO round on the routed top, with the partitions' rounds'
 # procedures (eco/lib.tcl). The closing stage (mk/closing.mk) runs it at the
 # base revision's limits (140 ps data, 70 ps clock, hold with the base's own
-# uncertainty) and no margins; its result is the base revision of the top
+# uncertainty), no slew margin and 2 ps of hold margin; its result is the base revision of the top
 # that sign-off judges. The top's second stepping (mk/top_eco.mk) runs it
 # at the stepping's limits, on the closing stage's database, with the
 # partitions' second-stepping views.
@@ -47,6 +47,20 @@ proc closing_named_pins {} {
   return [lsort -unique $names]
 }
 
+# Removes the wires of the nets in a dictionary by name; returns how many
+# had a wire
+proc closing_destroy_wires {nets} {
+  set removed 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  return $removed
+}
+
 proc closing_reroute_near {pin_names reach} {
   set block [ord::get_db_block]
   set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]
@@ -77,16 +91,43 @@ proc closing_reroute_near {pin_names reach} {
       }
     }
   }
-  set removed 0
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr removed
-    }
-  }
+  set removed [closing_destroy_wires $nets]
   puts "closing: wires of $removed nets removed near [join $pin_names {, }]"
   eco_detailed_route [file tail $::env(ECO_OUT)]_reroute
+}
+
+# The scan enable pin of SDFHx1 is a bar of M2 about 1 um long, and the
+# base route meets it away from its access points: on the sixth pass's
+# closing database, 1,349 of the top's 2,841 scan enable pins had the wire
+# of their net meet the bar more than 0.5 um from the pin's preferred access
+# point, against at most 92 pins of any other cell and pin
+# (scripts/pin_meeting.py). A detailed-route worker whose box holds such a
+# meeting point and none of the pin's access points stops with DRT-1231,
+# which all three stops of the fifth and sixth passes were, at scan enable
+# pins. So every round removes the wires of the nets that drive scan enable
+# pins before its detailed route, and the router draws them again from the
+# access points.
+proc closing_clear_scan_enable {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  if {[dict size $nets] == 0} {
+    error "closing: no net drives a scan enable pin"
+  }
+  set removed [closing_destroy_wires $nets]
+  puts "closing: wires of $removed of [dict size $nets] scan enable nets removed"
+}
+rename eco_detailed_route eco_detailed_route_base
+proc eco_detailed_route {name} {
+  closing_clear_scan_enable
+  eco_detailed_route_base $name
 }
 
 # Libraries, the routed database and the flow's extraction of it, which
