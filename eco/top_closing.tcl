@@ -96,37 +96,82 @@ proc closing_reroute_near {pin_names reach} {
   eco_detailed_route [file tail $::env(ECO_OUT)]_reroute
 }
 
-# The scan enable pin of SDFHx1 is a bar of M2 about 1 um long, and the
-# base route meets it away from its access points: on the sixth pass's
-# closing database, 1,349 of the top's 2,841 scan enable pins had the wire
-# of their net meet the bar more than 0.5 um from the pin's preferred access
-# point, against at most 92 pins of any other cell and pin
-# (scripts/pin_meeting.py). A detailed-route worker whose box holds such a
-# meeting point and none of the pin's access points stops with DRT-1231,
-# which all three stops of the fifth and sixth passes were, at scan enable
-# pins. So every round removes the wires of the nets that drive scan enable
-# pins before its detailed route, and the router draws them again from the
-# access points.
-proc closing_clear_scan_enable {} {
+# Where DRT-1231 comes from. The router's workers are boxes on the global
+# route's cell grid (0.57 um). A worker takes a pin into its net when a
+# wire of that net has a point inside the box on the pin's shape, and stops
+# with DRT-1231 when none of the pin's access points lies inside the box. A
+# wire point exactly on a grid line, on a pin whose access points all lie
+# on the line's far side, does that: each box edge counts as inside. The
+# stops of the sixth and seventh passes were of that kind (for example
+# u_ce_stream_stage2/data_out[49]$_DFF_P_/SE, whose net's wire meets the
+# 1 um M2 bar at x = 176.700 um, a grid line, with the pin's access points
+# west of it; and u_hw/u_cap_input/in_data[46]$_DFFE_PP_/D, met at
+# x = 17.100 um, 9 nm from its access point on the line's far side). The
+# base route leaves a few such points: after the seventh pass's closing
+# edits, 75 nets had a wire point on a grid line inside the box of one of
+# their pins, among them the nets of three of the four stopped pins (the
+# fourth, of the fifth pass, was on another build). So before each detailed route
+# the round removes the wires of every net with a wire point on a grid line
+# inside the box of one of its standard-cell pins, and the router draws
+# them again.
+proc closing_line_nets {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "closing: the database has no global routing grid"
+  }
+  set lines_x {}
+  set lines_y {}
+  foreach x [$grid getGridX] {
+    dict set lines_x $x 1
+  }
+  foreach y [$grid getGridY] {
+    dict set lines_y $y 1
+  }
+  set decoder [odb::dbWireDecoder]
   set nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set net [[$inst findITerm SE] getNet]
-    if {$net ne "NULL"} {
-      dict set nets [$net getName] $net
+    set points {}
+    $decoder begin $wire
+    while {1} {
+      set opcode [$decoder next]
+      if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint] x y
+        if {[dict exists $lines_x $x] || [dict exists $lines_y $y]} {
+          lappend points $x $y
+        }
+      }
+    }
+    if {[llength $points] == 0} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      foreach {x y} $points {
+        if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+          dict set nets [$net getName] $net
+        }
+      }
     }
   }
-  if {[dict size $nets] == 0} {
-    error "closing: no net drives a scan enable pin"
-  }
-  set removed [closing_destroy_wires $nets]
-  puts "closing: wires of $removed of [dict size $nets] scan enable nets removed"
+  return $nets
 }
+
 rename eco_detailed_route eco_detailed_route_base
 proc eco_detailed_route {name} {
-  closing_clear_scan_enable
+  set nets [closing_line_nets]
+  set removed [closing_destroy_wires $nets]
+  puts "closing: wires of $removed nets with a point on a grid line on a pin removed: [join [dict keys $nets] {, }]"
   eco_detailed_route_base $name
 }
 
