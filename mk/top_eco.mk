@@ -2,7 +2,8 @@
 # (the top's base revision), timed with the partitions' second-stepping
 # views, to the stepping's limits (constraints/civet_aie_eco.sdc: hold
 # uncertainty 10 ps, 100 ps on data and 55 ps on clocks). The round is the
-# closing stage's script (eco/top_closing.tcl) with the stepping's limits.
+# closing stage's script (eco/top_closing.tcl), by eco/top_eco_round.tcl, with
+# the stepping's limits and no buffer removal in setup repair.
 
 TOP_ECO_HOME = build/civet_aie/eco
 TOP_ECO_RESULTS = $(TOP_ECO_HOME)/results/asap7/civet_aie/base
@@ -21,9 +22,9 @@ top_eco_flow = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/late/civet_aie.mk WORK_HOME=
 # One session: start database, its parasitics, output name, log stem,
 # slew margin (percent), 1 for a rerouting session, log name
 top_eco_session = ECO_REROUTE=$(6) ECO_LOG_STEM=$(4) ECO_DATA_LIMIT=100 ECO_CLOCK_LIMIT=55 \
-	ECO_SLEW_MARGIN=$(5) ECO_HOLD_MARGIN=0 ECO_START=$(abspath $(1)) ECO_SPEF=$(abspath $(2)) \
+	ECO_SLEW_MARGIN=$(5) ECO_HOLD_MARGIN=2 ECO_START=$(abspath $(1)) ECO_SPEF=$(abspath $(2)) \
 	ECO_SDC=$(CURDIR)/constraints/civet_aie_eco.sdc ECO_OUT=$(abspath $(TOP_ECO_RESULTS))/$(3) \
-	$(top_eco_flow) RUN_SCRIPT=$(CURDIR)/eco/top_closing.tcl RUN_LOG_NAME_STEM=$(7) run
+	$(top_eco_flow) RUN_SCRIPT=$(CURDIR)/eco/top_eco_round.tcl RUN_LOG_NAME_STEM=$(7) run
 
 # One round, with up to three rerouting sessions after stops at pins
 # without an access point, as in the closing stage
@@ -36,7 +37,7 @@ top_eco_round = $(call top_eco_session,$(1),$(2),$(3),$(4),$(5),0,$(4)) || \
 # the slew limit, the second starts from the first's own extraction and
 # mends what is still over, or only writes the results again if nothing is
 $(TOP_ECO_RESULTS)/6_final.odb: $(CLOSING_RESULTS)/6_final.odb $(TOP_ECO_LEFS) $(call top_eco_libs,slow) \
-		$(call top_eco_libs,fast) eco/top_closing.tcl eco/lib.tcl constraints/civet_aie_eco.sdc \
+		$(call top_eco_libs,fast) eco/top_eco_round.tcl eco/top_closing.tcl eco/lib.tcl constraints/civet_aie_eco.sdc \
 		constraints/civet_aie.sdc
 	rm -rf $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_HOME)/reports/asap7/civet_aie/base $(TOP_ECO_HOME)/logs/asap7/civet_aie/base
