@@ -73,3 +73,9 @@ SRAM_LANDING_RULE = M4.W.3
 check-sram-landings: $(SRAM_PINS)
 	CIVET_GDS=$(call final_results,civet_aie)/6_final.gds CIVET_MARKERS=$(OWN_SIGNOFF)/civet_aie/drc/violations.txt \
 		CIVET_SRAM_PINS=$(SRAM_PINS) CIVET_RULE=$(SRAM_LANDING_RULE) klayout -zz -r scripts/check_sram_landings.py
+
+# The same on the top's second stepping
+.PHONY: check-sram-landings-eco
+check-sram-landings-eco: $(SRAM_PINS)
+	CIVET_GDS=$(TOP_ECO_RESULTS)/6_final.gds CIVET_MARKERS=$(OWN_SIGNOFF)/civet_aie_eco/drc/violations.txt \
+		CIVET_SRAM_PINS=$(SRAM_PINS) CIVET_RULE=$(SRAM_LANDING_RULE) klayout -zz -r scripts/check_sram_landings.py

@@ -3,46 +3,63 @@
 # views, to the stepping's limits (constraints/civet_aie_eco.sdc: hold
 # uncertainty 10 ps, 100 ps on data and 55 ps on clocks). The round is the
 # closing stage's script (eco/top_closing.tcl), by eco/top_eco_round.tcl, with
-# the stepping's limits and no buffer removal in setup repair.
+# the stepping's limits and no buffer removal in setup repair; a third round
+# (eco/top_eco_final.tcl) repairs setup to a wider margin.
 
 TOP_ECO_HOME = build/civet_aie/eco
-TOP_ECO_RESULTS = $(TOP_ECO_HOME)/results/asap7/civet_aie/base
+TOP_ECO_ROUNDS = $(TOP_ECO_HOME)/results/asap7/civet_aie/base
+# The third round works in a folder of its own, whose results are the
+# stepping's database, GDS and views
+TOP_ECO_FINAL_HOME = build/civet_aie/eco_final
+TOP_ECO_RESULTS = $(TOP_ECO_FINAL_HOME)/results/asap7/civet_aie/base
 TOP_ECO_LEFS = $(foreach partition,$(PARTITIONS),$(HANDOFF)/$(partition)_eco/$(partition).lef)
 top_eco_libs = $(foreach partition,$(PARTITIONS),$(HANDOFF)/$(partition)_eco/$(partition)_$(1).lib)
 TOP_ECO_GDS = $(foreach partition,$(PARTITIONS),$(call eco_results,$(partition))/6_final.gds)
 
 # The top's flow settings with the partitions' second-stepping views in
 # place of the base's
-top_eco_flow = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/late/civet_aie.mk WORK_HOME=$(abspath $(TOP_ECO_HOME)) \
+top_eco_flow_in = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/late/civet_aie.mk WORK_HOME=$(abspath $(1)) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
 	ADDITIONAL_LEFS='$(abspath $(TOP_ECO_LEFS))' ADDITIONAL_LIBS='$(abspath $(call top_eco_libs,slow))' \
 	SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $(abspath $(call top_eco_libs,slow))' \
 	FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $(abspath $(call top_eco_libs,fast))'
+top_eco_flow = $(call top_eco_flow_in,$(TOP_ECO_FINAL_HOME))
 
 # One session: start database, its parasitics, output name, log stem,
-# slew margin (percent), 1 for a rerouting session, log name
+# slew margin (percent), 1 for a rerouting session, log name, and for the
+# third round its results folder, work folder and script
 top_eco_session = ECO_REROUTE=$(6) ECO_LOG_STEM=$(4) ECO_DATA_LIMIT=100 ECO_CLOCK_LIMIT=55 \
 	ECO_SLEW_MARGIN=$(5) ECO_HOLD_MARGIN=2 ECO_START=$(abspath $(1)) ECO_SPEF=$(abspath $(2)) \
-	ECO_SDC=$(CURDIR)/constraints/civet_aie_eco.sdc ECO_OUT=$(abspath $(TOP_ECO_RESULTS))/$(3) \
-	$(top_eco_flow) RUN_SCRIPT=$(CURDIR)/eco/top_eco_round.tcl RUN_LOG_NAME_STEM=$(7) run
+	ECO_SDC=$(CURDIR)/constraints/civet_aie_eco.sdc ECO_OUT=$(abspath $(or $(8),$(TOP_ECO_ROUNDS)))/$(3) \
+	$(call top_eco_flow_in,$(or $(9),$(TOP_ECO_HOME))) RUN_SCRIPT=$(CURDIR)/eco/$(or $(10),top_eco_round.tcl) RUN_LOG_NAME_STEM=$(7) run
 
 # One round, with up to three rerouting sessions after stops at pins
 # without an access point, as in the closing stage
-top_eco_round = $(call top_eco_session,$(1),$(2),$(3),$(4),$(5),0,$(4)) || \
-	{ test -f $(TOP_ECO_RESULTS)/$(3)_reroute && $(call top_eco_session,$(1),$(2),$(3),$(4),$(5),1,$(4)_reroute_1); } || \
-	{ test -f $(TOP_ECO_RESULTS)/$(3)_reroute && $(call top_eco_session,$(1),$(2),$(3),$(4),$(5),1,$(4)_reroute_2); } || \
-	{ test -f $(TOP_ECO_RESULTS)/$(3)_reroute && $(call top_eco_session,$(1),$(2),$(3),$(4),$(5),1,$(4)_reroute_3); }
+top_eco_round = $(call top_eco_session,$(1),$(2),$(3),$(4),$(5),0,$(4),$(6),$(7),$(8)) || \
+	{ test -f $(or $(6),$(TOP_ECO_ROUNDS))/$(3)_reroute && $(call top_eco_session,$(1),$(2),$(3),$(4),$(5),1,$(4)_reroute_1,$(6),$(7),$(8)); } || \
+	{ test -f $(or $(6),$(TOP_ECO_ROUNDS))/$(3)_reroute && $(call top_eco_session,$(1),$(2),$(3),$(4),$(5),1,$(4)_reroute_2,$(6),$(7),$(8)); } || \
+	{ test -f $(or $(6),$(TOP_ECO_ROUNDS))/$(3)_reroute && $(call top_eco_session,$(1),$(2),$(3),$(4),$(5),1,$(4)_reroute_3,$(6),$(7),$(8)); }
 
 # As the partitions' stepping (mk/eco.mk): the first round aims 10% under
 # the slew limit, the second starts from the first's own extraction and
 # mends what is still over, or only writes the results again if nothing is
-$(TOP_ECO_RESULTS)/6_final.odb: $(CLOSING_RESULTS)/6_final.odb $(TOP_ECO_LEFS) $(call top_eco_libs,slow) \
+$(TOP_ECO_ROUNDS)/6_final.odb: $(CLOSING_RESULTS)/6_final.odb $(TOP_ECO_LEFS) $(call top_eco_libs,slow) \
 		$(call top_eco_libs,fast) eco/top_eco_round.tcl eco/top_closing.tcl eco/lib.tcl constraints/civet_aie_eco.sdc \
 		constraints/civet_aie.sdc
-	rm -rf $(TOP_ECO_RESULTS)
-	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_HOME)/reports/asap7/civet_aie/base $(TOP_ECO_HOME)/logs/asap7/civet_aie/base
+	rm -rf $(TOP_ECO_ROUNDS)
+	mkdir -p $(TOP_ECO_ROUNDS) $(TOP_ECO_HOME)/reports/asap7/civet_aie/base $(TOP_ECO_HOME)/logs/asap7/civet_aie/base
 	$(call top_eco_round,$<,$(CLOSING_RESULTS)/6_final.spef,eco_1,eco_1,10)
-	$(call top_eco_round,$(TOP_ECO_RESULTS)/eco_1.odb,$(TOP_ECO_RESULTS)/eco_1.spef,6_final,eco_2,0)
+	$(call top_eco_round,$(TOP_ECO_ROUNDS)/eco_1.odb,$(TOP_ECO_ROUNDS)/eco_1.spef,6_final,eco_2,0)
+
+# The third round, from the second's own extraction, repairs setup to a
+# 10 ps margin (eco/top_eco_final.tcl). In the seventh pass the second
+# round repaired setup to +2.0 ps on its estimate, and its routed
+# extraction read -6.0 ps (9 endpoints); the first lost 24 ps so.
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_ROUNDS)/6_final.odb eco/top_eco_final.tcl eco/top_eco_round.tcl \
+		eco/top_closing.tcl eco/lib.tcl constraints/civet_aie_eco.sdc
+	rm -rf $(TOP_ECO_RESULTS)
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_FINAL_HOME)/reports/asap7/civet_aie/base $(TOP_ECO_FINAL_HOME)/logs/asap7/civet_aie/base
+	export ECO_SETUP_MARGIN=10; $(call top_eco_round,$<,$(TOP_ECO_ROUNDS)/6_final.spef,6_final,eco_3,0,$(TOP_ECO_RESULTS),$(TOP_ECO_FINAL_HOME),top_eco_final.tcl)
 
 # The stream merges the partitions' second-stepping GDS
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_GDS) mk/top_eco.mk
@@ -62,7 +79,7 @@ signoff-eco-civet_aie: eco-civet_aie $(foreach partition,$(PARTITIONS),$(HANDOFF
 # hold-buffer area. The 3% and 1% limits on added and moved cells are the
 # partitions'; the round's log gives the top's counts.
 own-checks-eco-civet_aie: $(TOP_ECO_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory -k check-clock-slew-civet_aie check-cells-civet_aie \
+	$(MAKE) --no-print-directory -k check-clock-slew-civet_aie check-cells-civet_aie check-sram-landings-eco \
 		CHECK_LEVEL_NAME=civet_aie_eco CHECK_ODB=$(abspath $<) CHECK_SPEF=$(abspath $(TOP_ECO_RESULTS)/6_final.spef) \
 		CHECK_SDC_FILE=constraints/civet_aie_eco.sdc CHECK_CLOCK_LIMIT=55
 

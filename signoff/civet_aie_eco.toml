@@ -8,7 +8,7 @@ patience = 3
 
 [vars]
 base = "build/civet_aie/closing/results/asap7/civet_aie/base"
-eco = "build/civet_aie/eco/results/asap7/civet_aie/base"
+eco = "build/civet_aie/eco_final/results/asap7/civet_aie/base"
 
 # The round's database and GDS (mk/top_eco.mk), streamed with the
 # partitions' second-stepping GDS
