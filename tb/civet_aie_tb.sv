@@ -919,6 +919,45 @@ module civet_aie_tb;
     end
   endtask
 
+  // Both halves of words 0, 42, 85 and 99 in every bank of every partition. The words set and clear each
+  // address bit and must hold different data, so a bank read at any other address (the sequencer's, for
+  // example) misses on at least three of them.
+  task automatic check_tile_banks(input int slot);
+    int words [4] = '{0, 42, 85, 99};
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < 4; bank++) begin
+      /* verilator unroll_disable */
+      for (int k = 1; k < 4; k++) begin
+        /* verilator unroll_disable */
+        for (int j = 0; j < k; j++) begin
+          if (beat_word(tiles[bank / 2][slot], 2 * words[j] + bank % 2) ===
+              beat_word(tiles[bank / 2][slot], 2 * words[k] + bank % 2)) begin
+            fail($sformatf("stimulus too weak: TILE bank %0d words %0d and %0d hold the same data", bank,
+                           words[j], words[k]));
+          end
+        end
+      end
+    end
+
+    // Reads from every partition
+    /* verilator unroll_disable */
+    for (int partition = 0; partition < 4; partition++) begin
+      /* verilator unroll_disable */
+      for (int bank = 0; bank < 4; bank++) begin
+        /* verilator unroll_disable */
+        for (int k = 0; k < 8; k++) begin
+          int word, half;
+          logic [63:0] data;
+          word = words[k / 2];
+          half = k % 2;
+          data = beat_word(tiles[bank / 2][slot], 2 * word + bank % 2);
+          reg_expect(1 + partition, TILE_STORE + 256 * bank + 2 * word + half, half ? data[63:32] : data[31:0],
+                     $sformatf("u_conv%0d TILE bank %0d word %0d half %0d", partition, bank, word, half));
+        end
+      end
+    end
+  endtask
+
   // Model images of the last site, packed so that the function result is copied as one word vector,
   // and the IMAGE word half that an address (store, word, half) reads
   logic [1:0][31:0][31:0][15:0] stored_images;
@@ -1670,6 +1709,7 @@ module civet_aie_tb;
     random_tile(1, 4);
     held_site(4, 2);
     check_stores(4, 2);
+    check_tile_banks(4);
   endtask
 
   // A stale captured frame whose tag lies exactly 32,768 from the reference's. The captured tag counts as the
