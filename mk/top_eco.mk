@@ -18,9 +18,13 @@ TOP_ECO_GDS = $(foreach partition,$(PARTITIONS),$(call eco_results,$(partition))
 
 # The top's flow settings with the partitions' second-stepping views in
 # place of the base's
+# The platform adds the RVT cells' LEF to ADDITIONAL_LEFS, which a value on
+# make's command line replaces, so it is named here. Without it the GDS
+# stream placed every mirrored RVT cell a row too low (seventh pass, lvs).
+TOP_ECO_RVT_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
 top_eco_flow_in = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/late/civet_aie.mk WORK_HOME=$(abspath $(1)) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
-	ADDITIONAL_LEFS='$(abspath $(TOP_ECO_LEFS))' ADDITIONAL_LIBS='$(abspath $(call top_eco_libs,slow))' \
+	ADDITIONAL_LEFS='$(abspath $(TOP_ECO_LEFS)) $(TOP_ECO_RVT_LEF)' ADDITIONAL_LIBS='$(abspath $(call top_eco_libs,slow))' \
 	SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $(abspath $(call top_eco_libs,slow))' \
 	FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $(abspath $(call top_eco_libs,fast))'
 top_eco_flow = $(call top_eco_flow_in,$(TOP_ECO_FINAL_HOME))
@@ -63,6 +67,7 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_ROUNDS)/6_final.odb eco/top_eco_final.
 
 # The stream merges the partitions' second-stepping GDS
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_GDS) mk/top_eco.mk
+	rm -f $(TOP_ECO_FINAL_HOME)/objects/asap7/civet_aie/base/klayout.lyt
 	$(top_eco_flow) ADDITIONAL_GDS='$(abspath $(TOP_ECO_GDS))' do-gds
 
 # Hand-off views of the top's second stepping, as the base's
