@@ -17,8 +17,10 @@ data and 55 ps on clocks). Function, floorplan, pins and clock-tree
 topology are the same in both.
 
 The partitions' second stepping comes first. The top's second stepping is
-then two rounds on the top's base database (``mk/top_eco.mk``), timed with
-the partitions' second-stepping views and streamed with their GDS.
+then three rounds on the top's base database (``mk/top_eco.mk``), timed
+with the partitions' second-stepping views and streamed with their GDS.
+Its setup and data transition are not closed yet (see the README's open
+items).
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +36,8 @@ the partitions' second-stepping views and streamed with their GDS.
      - ``build/civet_aie/closing/results/asap7/civet_aie/base/6_final.*``:
        the flow's routed top after its closing stage
        (``make closing-civet_aie``, ``eco/top_closing.tcl``)
-     - ``build/civet_aie/eco/results/asap7/civet_aie/base/6_final.*``
-       (``make eco-civet_aie``)
+     - ``build/civet_aie/eco_final/results/asap7/civet_aie/base/6_final.*``,
+       the third round's result (``make eco-civet_aie``)
    * - partitions' LEF and Liberty (SS, TT, FF), as the top reads them
      - ``build/views`` (``make views``)
      - ``build/handoff/LEVEL_eco`` (``make handoff-eco-LEVEL``)
@@ -72,8 +74,10 @@ Clocks and resets
    * - scan_en
      - 0 in functional operation, 1 while shifting at 100 MHz
 
-Inside the block clk reaches the top's registers at about 510 ps at SS
-(a target of 508.7 ps in the sixth pass's tree step), and each partition's clock pin is tapped so
+Inside the block clk reaches the top's registers at 466 ps on average at
+SS (399 to 535 ps) and 281 ps at FF, on the closing database's sign-off
+parasitics (``make clock-report-civet_aie``, seventh pass), and each
+partition's clock pin is tapped so
 that its registers line up with them. The partitions' own insertion delay
 from their clock pin to their registers, at sign-off:
 
@@ -154,12 +158,14 @@ frame (``make landing-points``). Measured shares, from sign-off's ir:
    * - civet_aie, the top's grid
      - 1.87%
      - 1.60%
-     - ``signoff run --only ir`` on the fourth pass's routed top with the
-       VSS bumps centred (fifth pass); under 2% on both rails in the fifth
-       pass's record run of the flow's database
+     - record run of the closing database (seventh pass)
+   * - sum over the levels, worst point
+     - 2.36%
+     - 1.93%
+     - ``make ir-sum`` (seventh pass), both at the contour partition
 
-The sum over the levels (``make ir-sum``) has not been rerun on the
-redrawn grid.
+The sum adds each partition's own drop at a point to the top's drop at the
+partition's landing points around it.
 
 Register map
 ------------

@@ -426,6 +426,27 @@ is the router's violation count, then sign-off's drc check.
      - 0; drc pass
      - 4,347, 3,432
 
+   * - seventh pass, closing stage with the grid-line nets' wires removed
+     - civet_aie
+     - 7,812 (top only)
+     - closing database and GDS; record run SIGNOFF FAIL on drc alone
+     - +10.9 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 450, 91, 75, 11, 9, 9, 0 (router); drc M4.W.3 1,270 ('tool:' row), M6.W.3 2
+     - 2,188.5
+   * - seventh pass, the top's second stepping in three rounds
+     - civet_aie
+     - 7,812 (top only)
+     - GDS; record run SIGNOFF FAIL (lvs short; slack, electrical, macros open)
+     - -4.6 (sign-off; rounds' own -13.6, -6.0, -3.9)
+     - -24.6 (sign-off, 13 endpoints)
+     - +1.8 (sign-off, 10 ps uncertainty)
+     - 0
+     - round 3: 392, 40, 34, 5, 5, 0 (router); drc M4.W.3 1,250 ('tool:' row), M6.W.3 2
+     - 2,235.3
+
 Records:
 
 - ``first_synthesis.rst``: cell counts against the plan, and the die sizes
@@ -459,3 +480,8 @@ Records:
   folder, the top's record sign-off, the own checks across the levels, the
   top's second stepping, and the bench steps for the partitions' mutant
   survivors.
+- ``seventh_pass.rst``: the cause of the closing stage's DRT-1231 stops (a
+  wire point on a global-route grid line on a pin), the top's record
+  sign-off of the closing database, the SRAM landing plates that its drc
+  finds, the own checks across the levels, and the top's second stepping
+  in three rounds.

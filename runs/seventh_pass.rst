@@ -163,4 +163,154 @@ top, and their rows are removed.
 The top's second stepping
 -------------------------
 
-RESULT_ECO
+``make eco-civet_aie`` runs the stepping's rounds on the closing database,
+timed with the partitions' second-stepping views and the stepping's
+constraints (hold uncertainty 10 ps, 100 ps on data, 55 ps on clocks).
+
+Its first start stopped in the first round's setup repair:
+``repair_timing`` removed a buffer on its second pass, and the incremental
+global route then stopped with GRT-0703 (no segment of the routing
+connects to the pin position). The rounds now run the closing script
+through ``eco/top_eco_round.tcl``, which gives setup repair
+``-skip_buffer_removal`` (commit 0b36544). The closing stage keeps
+its own script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round (margins)
+     - start on the last extraction
+     - repaired, on the estimate
+     - cells added, resized, moved
+     - router violations by iteration
+     - end, on its own extraction
+   * - 1 (slew 10%, hold 2 ps)
+     - setup -14.7 ps, hold -0.2 ps, 661 data pins over 100 ps, 6 clock
+       pins over 55 ps
+     - setup +10.1 ps, hold +2.1 ps, data 90.0 ps, clock 55.0 ps
+       (14 clock buffers to BUFx12)
+     - 567, 150, 47
+     - 5,216, 524, 357, 50, 18, 18, 0
+     - setup -13.6 ps (19 endpoints), hold -0.4 ps, data 114.1 ps
+       (13 pins over), clock 54.8 ps
+   * - 2 (hold 2 ps)
+     - as round 1's end
+     - setup +2.0 ps, hold +2.3 ps, data 99.6 ps
+     - 12, 9, 5
+     - 424, 49, 42, 11, 9, 9, 0
+     - setup -6.0 ps (9 endpoints), hold +2.1 ps, data 99.6 ps, clock
+       54.8 ps
+   * - 3 (setup 10 ps, hold 2 ps)
+     - as round 2's end
+     - setup +7.7 ps, hold +2.1 ps, data 103.3 ps (1 pin over)
+     - 1, 12, 5
+     - 392, 40, 34, 5, 5, 0
+     - setup -3.9 ps (11 endpoints), hold +1.8 ps, data 142.0 ps at
+       ``wire6474/A`` (1 pin over), clock 54.8 ps
+
+Each round's routed extraction read setup worse than its repair had
+estimated it, by 24 ps in the first round (567 new cells, whose wires the
+estimate does not see) and 8 ps in the second. So a third round, in a
+folder of its own (``build/civet_aie/eco_final``), repairs setup to a
+10 ps margin (``eco/top_eco_final.tcl``), from the second round's own
+extraction. It did not close either: its routed extraction read 11.6 ps
+worse than its estimate again, and the repeater ``wire6474``, which its
+setup repair left at 103.3 ps on the estimate, read 142.0 ps once its
+input net was routed. Three rounds are the attempts of this pass, and the
+stepping's setup and data transition stay open with their figures in
+``signoff/pending``. The next attempt should time the repairs on the
+routed nets' own parasitics and limit the rounds to edits whose nets
+cannot grow: the misses move from round to round, so a fourth round of
+the same kind is unlikely to end them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check on the stepping's database
+     - result
+   * - ``scripts/eco_count.tcl`` against the closing database
+     - 580 added (3.37% of 17,208, against the partitions' 3%), 164
+       resized, 54 moved (0.31%), no clock net with other pins
+   * - ``make check-clock-slew-civet_aie`` at 55 ps, on the round's
+       extraction
+     - 54.8 ps at ``clkbuf_leaf_1_clktap_clk_hw_clk/A``
+   * - ``make check-cells-civet_aie``
+     - SLVT 0%, hold buffers 3.68% of cell area (809)
+
+Sign-off of the stepping
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first record run of ``signoff/civet_aie_eco.toml`` found 19,598
+cells of the GDS off their places (lvs ``gds/cells``). The stepping's flow
+passes its own ``ADDITIONAL_LEFS`` on make's command line, which replaced
+the platform's addition of the RVT cells' LEF, so the stream's layer map
+had no RVT sizes and put every mirrored RVT cell a row too low
+(``INVx1_ASAP7_75t_R`` of ``u_ce/_0571_`` at ``m0 180.09,99.09`` where the
+closing GDS has ``m0 180.09,99.36``). That run was stopped, the RVT LEF
+named in ``mk/top_eco.mk`` (commit d921d76), the stream redone, and the
+record run started again:
+
+.. code-block:: text
+
+   OPEN  electrical   9 of 13 items passed
+         fail slew/func/SS: 6 pins over; worst wire6474/A 0.142 ns (at most 0.1), rec_tready 0.132 ns (at most 0.1)
+   OPEN  slack        29 of 30 items passed
+         fail setup/func/SS: -0.004562 ns (at least 0), rec_tready to u_hw/u_record_fifo/rec_tdata[54]$_DFFE_PP_/D; 13 of 9835 endpoints miss
+   PASS  frozen       5 of 5 items passed
+   PASS  equiv        6 of 6 items passed
+   OPEN  macros       10 of 11 items passed
+         fail lef/civet_conv: 9 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+   FAIL  lvs          6 of 7 items passed
+         fail shorts: 1 shorts: hw_tin_cap[6] to the inside of u_conv1
+   FAIL  drc          3 of 5 items passed, 1957 s
+         fail rule/M6.W.3: 2 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (124.70, 99.79) ...
+         fail rule/M4.W.3: 1250 of 'M4 vertical width ...' [open: tool: ...]
+   figures: ... setup_slack_ns=-0.004562 hold_slack_ns=0.001756 ...
+   SIGNOFF FAIL civet_aie_eco (not signed off): 25 passed; failed: drc, lvs; open: macros, slack, electrical
+
+The rounds read the closing database, which holds the base revision's
+civet_conv LEF, and take the partitions' second-stepping LEF only into the
+stream's layer map. So the top was routed against the base's obstructions
+while its GDS holds the second-stepping civet_conv, whose obstructions
+differ (civet_contour's do not). That explains the macros item and most
+likely the short at u_conv1's edge. The rec_tready port is the start of
+the worst setup path and the second-worst slew: the rounds' own reports
+time it without the port driver that sign-off applies, so no round saw
+it. These stand open in ``signoff/pending`` with the next attempt named
+in the README. drc finds the same two rules as at the base: the M6 patch
+on the clock crossing, which the rounds did not touch, and 1,250 M4.W.3
+markers, all on the SRAMs' M4 metal (``make check-sram-landings-eco``:
+1,250 of 1,250). Hold at FF passed with 10 ps of uncertainty (+1.8 ps).
+
+Top mutant 98
+-------------
+
+The top's record run listed a survivor that no earlier run had drawn:
+
+.. code-block:: text
+
+   note: survivor 98 (control): rtl/conv/civet_conv_tile_store.sv:38: 'cfg_bank == 2'(bank)' inverted, in the logic of u_conv3.u_tiles.g_bank[2].cfg_here
+
+With it, a TILE read of the captured even bank in u_conv3 reads that bank
+at the sequencer's address. The bench's TILE reads picked banks at random
+and never read that one. The extremes run now ends by reading words 0, 42,
+85 and 99 (which set and clear every address bit, with distinct data
+checked first) of every bank of every partition (commit 8f78ed7). The
+bench passes (16 of 16 items). On a copy of the RTL with the mutant in
+u_conv3 alone, the step fails:
+
+.. code-block:: text
+
+   BENCH FAIL: u_conv3 TILE bank 2 word 0 half 0 (4a00) reads 6ce37569, expected 366a9013 (test extremes, ...)
+
+``.ci/run`` on a clean clone of 8f78ed7 passed, and its mutants check at
+the top lists survivors 18, 23, 26, 92 and 96 only.
+
+Not run in this pass
+--------------------
+
+- No second closing attempt for M6.W.3 on the clock crossing.
+- The stepping's flat timing and IR sum (``make flat-timing`` and
+  ``make ir-sum`` read the base revision's sign-off outputs only).
+- The base revision's record runs of the partitions were not repeated;
+  their rows are the sixth pass's.

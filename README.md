@@ -23,58 +23,66 @@ cells in its four 12 um channels.
 
 The design is not signed off. Both partitions pass sign-off in record runs
 on the specified outlines, in the base revision and in the second stepping
-(ECO), and the project's own checks pass at both except the base's own
-50 ps clock transition target. The top is built to its end by make, its
-last violations are mended by a scripted closing stage on the routed
-database, and the GDS that sign-off reads merges only the partitions' own GDS. Its
-record run has not ended yet. In the fifth pass the machine stopped during
-it, after every check that had finished had passed, slack included. In the
-sixth, a rebuild of every level from an empty build folder, the closing
-stage's detailed route stopped twice at pins without an access point and
-was still routing when the pass ended. The top's second stepping is
-written (`mk/top_eco.mk`) and has not run. The open items are in
-`signoff/pending` and at the end of this page, and release 1.0 is not
-named.
+(ECO). The top is built by make, its last violations are mended by a
+scripted closing stage on the routed database, and in the seventh pass the
+record run of that closing database passed every check but drc: slack
+(+10.9 ps setup at SS, +4.8 ps hold at FF), electrical, lvs, ir, clocks,
+routing and mutants among them. drc fails on two rules. M4.W.3 (1,270
+markers) stands at the partitions' via plates on the kit SRAMs' supply
+strips, which sign-off draws at each partition but not at the top; it is a
+'tool:' row in `signoff/pending`, and `make check-sram-landings` stands in
+for it and passes. M6.W.3 (2 markers) is a patch that the router drew on
+the top's clock crossing, and is open. Flat timing, the IR sum over the
+levels, the clock reports, scan shift and the four-state reset pass on the
+top's closing database. The top's second stepping ran
+in three ECO rounds, and its record run fails: setup (-4.6 ps), data
+transition (6 pins over 100 ps), a short at a civet_conv edge in lvs, a
+civet_conv LEF other than the one the database holds, and drc on the same
+two rules as the base revision.
+Release 1.0 is not named while these stand. The open items are in
+`signoff/pending` and at the end of this page.
 
 ![civet_conv routed](runs/civet_conv_routed.png)
 
 ![civet_aie routed](runs/civet_aie_routed.png)
 
-Figures come from the sixth pass (`runs/sixth_pass.rst`), in which every
-level was rebuilt by make from an empty build folder. Sign-off figures are
-those of the `signoff run --record` rows in `runs/signoff.csv`; the
-partitions' base rows were written in earlier passes and read the same in
-this one.
+Figures come from the sixth and seventh passes (`runs/sixth_pass.rst`,
+`runs/seventh_pass.rst`). Sign-off figures are those of the `signoff run
+--record` rows in `runs/signoff.csv`; the partitions' rows were written in
+earlier passes and read the same in the sixth. The top's base figures come
+from the seventh pass's record run of the closing database (commit
+9f08413 records it), its second stepping's from the runs named in
+`runs/seventh_pass.rst`.
 
-| target (specification) | limit | base revision: measured | second stepping (ECO): measured | run, commit |
+| target (specification) | limit | base revision: measured | second stepping (ECO): measured | run |
 |---|---|---|---|---|
-| core clock at SS | 0.943 ns | sign-off setup +111.3 ps (civet_conv), +141.4 ps (civet_contour), -4.2 ps (civet_aie, the flow's database, fifth pass record run), +4.5 ps after the closing stage on the flow's extraction, whose cut-off sign-off run passed slack (civet_aie) | +52.4 ps (civet_conv), +137.6 ps (civet_contour), civet_aie not run | record runs, sixth pass |
-| hold at FF | 0 ps (ECO: with 10 ps of uncertainty) | sign-off hold +16.1 ps, +16.1 ps, +2.2 ps (civet_aie, the flow's database) | +10.0 ps, +10.2 ps, civet_aie not run | record runs, sixth pass |
+| core clock at SS | 0.943 ns | sign-off setup +111.3 ps (civet_conv), +141.4 ps (civet_contour), +10.9 ps (civet_aie) | +52.4 ps, +137.6 ps, -4.6 ps (civet_aie, open) | record runs |
+| hold at FF | 0 ps (ECO: with 10 ps of uncertainty) | +16.1 ps, +16.1 ps, +4.8 ps | +10.0 ps, +10.2 ps, +1.8 ps | record runs |
 | stream clock at SS | 1.000 ns | within the top's slack above, which sign-off takes over both clocks and modes | as the base | top record run |
 | site latency x lanes | at most 88,000 | 21,265 x 4 = 85,060 | unchanged function | bench `test=workload`, sign-off figures |
 | sizing parameter P | 3 to 5 | 4 | 4 | |
 | cells | 23,000 conv, 19,000 contour, 10,000 top | 27,156, 20,456, 7,812 at synthesis | unchanged netlist function | sign-off `synth_cells` |
 | SRAMs | 24 | 24 | 24 | |
-| utilization (routed, specification's definition) | 52% conv, 54% contour | 52.6% (civet_conv), 54.1% (civet_contour) | | `make check-floorplan-LEVEL`, sixth pass |
+| utilization (routed, specification's definition) | 52% conv, 54% contour | 52.6%, 54.1% | | `make check-floorplan-LEVEL`, sixth pass |
 | die area (locked goals) | at most 10,500, 9,700 and 60,500 um2 | 10,370, 9,500 and 59,945 um2 | frozen | sign-off `die_area_um2` |
-| top channel width | at most 12 um | 11.88 um in all four channels (the fifth pass's closing database) | frozen | `make check-channels`, sixth pass |
-| max transition, data | 140 ps (ECO: 100 ps) | no pin over at the partitions; 3 pins over on the flow's database (146.7 ps), 138.7 ps after the closing stage (its report, fifth pass) at the top | 99.9 ps (civet_conv), 99.8 ps (civet_contour), civet_aie not run | sign-off electrical; the rounds' end reports |
-| max transition, clock | 70 ps (ECO: 55 ps); the base is built for 50 ps at SS | 63.0 ps (civet_conv, a lane gate's leaf buffer), 54.6 ps (civet_contour) at SS, and at the top 56.3 ps on the flow's extraction after the closing stage (fifth pass; 59.0 ps in the sixth); the 50 ps base target is missed at the partitions | 54.5 ps, 54.7 ps, civet_aie not run | `make clock-report-LEVEL`, `make own-checks-eco-LEVEL` |
+| top channel width | at most 12 um | 11.88 um in all four channels | frozen | `make check-channels`, seventh pass |
+| max transition, data | 140 ps (ECO: 100 ps) | no pin over at any level (sign-off electrical); 139.4 ps at the top on the closing stage's extraction | 99.9 ps, 99.8 ps, 142 ps at the top (6 pins over, open) | sign-off electrical; the rounds' end reports |
+| max transition, clock | 70 ps (ECO: 55 ps); the base is built for 50 ps at SS | 63.0 ps, 54.6 ps, 59.0 ps at SS; the 50 ps base target is missed at every level | 54.5 ps, 54.7 ps, 54.8 ps (the top, its round's extraction) | `make clock-report-LEVEL`, `make own-checks-eco-LEVEL` |
 | SLVT share | at most 25% of cells | 0% at every level | 0% | `make check-cells-LEVEL` |
-| hold-buffer area | under 10% of cell area | 5.61% (3,344 buffers), 6.03% (2,840), 3.75% (804) at the top, on the fifth pass's closing database | 5.66% (3,403), 5.96% (2,857), civet_aie not run | `make check-cells-LEVEL`, `make own-checks-eco-LEVEL` |
-| ECO size per partition | at most 3% added, 1% moved | | civet_conv 462 added (1.39%), 36 moved (0.11%); civet_contour 742 added (2.77%), 14 moved (0.05%) | `make eco-count-LEVEL` |
-| static IR drop | 1% per partition, 2% at the top, 3% per rail in all | 0.57% (civet_conv), 0.49% (civet_contour) on the worse rail, fed at their landing points; under 2% on both rails at the top (sign-off ir, fifth pass record run of the flow's database); summed over the levels 17.2% (VDD) and 18.9% (VSS) in the second pass, before the top's grid was redrawn, and not rerun since | | sign-off ir; `make ir-sum` |
-| flat timing (both modes, SS and FF) | setup and hold met | second pass: setup -69.6 ps at SS, hold -1.41 ps at FF; not rerun, because it reads sign-off's outputs of the closing database | not run | `make flat-timing` |
-| scan | every flop on a chain, four chains per partition, 24 at the top | 3,423 and 3,662 flops on 4 chains at each partition, 24 chains over all 2,841 top registers (the fifth pass's closing database); shift simulation passes on every chain | | `make scan-shift-LEVEL` |
-| coverage | 90% of lines and branches | 100%/100% (civet_conv), 100%/100% (civet_contour), 99.8%/99.8% (civet_aie) | | sign-off coverage, CI run of 05db47c |
-| sign-off | SIGNOFF PASS at every level | civet_conv PASS, civet_contour PASS, civet_aie FAIL on the flow's database (fifth pass: slack, electrical, lvs, drc), no ended run of the closing database | civet_conv_eco PASS, civet_contour_eco PASS, civet_aie_eco not run | `runs/signoff.csv` |
+| hold-buffer area | under 10% of cell area | 5.61% (3,344 buffers), 6.03% (2,840), 3.74% (801) | 5.66% (3,403), 5.96% (2,857), 3.68% (809) | `make check-cells-LEVEL`, `make own-checks-eco-LEVEL` |
+| ECO size per partition | at most 3% added, 1% moved | | civet_conv 462 added (1.39%), 36 moved (0.11%); civet_contour 742 added (2.77%), 14 moved (0.05%); the top 580 added (3.37% of 17,208), 54 moved (0.31%) | `make eco-count-LEVEL`; `scripts/eco_count.tcl` on the top's closing and stepping databases, seventh pass |
+| static IR drop | 1% per partition, 2% at the top, 3% per rail in all | 0.57% (civet_conv), 0.49% (civet_contour) on the worse rail, fed at their landing points; 1.87% at the top (sign-off ir); summed over the levels 2.36% (VDD) and 1.93% (VSS) | | sign-off ir; `make ir-sum`, seventh pass |
+| flat timing (both modes, SS and FF) | setup and hold met | setup +10.94 ps at SS, hold +4.80 ps at FF, flat minus sign-off 0.00 ps in every session | not run | `make flat-timing`, seventh pass |
+| scan | every flop on a chain, four chains per partition, 24 at the top | 3,423 and 3,662 flops on 4 chains at each partition, 24 chains over all 2,841 top registers; shift simulation passes on every chain | | `make scan-shift-LEVEL` |
+| coverage | 90% of lines and branches | 100%/100% (civet_conv), 100%/100% (civet_contour), 99.8%/99.8% (civet_aie) | | sign-off coverage |
+| sign-off | SIGNOFF PASS at every level | civet_conv PASS, civet_contour PASS, civet_aie FAIL on drc alone (M4.W.3 'tool:' row, M6.W.3 open), 28 checks passed | civet_conv_eco PASS, civet_contour_eco PASS, civet_aie_eco FAIL (lvs short, drc as the base; slack, electrical and a civet_conv LEF open) | `runs/signoff.csv` |
 
-The testbench passes all twelve runs against the reference model. In the CI
-run of 05db47c the mutants check caught 29 of 30 drawn mutants at
-civet_conv, 27 of 30 at civet_contour and 27 of 30 at the top (18 of 20 in
-control logic); the bench steps of 451795a then killed civet_conv 11 and
-civet_contour 0 and 10 (`signoff run --only bench,mutants` on each
-partition, `runs/sixth_pass.rst`).
+The testbench passes all twelve runs against the reference model. In the
+CI run of 8f78ed7 the mutants check caught all 30 drawn mutants at
+civet_conv, 29 of 30 at civet_contour (survivor 15) and 27 of 30 at the
+top, with 18 of 20 in control logic (survivors 18, 23, 26, 92 and 96,
+listed below). Coverage in that run: 100% of lines and branches at both
+partitions, 99.8% and 99.8% at the top.
 
 ### RTL freeze
 
@@ -114,8 +122,9 @@ The flow is driven by make, one stage at a time per level:
 run` on the partitions and then the top, then the project's own checks
 (utilization, channel width, SLVT share, hold-buffer area, clock
 transition and clock reports, scan shift simulation through every chain,
-the four-state reset simulation in Icarus, flat timing across the levels
-and the IR drop summed over them), and then the second stepping with its
+the four-state reset simulation in Icarus, flat timing across the levels,
+the IR drop summed over them, and `make check-sram-landings`, which stands
+in for drc's M4.W.3 at the top), and then the second stepping with its
 sign-off and checks, partitions first. It runs outside CI. In the sixth
 pass the base revision took about four hours on 15 cores, with the
 partitions side by side at 8 threads each. A stage reruns when the content
@@ -158,29 +167,52 @@ absent.
 
 ## Open items
 
-- The top's record run of the closing database. In the sixth pass the
-  closing stage's detailed route stopped with DRT-1231 at the scan enable
-  pins of two stream stage flops in u_ce
-  (`u_ce_stream_stage2/data_out[49]$_DFF_P_/SE`, then
-  `u_ce_stream_stage1/data_out[65]$_DFF_P_/SE` in the first rerouting
-  session); the fifth pass stopped once, at another such pin in the same
-  stage. The stage removes the wires around each named pin and routes
-  again, up to three times. All three flops stand in the ce channel's
-  westmost column of cells (x = 175.5 um), 1.2 um from the contour
-  partition's edge, and none stands near the stage's edits, so the next attempt
-  keeps that column free of scan flops or moves them by a site before the
-  stage routes.
-  Flat timing, the IR sum over the levels and the top's clock report read
-  sign-off's outputs of that database and were not rerun.
-- The top's second stepping (`make eco-civet_aie`, two rounds at 100 ps
-  and 55 ps with 10 ps of hold uncertainty, timed with the partitions'
-  second-stepping views, and `signoff/civet_aie_eco.toml`) is written and
-  has not run, because it starts from the closing database.
-- Clock transition at SS is 63.0 ps at a civet_conv lane gate's leaf buffer
-  and 54.6 ps at a civet_contour leaf buffer, under the 70 ps limit and
-  over the base's own 50 ps target. The gated trees are built for 45 ps on
-  the M5 wire estimate, and their extracted leaf nets come out longer. The
-  second stepping reaches 55 ps at both by resizing (54.5 and 54.7 ps).
+- drc at the top, two rules (seventh pass record run of the closing
+  database). M4.W.3: 1,270 markers at the partitions' via plates on the
+  kit SRAMs' M4 supply strips. Sign-off draws those SRAMs as their LEF pins
+  at each partition, where the plates pass, but not inside the partitions
+  at the top, also with `lef` given for them; drawing the pins into the GDS
+  instead makes lvs fail. It stands as a 'tool:' row in `signoff/pending`,
+  and `make check-sram-landings` stands in for it (every marker on an
+  SRAM's M4 metal, 1,270 of 1,270). M6.W.3: 2 markers at a 0.108 x 0.064 um
+  M6 patch that the router drew at the via stack of the clock crossing net
+  `clkcross_clk_launch_clk`, west of the contour partition; not mended.
+- The top's second stepping (seventh pass, three rounds, record run
+  SIGNOFF FAIL). Setup at SS -4.6 ps (13 endpoints, worst from the
+  rec_tready port) and 6 pins over the 100 ps data transition limit
+  (worst 142 ps at the repeater `wire6474`, then the rec_tready port):
+  each round's routed extraction read setup 8 to 24 ps worse than its
+  repair had estimated, and the rounds' own reports leave out the port
+  driver that sign-off applies to rec_tready. The rounds start from the
+  closing database, which holds the base revision's civet_conv LEF, so the
+  top was routed against the base's obstructions while its GDS holds the
+  second-stepping civet_conv: sign-off finds the LEF different (macros)
+  and lvs finds hw_tin_cap[6] shorted to the inside of u_conv1. The next
+  attempt takes the partitions' second-stepping masters into the database
+  before its first round, buffers rec_tready at the port, and times its
+  repairs on routed parasitics. drc fails on the base's two rules (M4.W.3
+  on the SRAM landing plates, 1,250 markers, and the M6 patch on the clock
+  crossing). Equivalence, [frozen], clocks, ir, routing, bench, gatesim,
+  mutants and hold (+1.8 ps with 10 ps of uncertainty) passed.
+- Clock transition against the base's own 50 ps target at SS: 63.0 ps
+  (civet_conv, a lane gate's leaf buffer), 54.6 ps (civet_contour) and
+  59.0 ps (civet_aie, a leaf buffer of the hw channel), all under the
+  70 ps limit. The partitions' gated trees are built for 45 ps on the M5
+  wire estimate, and their extracted leaf nets come out longer. The second
+  stepping reaches 55 ps at every level by resizing.
+- Mutant 98 of the top (the TILE configuration read's bank select of
+  u_conv3's captured even bank inverted) survived the seventh pass's record
+  run. A bench step added after it (commit 8f78ed7) reads four words of
+  every tile bank of every partition back through the register port. On a
+  copy of the RTL with that mutant in u_conv3 the step fails (`u_conv3 TILE
+  bank 2 word 0 half 0 (4a00) reads 6ce37569, expected 366a9013`), and the
+  bench passes on the RTL. The CI run of 8f78ed7 (`.ci/run` on a clean
+  clone) no longer lists it among the top's survivors.
+- The closing stage and the top's rounds read the DRT-1231 pin names of a
+  rerouting session from every log of their stem in the work folder, and
+  neither stage clears its logs first, so a rerouting session could act on
+  a pin named in an earlier build. No rerouting session ran in the seventh
+  pass.
 - The requirements' cell estimates are exceeded by civet_conv (27,156
   against 23,000) and the contour (20,456 against 19,000), and the top is
   below them. P stays at 4 because P = 3 leaves under 20 cycles of latency
@@ -203,7 +235,7 @@ absent.
   civet_contour 15 (bit 32 of the join's held reference inverted on load,
   on u_conv1's copy, which arrives one cycle early and is restored on the
   hold path before the pair adders read it). civet_conv 11 and
-  civet_contour 0 and 10 are killed by bench steps added in this pass.
+  civet_contour 0 and 10 are killed by bench steps added in the sixth pass.
 - The wrap of the SITES and ERRORS counters is not tested: both are 32-bit
   counters that only reset clears, and the bench cannot preset them.
 - The testbench holds twelve runs, the most that sign-off's bench check
