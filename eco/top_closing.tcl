@@ -12,6 +12,11 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] lib.tcl]
+# A round of the top's second stepping (eco/top_eco_round.tcl) puts some
+# procedures of its own in place of eco/lib.tcl's
+if {[info procs top_eco_overrides] ne ""} {
+  top_eco_overrides
+}
 foreach name {ECO_DATA_LIMIT ECO_CLOCK_LIMIT ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_LOG_STEM} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "closing: $name is not set"
@@ -167,6 +172,171 @@ proc closing_line_nets {} {
   return $nets
 }
 
+# Short pieces of the clock crossings' wide rule. The crossing rule
+# (civet_clock_crossing in flow/late/civet_aie_clock.tcl) draws M6 and M7
+# at twice their width. Where a crossing drops from M7 to M5 beside its
+# land buffer, the router joins the two via stacks with an M6 piece 44 nm
+# long, drawn at the rule's 64 nm: 108 nm by 64 nm with its ends. The
+# deck's M6.W.3 marks an M6 shape under 641 nm long whose width is an even
+# multiple of 32 nm, and the seventh pass's record run of the closing
+# database found that piece (2 markers, at x = 124.592 and 124.700 um,
+# y = 99.760 um, on clkcross_clk_launch_clk). 64 nm is also missing from
+# the layer's width table (LEF58_WIDTHTABLE 0.032 0.16 0.288 ...), so the
+# rule itself is at fault; mending it in the tree's script rebuilds the
+# top from its clock tree. This stage draws every such piece of a net with
+# a non-default rule, on any layer, at the layer's own width instead; the
+# via enclosures that it joins are that wide too, and every neighbour
+# keeps the rule's spacing. The router's patches (RECT in the wire's
+# encoding) are read from the encoding itself, since the decoder gives
+# their offsets to no script.
+proc closing_wire_ops {wire} {
+  # Raw RECT deltas in the wire's own encoding (the decoder gives them to
+  # no script): opcode 14, then four data words dx1 dy1 dx2 dy2
+  set rects {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    if {([$wire getOpcode $i] & 0x1f) == 14} {
+      lappend rects [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
+        [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ops {}
+  set rect_at 0
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    } elseif {$opcode == $odb::dbWireDecoder_PATH} {
+      lappend ops [list PATH [$decoder getLayer] [$decoder getWireType]]
+    } elseif {$opcode == $odb::dbWireDecoder_RULE} {
+      lappend ops [list RULE [$decoder getRule]]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT} {
+      lappend ops [list POINT {*}[$decoder getPoint]]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lappend ops [list POINT {*}[$decoder getPoint_ext]]
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      lappend ops [list TECH_VIA [$decoder getTechVia]]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      lappend ops [list VIA [$decoder getVia]]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      if {$rect_at >= [llength $rects]} {
+        error "closing: more rectangles decoded than encoded in [[$wire getNet] getName]"
+      }
+      lappend ops [list RECT {*}[lindex $rects $rect_at]]
+      incr rect_at
+    } else {
+      error "closing: wire opcode $opcode of [[$wire getNet] getName] is not rewritten by this stage"
+    }
+  }
+  if {$rect_at != [llength $rects]} {
+    error "closing: [llength $rects] rectangles encoded, $rect_at decoded in [[$wire getNet] getName]"
+  }
+  return $ops
+}
+
+# The paths of a decoded wire: each a list {layer type rule points tail},
+# points a list of {x y ext}, tail the via or rectangle ops after them
+proc closing_wire_paths {ops net_name} {
+  set paths {}
+  set path {}
+  foreach op $ops {
+    switch [lindex $op 0] {
+      PATH {
+        if {$path ne ""} {
+          lappend paths $path
+        }
+        set path [dict create layer [lindex $op 1] type [lindex $op 2] rule NULL points {} tail {}]
+      }
+      RULE {
+        dict set path rule [lindex $op 1]
+      }
+      POINT {
+        if {[llength [dict get $path tail]] > 0} {
+          error "closing: a point after a via or rectangle in a path of $net_name"
+        }
+        dict lappend path points [lrange $op 1 end]
+      }
+      default {
+        dict lappend path tail $op
+      }
+    }
+  }
+  if {$path ne ""} {
+    lappend paths $path
+  }
+  return $paths
+}
+
+proc closing_encode_wire {wire paths} {
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach path $paths {
+    set rule [dict get $path rule]
+    if {$rule eq "NULL"} {
+      $encoder newPath [dict get $path layer] [dict get $path type]
+    } else {
+      $encoder newPath [dict get $path layer] [dict get $path type] $rule
+    }
+    foreach point [dict get $path points] {
+      $encoder addPoint {*}$point
+    }
+    foreach op [dict get $path tail] {
+      switch [lindex $op 0] {
+        TECH_VIA { $encoder addTechVia [lindex $op 1] }
+        VIA { $encoder addVia [lindex $op 1] }
+        RECT { $encoder addRect {*}[lrange $op 1 end] }
+      }
+    }
+  }
+  $encoder end
+}
+
+# A path piece of a non-default rule whose width is an even multiple of its
+# layer's width and which is shorter than the deck's 641 nm along its
+# direction is drawn at the layer's own width instead
+proc closing_short_wide_pieces {} {
+  set rewritten {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set paths [closing_wire_paths [closing_wire_ops [$net getWire]] [$net getName]]
+    set changed 0
+    set new_paths {}
+    foreach path $paths {
+      set rule [dict get $path rule]
+      set points [dict get $path points]
+      if {$rule ne "NULL" && [llength $points] == 2} {
+        set layer [dict get $path layer]
+        set width [$rule getWidth]
+        set own [$layer getWidth]
+        if {$width > $own && $width % (2 * $own) == 0} {
+          lassign [lindex $points 0] x0 y0 e0
+          lassign [lindex $points 1] x1 y1 e1
+          if {$e0 eq ""} { set e0 [expr {$width / 2}] }
+          if {$e1 eq ""} { set e1 [expr {$width / 2}] }
+          set length [expr {abs($x1 - $x0) + abs($y1 - $y0) + $e0 + $e1}]
+          set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+          if {$length < round(0.641 * $dbu)} {
+            dict set path rule NULL
+            incr changed
+            lappend rewritten [format "%s %s %.3f %.3f to %.3f %.3f (%d nm long, %d nm wide)" [$net getName] \
+              [$layer getName] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+              [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] \
+              [expr {round($length * 1000.0 / $dbu)}] [expr {round($width * 1000.0 / $dbu)}]]
+          }
+        }
+      }
+      lappend new_paths $path
+    }
+    if {$changed > 0} {
+      closing_encode_wire [$net getWire] $new_paths
+    }
+  }
+  return $rewritten
+}
+
 rename eco_detailed_route eco_detailed_route_base
 proc eco_detailed_route {name} {
   set nets [closing_line_nets]
@@ -202,6 +372,9 @@ if {$reroute} {
   if {[eco_report start $data_limit $clock_limit] > 0} {
     eco_round $data_limit $clock_limit $::env(ECO_SLEW_MARGIN) $::env(ECO_HOLD_MARGIN)
   }
+}
+foreach piece [closing_short_wide_pieces] {
+  puts "closing: drawn at the layer's own width: $piece"
 }
 filler_placement $::env(FILL_CELLS)
 check_placement

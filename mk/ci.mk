@@ -82,12 +82,14 @@ $(CI_LEVELS:%=check-cells-%): check-cells-%:
 	CHECK_LEVEL=$(or $(CHECK_LEVEL_NAME),$*) CHECK_ODB=$(or $(CHECK_ODB),$(call final_results,$*)/6_final.odb) \
 		$(OPENROAD_CHECK) scripts/check_cells.tcl
 
-# Clock transition at SS, on the parasitics that sign-off extracted
+# Clock transition at SS, on the parasitics that sign-off extracted. The
+# top reads the partitions' slow views: the base's, or those that
+# CHECK_PARTITION_LIBS names (the second stepping's).
 $(CI_LEVELS:%=check-clock-slew-%): check-clock-slew-%:
 	CHECK_LEVEL=$(or $(CHECK_LEVEL_NAME),$*) CHECK_SDC=$(or $(CHECK_SDC_FILE),constraints/$*.sdc) \
 	CHECK_ODB=$(or $(CHECK_ODB),$(call final_results,$*)/6_final.odb) \
 	CHECK_SPEF=$(or $(CHECK_SPEF),build/signoff/$*/parasitics/SS.spef) \
-	CHECK_LIBS="$(if $(filter civet_aie,$*),$(wildcard build/views/*_slow.lib))" \
+	CHECK_LIBS="$(if $(filter civet_aie,$*),$(or $(CHECK_PARTITION_LIBS),$(wildcard build/views/*_slow.lib)))" \
 		$(OPENROAD_CHECK) scripts/check_clock_slew.tcl
 
 check-channels:

@@ -6,6 +6,8 @@
 closing_flow = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/late/civet_aie.mk WORK_HOME=$(abspath $(CLOSING_HOME)) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
+# Old logs go with the old results: a rerouting session reads the pins
+# that this run's logs name (eco/top_closing.tcl).
 # One session: start database, log name, and 1 for a rerouting session
 # after a stop at a pin without an access point (eco/top_closing.tcl). The
 # base revision's limits, 140 ps on data and 70 ps on clocks, with no
@@ -18,7 +20,7 @@ closing_session = ECO_REROUTE=$(3) ECO_LOG_STEM=closing ECO_DATA_LIMIT=140 ECO_C
 
 $(CLOSING_RESULTS)/6_final.odb: $(call results,civet_aie)/6_final.odb eco/top_closing.tcl eco/lib.tcl \
 		constraints/civet_aie.sdc mk/closing.mk
-	rm -rf $(CLOSING_RESULTS)
+	rm -rf $(CLOSING_RESULTS) $(CLOSING_HOME)/logs/asap7/civet_aie/base
 	mkdir -p $(CLOSING_RESULTS) $(CLOSING_HOME)/reports/asap7/civet_aie/base $(CLOSING_HOME)/logs/asap7/civet_aie/base
 	$(call closing_session,$<,closing) || \
 		{ test -f $(CLOSING_RESULTS)/6_final_reroute && $(call closing_session,$<,closing_reroute_1,1); } || \
