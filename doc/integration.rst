@@ -16,11 +16,14 @@ ECO rounds in ``eco/`` (hold uncertainty 10 ps, transitions of 100 ps on
 data and 55 ps on clocks). Function, floorplan, pins and clock-tree
 topology are the same in both.
 
-The partitions' second stepping comes first. The top's second stepping is
-then three rounds on the top's base database (``mk/top_eco.mk``), timed
-with the partitions' second-stepping views and streamed with their GDS.
-Its setup and data transition are not closed yet (see the README's open
-items).
+The partitions' second stepping comes first. The top's second stepping
+then takes the partitions' second-stepping LEF masters into a copy of the
+top's base database (``eco/top_eco_masters.tcl``) and runs three rounds on
+it (``mk/top_eco.mk``), timed with the partitions' second-stepping views
+and streamed with their GDS. In the eighth pass it met setup, hold and
+the transition limits on its own extraction; one router marker against
+civet_conv's second-stepping obstruction at u_conv1's upper edge stays
+open (see the README's open items).
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +40,8 @@ items).
        the flow's routed top after its closing stage
        (``make closing-civet_aie``, ``eco/top_closing.tcl``)
      - ``build/civet_aie/eco_final/results/asap7/civet_aie/base/6_final.*``,
-       the third round's result (``make eco-civet_aie``)
+       the third round's result (``make eco-civet_aie``), which holds the
+       partitions' second-stepping LEF masters
    * - partitions' LEF and Liberty (SS, TT, FF), as the top reads them
      - ``build/views`` (``make views``)
      - ``build/handoff/LEVEL_eco`` (``make handoff-eco-LEVEL``)

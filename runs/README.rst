@@ -446,6 +446,26 @@ is the router's violation count, then sign-off's drc check.
      - 0
      - round 3: 392, 40, 34, 5, 5, 0 (router); drc M4.W.3 1,250 ('tool:' row), M6.W.3 2
      - 2,235.3
+   * - eighth pass, closing stage with the crossing rule's short M6 piece redrawn
+     - civet_aie
+     - 7,812 (top only)
+     - closing database and GDS; record run SIGNOFF OPEN (drc on the M4.W.3 'tool:' row alone)
+     - +10.9 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 450, 91, 75, 11, 9, 9, 0 (router); drc M4.W.3 1,270 ('tool:' row)
+     - 2,188.5
+   * - eighth pass, the top's second stepping on the partitions' second-stepping masters
+     - civet_aie
+     - 7,812 (top only)
+     - GDS; record run SIGNOFF OPEN (routing 1 marker, drc M4.W.3 'tool:' row)
+     - +15.4 (sign-off)
+     - 0
+     - +1.1 (sign-off, 10 ps uncertainty)
+     - 0
+     - rounds 1 and 2 ended with 1 marker each (u_conv1's obstruction); drc M4.W.3 1,250 ('tool:' row)
+     - 2,234.5
 
 Records:
 
@@ -485,3 +505,9 @@ Records:
   sign-off of the closing database, the SRAM landing plates that its drc
   finds, the own checks across the levels, and the top's second stepping
   in three rounds.
+- ``eighth_pass.rst``: the crossing rule's short M6 piece and its redraw
+  in the closing stage, the top's record sign-off (SIGNOFF OPEN on the
+  M4.W.3 'tool:' row), the own checks, and the top's second stepping on
+  the partitions' second-stepping masters, with ports in its transitions,
+  and the router marker that civet_conv's second-stepping obstruction
+  leaves.

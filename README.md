@@ -21,43 +21,60 @@ cells in its four 12 um channels.
 
 ## Status
 
-The design is not signed off. Both partitions pass sign-off in record runs
-on the specified outlines, in the base revision and in the second stepping
-(ECO). The top is built by make, its last violations are mended by a
-scripted closing stage on the routed database, and in the seventh pass the
-record run of that closing database passed every check but drc: slack
-(+10.9 ps setup at SS, +4.8 ps hold at FF), electrical, lvs, ir, clocks,
-routing and mutants among them. drc fails on two rules. M4.W.3 (1,270
-markers) stands at the partitions' via plates on the kit SRAMs' supply
-strips, which sign-off draws at each partition but not at the top; it is a
+The design is not signed off. Release 1.0 is named below with what stays
+open. Both partitions pass sign-off in record runs on the specified
+outlines, in the base revision and in the second stepping (ECO). The top
+is built by make, its last violations are mended by a scripted closing
+stage on the routed database, and in the eighth pass the record run of
+that closing database gave SIGNOFF OPEN: 28 checks passed (slack +10.9 ps
+setup at SS and +4.8 ps hold at FF, electrical, routing, lvs, ir, clocks
+and mutants among them) and drc is open on one rule, M4.W.3 (1,270
+markers at the partitions' via plates on the kit SRAMs' supply strips,
+which sign-off draws at each partition but not at the top). That is a
 'tool:' row in `signoff/pending`, and `make check-sram-landings` stands in
-for it and passes. M6.W.3 (2 markers) is a patch that the router drew on
-the top's clock crossing, and is open. Flat timing, the IR sum over the
-levels, the clock reports, scan shift and the four-state reset pass on the
-top's closing database. The top's second stepping ran
-in three ECO rounds, and its record run fails: setup (-4.6 ps), data
-transition (6 pins over 100 ps), a short at a civet_conv edge in lvs, a
-civet_conv LEF other than the one the database holds, and drc on the same
-two rules as the base revision.
-Release 1.0 is not named while these stand. The open items are in
-`signoff/pending` and at the end of this page.
+for it and passes. The M6.W.3 markers of the seventh pass are mended.
+Flat timing, the IR sum over the levels, the clock reports, scan shift and
+the four-state reset pass on the top's closing database. The top's second
+stepping, with the partitions' second-stepping masters in its database,
+met every limit on its own extraction (setup +15.4 ps, hold +1.1 ps with
+10 ps of uncertainty, data 97.8 ps, clock 54.7 ps);
+its record run gave SIGNOFF OPEN: 28 checks passed (setup +15.4 ps at SS,
+hold +1.1 ps at FF, electrical, macros, [frozen] and equivalence, lvs,
+clocks and mutants among them), routing is open on one marker at
+u_conv1's edge and drc on the same M4.W.3 'tool:' row (1,250 markers).
+The open items are in `signoff/pending` and at the end of this page.
 
 ![civet_conv routed](runs/civet_conv_routed.png)
 
 ![civet_aie routed](runs/civet_aie_routed.png)
 
-Figures come from the sixth and seventh passes (`runs/sixth_pass.rst`,
-`runs/seventh_pass.rst`). Sign-off figures are those of the `signoff run
---record` rows in `runs/signoff.csv`; the partitions' rows were written in
-earlier passes and read the same in the sixth. The top's base figures come
-from the seventh pass's record run of the closing database (commit
-9f08413 records it), its second stepping's from the runs named in
-`runs/seventh_pass.rst`.
+Figures come from the sixth, seventh and eighth passes
+(`runs/sixth_pass.rst`, `runs/seventh_pass.rst`, `runs/eighth_pass.rst`).
+Sign-off figures are those of the `signoff run --record` rows in
+`runs/signoff.csv`; the partitions' rows were written in earlier passes and
+read the same in the sixth. The top's base figures come from the record
+runs of the closing database in the seventh pass (commit 9f08413 records
+them) and the eighth (SIGNOFF OPEN, the same figures), its second
+stepping's from the eighth pass's runs named in `runs/eighth_pass.rst`.
+They come from these stage and record runs, not from one `make signoff`
+run from a clean checkout; the last rebuild of every level from an empty
+build folder was the sixth pass's.
+
+### Release 1.0
+
+Release 1.0 is the commit whose message begins "Release 1.0:" (tagged
+`v1.0` where tags are kept), with the figures below and the runs named
+above. It is not signed off: civet_aie is
+SIGNOFF OPEN on the M4.W.3 'tool:' row, its second stepping
+is SIGNOFF OPEN on the same row and on one router marker at u_conv1's
+edge, and the base's own 50 ps clock transition target is
+missed at every level (see Open items). `signoff run --release` is not run,
+since items are open.
 
 | target (specification) | limit | base revision: measured | second stepping (ECO): measured | run |
 |---|---|---|---|---|
-| core clock at SS | 0.943 ns | sign-off setup +111.3 ps (civet_conv), +141.4 ps (civet_contour), +10.9 ps (civet_aie) | +52.4 ps, +137.6 ps, -4.6 ps (civet_aie, open) | record runs |
-| hold at FF | 0 ps (ECO: with 10 ps of uncertainty) | +16.1 ps, +16.1 ps, +4.8 ps | +10.0 ps, +10.2 ps, +1.8 ps | record runs |
+| core clock at SS | 0.943 ns | sign-off setup +111.3 ps (civet_conv), +141.4 ps (civet_contour), +10.9 ps (civet_aie) | +52.4 ps, +137.6 ps, +15.4 ps (civet_aie) | record runs |
+| hold at FF | 0 ps (ECO: with 10 ps of uncertainty) | +16.1 ps, +16.1 ps, +4.8 ps | +10.0 ps, +10.2 ps, +1.1 ps | record runs |
 | stream clock at SS | 1.000 ns | within the top's slack above, which sign-off takes over both clocks and modes | as the base | top record run |
 | site latency x lanes | at most 88,000 | 21,265 x 4 = 85,060 | unchanged function | bench `test=workload`, sign-off figures |
 | sizing parameter P | 3 to 5 | 4 | 4 | |
@@ -65,17 +82,17 @@ from the seventh pass's record run of the closing database (commit
 | SRAMs | 24 | 24 | 24 | |
 | utilization (routed, specification's definition) | 52% conv, 54% contour | 52.6%, 54.1% | | `make check-floorplan-LEVEL`, sixth pass |
 | die area (locked goals) | at most 10,500, 9,700 and 60,500 um2 | 10,370, 9,500 and 59,945 um2 | frozen | sign-off `die_area_um2` |
-| top channel width | at most 12 um | 11.88 um in all four channels | frozen | `make check-channels`, seventh pass |
-| max transition, data | 140 ps (ECO: 100 ps) | no pin over at any level (sign-off electrical); 139.4 ps at the top on the closing stage's extraction | 99.9 ps, 99.8 ps, 142 ps at the top (6 pins over, open) | sign-off electrical; the rounds' end reports |
-| max transition, clock | 70 ps (ECO: 55 ps); the base is built for 50 ps at SS | 63.0 ps, 54.6 ps, 59.0 ps at SS; the 50 ps base target is missed at every level | 54.5 ps, 54.7 ps, 54.8 ps (the top, its round's extraction) | `make clock-report-LEVEL`, `make own-checks-eco-LEVEL` |
+| top channel width | at most 12 um | 11.88 um in all four channels | frozen | `make check-channels`, eighth pass |
+| max transition, data | 140 ps (ECO: 100 ps) | no pin over at any level (sign-off electrical); 139.4 ps at the top on the closing stage's extraction | 99.9 ps, 99.8 ps, 97.8 ps at the top (ports 95.9 ps) on its last round's extraction; sign-off electrical passes | sign-off electrical; the rounds' end reports |
+| max transition, clock | 70 ps (ECO: 55 ps); the base is built for 50 ps at SS | 63.0 ps, 54.6 ps, 59.0 ps at SS; the 50 ps base target is missed at every level | 54.5 ps, 54.7 ps, 54.7 ps (the top, its last round's extraction) | `make clock-report-LEVEL`, `make own-checks-eco-LEVEL` |
 | SLVT share | at most 25% of cells | 0% at every level | 0% | `make check-cells-LEVEL` |
-| hold-buffer area | under 10% of cell area | 5.61% (3,344 buffers), 6.03% (2,840), 3.74% (801) | 5.66% (3,403), 5.96% (2,857), 3.68% (809) | `make check-cells-LEVEL`, `make own-checks-eco-LEVEL` |
-| ECO size per partition | at most 3% added, 1% moved | | civet_conv 462 added (1.39%), 36 moved (0.11%); civet_contour 742 added (2.77%), 14 moved (0.05%); the top 580 added (3.37% of 17,208), 54 moved (0.31%) | `make eco-count-LEVEL`; `scripts/eco_count.tcl` on the top's closing and stepping databases, seventh pass |
-| static IR drop | 1% per partition, 2% at the top, 3% per rail in all | 0.57% (civet_conv), 0.49% (civet_contour) on the worse rail, fed at their landing points; 1.87% at the top (sign-off ir); summed over the levels 2.36% (VDD) and 1.93% (VSS) | | sign-off ir; `make ir-sum`, seventh pass |
-| flat timing (both modes, SS and FF) | setup and hold met | setup +10.94 ps at SS, hold +4.80 ps at FF, flat minus sign-off 0.00 ps in every session | not run | `make flat-timing`, seventh pass |
+| hold-buffer area | under 10% of cell area | 5.61% (3,344 buffers), 6.03% (2,840), 3.74% (801) | 5.66% (3,403), 5.96% (2,857), 3.68% (810) | `make check-cells-LEVEL`, `make own-checks-eco-LEVEL` |
+| ECO size per partition | at most 3% added, 1% moved | | civet_conv 462 added (1.39%), 36 moved (0.11%); civet_contour 742 added (2.77%), 14 moved (0.05%); the top 577 added (3.35% of 17,208; the 3% limit binds the partitions), 50 moved (0.29%) | `make eco-count-LEVEL`, `make eco-count-civet_aie` (eighth pass) |
+| static IR drop | 1% per partition, 2% at the top, 3% per rail in all | 0.57% (civet_conv), 0.49% (civet_contour) on the worse rail, fed at their landing points; 1.87% at the top (sign-off ir); summed over the levels 2.36% (VDD) and 1.93% (VSS) | | sign-off ir; `make ir-sum`, seventh and eighth passes |
+| flat timing (both modes, SS and FF) | setup and hold met | setup +10.94 ps at SS, hold +4.80 ps at FF, flat minus sign-off 0.00 ps in every session | not run | `make flat-timing`, seventh and eighth passes |
 | scan | every flop on a chain, four chains per partition, 24 at the top | 3,423 and 3,662 flops on 4 chains at each partition, 24 chains over all 2,841 top registers; shift simulation passes on every chain | | `make scan-shift-LEVEL` |
 | coverage | 90% of lines and branches | 100%/100% (civet_conv), 100%/100% (civet_contour), 99.8%/99.8% (civet_aie) | | sign-off coverage |
-| sign-off | SIGNOFF PASS at every level | civet_conv PASS, civet_contour PASS, civet_aie FAIL on drc alone (M4.W.3 'tool:' row, M6.W.3 open), 28 checks passed | civet_conv_eco PASS, civet_contour_eco PASS, civet_aie_eco FAIL (lvs short, drc as the base; slack, electrical and a civet_conv LEF open) | `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at every level | civet_conv PASS, civet_contour PASS, civet_aie OPEN (drc on the M4.W.3 'tool:' row alone; 28 checks passed, eighth pass) | civet_conv_eco PASS, civet_contour_eco PASS, civet_aie_eco OPEN (routing, 1 marker at u_conv1's edge; drc on the M4.W.3 'tool:' row, 1,250 markers; 28 checks passed, eighth pass) | `runs/signoff.csv` |
 
 The testbench passes all twelve runs against the reference model. In the
 CI run of 8f78ed7 the mutants check caught all 30 drawn mutants at
@@ -114,6 +131,7 @@ The flow is driven by make, one stage at a time per level:
     make closing-civet_aie                      # the top's last violations mended on its database
     make eco                                    # the partitions' second stepping
     make eco-civet_aie                          # the top's second stepping
+    make eco-count eco-count-civet_aie          # cells added, resized and moved by each level's stepping
     make pictures                               # layout pictures in runs/
     make handoff handoff-eco handoff-eco-civet_aie   # GDS, LEF, Liberty, netlist, SPEF, SDC
     make signoff                                # all of it, sign-off and the own checks
@@ -167,33 +185,35 @@ absent.
 
 ## Open items
 
-- drc at the top, two rules (seventh pass record run of the closing
-  database). M4.W.3: 1,270 markers at the partitions' via plates on the
-  kit SRAMs' M4 supply strips. Sign-off draws those SRAMs as their LEF pins
-  at each partition, where the plates pass, but not inside the partitions
-  at the top, also with `lef` given for them; drawing the pins into the GDS
-  instead makes lvs fail. It stands as a 'tool:' row in `signoff/pending`,
+- drc at the top, M4.W.3 (eighth pass record run of the closing
+  database, SIGNOFF OPEN): 1,270 markers at the partitions' via plates on
+  the kit SRAMs' M4 supply strips. Sign-off draws those SRAMs as their LEF
+  pins at each partition, where the plates pass, but not inside the
+  partitions at the top, also with `lef` given for them; drawing the pins
+  into the GDS instead makes lvs fail. signoff 1.6d, tried again in this
+  pass, reads the same. It stands as a 'tool:' row in `signoff/pending`,
   and `make check-sram-landings` stands in for it (every marker on an
-  SRAM's M4 metal, 1,270 of 1,270). M6.W.3: 2 markers at a 0.108 x 0.064 um
-  M6 patch that the router drew at the via stack of the clock crossing net
-  `clkcross_clk_launch_clk`, west of the contour partition; not mended.
-- The top's second stepping (seventh pass, three rounds, record run
-  SIGNOFF FAIL). Setup at SS -4.6 ps (13 endpoints, worst from the
-  rec_tready port) and 6 pins over the 100 ps data transition limit
-  (worst 142 ps at the repeater `wire6474`, then the rec_tready port):
-  each round's routed extraction read setup 8 to 24 ps worse than its
-  repair had estimated, and the rounds' own reports leave out the port
-  driver that sign-off applies to rec_tready. The rounds start from the
-  closing database, which holds the base revision's civet_conv LEF, so the
-  top was routed against the base's obstructions while its GDS holds the
-  second-stepping civet_conv: sign-off finds the LEF different (macros)
-  and lvs finds hw_tin_cap[6] shorted to the inside of u_conv1. The next
-  attempt takes the partitions' second-stepping masters into the database
-  before its first round, buffers rec_tready at the port, and times its
-  repairs on routed parasitics. drc fails on the base's two rules (M4.W.3
-  on the SRAM landing plates, 1,250 markers, and the M6 patch on the clock
-  crossing). Equivalence, [frozen], clocks, ir, routing, bench, gatesim,
-  mutants and hold (+1.8 ps with 10 ps of uncertainty) passed.
+  SRAM's M4 metal, 1,270 of 1,270 in the eighth pass). A way that does not
+  depend on the tool is open and not tried: the plates are 0.096 um tall,
+  four M4 widths, and a plate of an odd multiple (0.072 or 0.120 um)
+  passes the rule alone; that changes the partitions' grid and rebuilds
+  every level.
+- The top's second stepping (eighth pass): record run SIGNOFF OPEN (28 checks
+  passed: setup +15.4 ps at SS, hold +1.1 ps at FF with 10 ps of
+  uncertainty, electrical, macros, [frozen], equivalence, lvs, clocks and
+  mutants). drc is open on M4.W.3 (1,250 markers, the same 'tool:' row;
+  `make check-sram-landings-eco` passes 1,250 of 1,250).
+  One router marker stays at the top: a Metal Spacing marker on M3 between
+  `net5851` and u_conv1 at (102.789, 93.938) um, 17 nm from civet_conv's
+  second-stepping obstruction. That LEF covers every layer to the bounding
+  box of all of civet_conv's metal, and civet_conv's own stepping routed
+  wires of its tile SRAM nets within 0.045 um of its edge, so the
+  obstruction reaches 0.031 um from the edge (the base's 0.175 um). The
+  cause is in civet_conv's stepping, whose wires should keep out of the
+  band that the top's pins use; mending it rebuilds civet_conv's stepping,
+  its views and the top's stepping. It stands in `signoff/pending`. The
+  top adds 577 cells (3.35%) in its stepping, over the 3% that binds each
+  partition.
 - Clock transition against the base's own 50 ps target at SS: 63.0 ps
   (civet_conv, a lane gate's leaf buffer), 54.6 ps (civet_contour) and
   59.0 ps (civet_aie, a leaf buffer of the hw channel), all under the
@@ -208,11 +228,12 @@ absent.
   bank 2 word 0 half 0 (4a00) reads 6ce37569, expected 366a9013`), and the
   bench passes on the RTL. The CI run of 8f78ed7 (`.ci/run` on a clean
   clone) no longer lists it among the top's survivors.
-- The closing stage and the top's rounds read the DRT-1231 pin names of a
-  rerouting session from every log of their stem in the work folder, and
-  neither stage clears its logs first, so a rerouting session could act on
-  a pin named in an earlier build. No rerouting session ran in the seventh
-  pass.
+- The clock crossings' non-default rule draws M6 and M7 at twice their
+  width (64 nm), which M6's width table in the technology LEF does not
+  list and which M6.W.3 and M7.W.3 mark on pieces under 641 nm. The closing
+  stage redraws such pieces at the layer's width (one piece in the eighth
+  pass); the rule itself stays in the tree's script, since changing it
+  rebuilds the top from its clock tree.
 - The requirements' cell estimates are exceeded by civet_conv (27,156
   against 23,000) and the contour (20,456 against 19,000), and the top is
   below them. P stays at 4 because P = 3 leaves under 20 cycles of latency
