@@ -122,13 +122,15 @@ view_timing = CIVET_VIEW_DESIGN=$(1) CIVET_VIEW_SOURCE=$(2) CIVET_VIEW_CORNER=$(
 	sta -no_init -no_splash -threads $(NUM_CORES) -exit flow/view_timing.tcl
 
 # view_rules: partition, source stage, folder, flow, results folder (the
-# base revision's when empty)
+# base revision's when empty), and where the flow's abstract is not the
+# view: the function that writes the view's LEF from it (arguments:
+# partition, the flow's LEF, the view's LEF) and that writer's own inputs
 define view_rules
 $(3)/$(1)_slow.lib: $(or $(5),$(call results,$(1)))/$(2).odb flow/view_timing.tcl
 	mkdir -p $(3)
 	$$(call $(4),$(1)) ABSTRACT_SOURCE=$(2) CORNERS=slow do-generate_abstract
 	$$(call view_timing,$(1),$(2),SS,slow,$(3),$(5))
-	cp $(or $(5),$(call results,$(1)))/$(1).lef $(3)/
+	$(if $(6),,cp $(or $(5),$(call results,$(1)))/$(1).lef $(3)/)
 
 $(3)/$(1)_fast.lib: $(or $(5),$(call results,$(1)))/$(2).odb $(3)/$(1)_slow.lib
 	$$(call $(4),$(1)) ABSTRACT_SOURCE=$(2) CORNERS=fast do-generate_abstract
@@ -139,7 +141,10 @@ $(3)/$(1)_typical.lib: $(or $(5),$(call results,$(1)))/$(2).odb $(3)/$(1)_fast.l
 		TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' do-generate_abstract
 	$$(call view_timing,$(1),$(2),TT,typical,$(3),$(5))
 
-$(3)/$(1).lef: $(3)/$(1)_slow.lib
+# Each corner's session writes the flow's abstract again, so a writer
+# reads it after the last
+$(3)/$(1).lef: $(if $(6),$(3)/$(1)_typical.lib $(7),$(3)/$(1)_slow.lib)
+$(if $(6),	$$(call $(6),$(1),$(or $(5),$(call results,$(1)))/$(1).lef,$$@))
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition),6_final,$(VIEWS),late_flow)))
 

@@ -69,10 +69,20 @@ own-checks-eco-$(1): $$(call eco_results,$(1))/6_final.odb
 endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
 
+# The stepping's abstract: the base's box, and on each layer the shapes of
+# the stepping's wires that leave it (eco/abstract_obs.tcl), in place of
+# the flow's box around all the metal. In the eighth pass civet_conv's
+# rounds routed six tile nets up to 0.144 um past the base's box along
+# 18 um of its edges; the flow's box then reached 0.031 um from those
+# edges along their whole length, and the top's router left a spacing
+# marker on M3 against it 102 um from the nearest of those wires.
+eco_abstract = ECO_RESULT=$(call eco_results,$(1))/6_final.odb ECO_BASE_LEF=$(VIEWS)/$(1).lef \
+	ECO_FLOW_LEF=$(2) ECO_LEF=$(3) openroad -no_init -no_splash -exit eco/abstract_obs.tcl
+
 # Hand-off views of the second stepping, as the base's (mk/signoff.mk),
 # into build/handoff/LEVEL_eco
 define eco_handoff_rules
-$(eval $(call view_rules,$(1),6_final,$(HANDOFF)/$(1)_eco,eco_flow,$(call eco_results,$(1))))
+$(eval $(call view_rules,$(1),6_final,$(HANDOFF)/$(1)_eco,eco_flow,$(call eco_results,$(1)),eco_abstract,eco/abstract_obs.tcl $(VIEWS)/$(1).lef))
 .PHONY: handoff-eco-$(1)
 handoff-eco-$(1): $$(call eco_results,$(1))/6_final.gds $(addprefix $(HANDOFF)/$(1)_eco/$(1),.lef _slow.lib _typical.lib _fast.lib)
 	cp $$(call eco_results,$(1))/6_final.gds $(HANDOFF)/$(1)_eco/$(1).gds

@@ -212,8 +212,9 @@ Each round's routed extraction read setup worse than its repair had
 estimated it, by 24 ps in the first round (567 new cells, whose wires the
 estimate does not see) and 8 ps in the second. So a third round, in a
 folder of its own (``build/civet_aie/eco_final``), repairs setup to a
-10 ps margin (``eco/top_eco_final.tcl``), from the second round's own
-extraction. It did not close either: its routed extraction read 11.6 ps
+10 ps margin (``eco/top_eco_final.tcl``, which the eighth pass removed:
+its third round is ``eco/top_eco_round.tcl`` with a margin of its own),
+from the second round's own extraction. It did not close either: its routed extraction read 11.6 ps
 worse than its estimate again, and the repeater ``wire6474``, which its
 setup repair left at 103.3 ps on the estimate, read 142.0 ps once its
 input net was routed. Three rounds are the attempts of this pass, and the
