@@ -19,19 +19,25 @@ endef
 # The top with every partition linked as a module, setup at SS and hold at
 # FF in both modes, one session for each. FLAT_LEAVE_OUT names instances
 # whose parasitics are not read, which the annotation check must catch.
+# flat-timing-eco times the second stepping from its sign-off runs, with
+# its constraints.
 FLAT_SESSIONS = func-SS func-FF shift-SS shift-FF
-FLAT_OUT = $(OWN_OUT)/flat_timing$(if $(FLAT_LEAVE_OUT),/broken)
 
-.PHONY: flat-timing $(FLAT_SESSIONS:%=flat-timing-%)
-flat-timing:
-	$(MAKE) --no-print-directory -k -j 4 --output-sync=target $(FLAT_SESSIONS:%=flat-timing-%)
+# flat_rules: target, output folder, revision (empty for the base)
+define flat_rules
+.PHONY: $(1) $(FLAT_SESSIONS:%=$(1)-%)
+$(1):
+	$$(MAKE) --no-print-directory -k -j 4 --output-sync=target $(FLAT_SESSIONS:%=$(1)-%)
 
-$(FLAT_SESSIONS:%=flat-timing-%): flat-timing-%:
-	mkdir -p $(FLAT_OUT)/$*
-	$(call own_session,FLAT_TOP=civet_aie FLAT_PARTITIONS='$(PARTITIONS)' \
-		FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
-		FLAT_OUT=$(FLAT_OUT)/$* FLAT_SIGNOFF=$(OWN_SIGNOFF) FLAT_LEAVE_OUT='$(FLAT_LEAVE_OUT)' \
-		$(OWN_STA) scripts/flat_timing.tcl,$(FLAT_OUT)/$*/session.log)
+$(FLAT_SESSIONS:%=$(1)-%): $(1)-%:
+	mkdir -p $(2)/$$*
+	$$(call own_session,FLAT_TOP=civet_aie FLAT_PARTITIONS='$(PARTITIONS)' FLAT_REVISION=$(3) \
+		FLAT_MODE=$$(word 1,$$(subst -, ,$$*)) FLAT_CORNER=$$(word 2,$$(subst -, ,$$*)) \
+		FLAT_OUT=$(2)/$$* FLAT_SIGNOFF=$(OWN_SIGNOFF) FLAT_LEAVE_OUT='$$(FLAT_LEAVE_OUT)' \
+		$(OWN_STA) scripts/flat_timing.tcl,$(2)/$$*/session.log)
+endef
+$(eval $(call flat_rules,flat-timing,$(OWN_OUT)/flat_timing$(if $(FLAT_LEAVE_OUT),/broken),))
+$(eval $(call flat_rules,flat-timing-eco,$(OWN_OUT)/flat_timing_eco$(if $(FLAT_LEAVE_OUT),/broken),_eco))
 
 # Clock trees
 

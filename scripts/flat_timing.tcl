@@ -9,6 +9,12 @@ set corner [setting FLAT_CORNER]
 set out [setting FLAT_OUT]
 set partitions [expr {[info exists ::env(FLAT_PARTITIONS)] ? $::env(FLAT_PARTITIONS) : ""}]
 set leave_out [expr {[info exists ::env(FLAT_LEAVE_OUT)] ? $::env(FLAT_LEAVE_OUT) : ""}]
+# FLAT_REVISION "_eco" times the second stepping: each level's sign-off
+# folder and the top's constraints take that ending
+set revision [expr {[info exists ::env(FLAT_REVISION)] ? $::env(FLAT_REVISION) : ""}]
+if {$revision ni {"" _eco}} {
+  cannot_run "FLAT_REVISION is $revision, and only the base (empty) and _eco are timed"
+}
 file mkdir $out
 
 # Setup is judged at SS and hold at FF
@@ -17,7 +23,16 @@ switch $corner {
   FF { set side min ; set check hold }
   default { cannot_run "FLAT_CORNER is $corner, and only SS and FF are timed" }
 }
-set sdc [expr {$mode eq "func" ? "constraints/$top.sdc" : "constraints/${top}_$mode.sdc"}]
+# The second stepping's constraints read the base's of the mode that
+# CIVET_MODE names
+if {$revision eq ""} {
+  set sdc [expr {$mode eq "func" ? "constraints/$top.sdc" : "constraints/${top}_$mode.sdc"}]
+} else {
+  set sdc constraints/${top}$revision.sdc
+  if {$mode ne "func"} {
+    set ::env(CIVET_MODE) $mode
+  }
+}
 if {![file readable $sdc]} {
   cannot_run "cannot read the constraints $sdc"
 }
@@ -53,13 +68,17 @@ proc current_report {folder} {
 set netlists {}
 set parasitics {}
 foreach level [concat $partitions $top] {
-  set report($level) [current_report $signoff/$level]
-  set netlist $signoff/$level/layout/final.v
+  set folder $signoff/$level$revision
+  set report($level) [current_report $folder]
+  set netlist $folder/layout/final.v
   if {![file readable $netlist]} {
+    if {$revision ne ""} {
+      cannot_run "cannot read the final netlist $netlist"
+    }
     set netlist [required build/$level/results/asap7/$level/base/6_final.v "the final netlist of $level"]
   }
   dict set netlists $level $netlist
-  dict set parasitics $level [required $signoff/$level/parasitics/$corner.spef "the $corner parasitics of $level"]
+  dict set parasitics $level [required $folder/parasitics/$corner.spef "the $corner parasitics of $level$revision"]
   note "$level: $netlist, [dict get $parasitics $level]"
 }
 
@@ -230,7 +249,7 @@ foreach line [split $annotation \n] {
   }
   lappend missing $name
 }
-result flat_timing/$mode/$corner/parasitics [expr {[llength $missing] <= $allowed_unannotated}] \
+result flat_timing$revision/$mode/$corner/parasitics [expr {[llength $missing] <= $allowed_unannotated}] \
   "[llength $missing] loaded drivers lack parasitics (at most $allowed_unannotated)[expr {[llength $missing] ? ", such as [join [lrange $missing 0 4] {, }]" : ""}]"
 
 # Slack at every endpoint, the worst endpoint of each
@@ -286,16 +305,16 @@ foreach {endpoint slack} [lrange $ranked 0 9] {
 # Against the top's own sign-off, which times the partitions by their views
 set figure ${check}_slack_${mode}_${corner}_ns
 if {![regexp "\"$figure\": (-?\[0-9.eE+-\]+)" $report($top) -> signoff_ns]} {
-  cannot_run "$signoff/$top/report.json holds no figure $figure"
+  cannot_run "$signoff/$top$revision/report.json holds no figure $figure"
 }
 set signoff_ps [expr {$signoff_ns * 1000.0}]
 
 set summary [format "%s %s %s: WNS %.2f ps, TNS %.2f ps, %d of %d endpoints failing; sign-off of %s %.2f ps, flat minus sign-off %+.2f ps" \
-  $check $mode $corner $worst $total $failing [dict size $slacks] $top $signoff_ps [expr {$worst - $signoff_ps}]]
+  $check $mode $corner $worst $total $failing [dict size $slacks] $top$revision $signoff_ps [expr {$worst - $signoff_ps}]]
 set channel [open $out/summary.txt w]
 puts $channel $summary
 close $channel
 puts "FLAT  $summary"
-result flat_timing/$mode/$corner/$check [expr {$worst >= 0}] [format "WNS %.2f ps, %d endpoints failing" $worst $failing]
+result flat_timing$revision/$mode/$corner/$check [expr {$worst >= 0}] [format "WNS %.2f ps, %d endpoints failing" $worst $failing]
 
 finish
