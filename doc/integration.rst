@@ -20,10 +20,17 @@ The partitions' second stepping comes first. The top's second stepping
 then takes the partitions' second-stepping LEF masters into a copy of the
 top's base database (``eco/top_eco_masters.tcl``) and runs three rounds on
 it (``mk/top_eco.mk``), timed with the partitions' second-stepping views
-and streamed with their GDS. In the eighth pass it met setup, hold and
-the transition limits on its own extraction; one router marker against
-civet_conv's second-stepping obstruction at u_conv1's upper edge stays
-open (see the README's open items).
+and streamed with their GDS. In the ninth pass it met setup, hold and the
+transition limits on its own extraction, and its router ended with no
+violation.
+
+The partitions' second-stepping LEFs are not the flow's abstracts as
+written: each obstruction layer holds the base revision's box and, on
+its own layer, every shape of the stepping's wires outside that box
+(``eco/abstract_obs.tcl``). civet_conv's stepping routed six tile nets up
+to 0.144 um past the base's box along its upper and lower edges between
+local x = 46.5 and 84.2 um; elsewhere its edge band is as free as the
+base's. civet_contour's stepping LEF equals the flow's.
 
 .. list-table::
    :header-rows: 1
