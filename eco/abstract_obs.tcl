@@ -4,10 +4,11 @@
 # The flow's abstract (write_abstract_lef -bloat_occupied_layers) covers
 # every layer with one rectangle, the bounding box of all the partition's
 # metal. civet_conv's stepping routed six tile nets up to 0.144 um past the
-# base's box, along 18 um of its north and south edges, so the flow's box
-# for the stepping reaches 0.031 um from those edges along their whole
-# length, and a top cell's pin wire beside the edge, 102 um away from the
-# nearest of those wires, broke the spacing to it at the top (eighth pass).
+# base's box, along 38 um of its north and south edges (local x = 46.5 to
+# 84.2 um), so the flow's box for the stepping reaches 0.031 um from those
+# edges along their whole length, and a top cell's pin wire beside the
+# edge, 18 um away from the nearest of those wires, broke the spacing to it
+# at the top (eighth pass).
 #
 # This script writes the stepping's abstract with the base's box and, on
 # each layer, the shapes of the stepping's wires that leave that box. It

@@ -73,9 +73,9 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
 # the stepping's wires that leave it (eco/abstract_obs.tcl), in place of
 # the flow's box around all the metal. In the eighth pass civet_conv's
 # rounds routed six tile nets up to 0.144 um past the base's box along
-# 18 um of its edges; the flow's box then reached 0.031 um from those
+# 38 um of its edges; the flow's box then reached 0.031 um from those
 # edges along their whole length, and the top's router left a spacing
-# marker on M3 against it 102 um from the nearest of those wires.
+# marker on M3 against it 18 um from the nearest of those wires.
 eco_abstract = ECO_RESULT=$(call eco_results,$(1))/6_final.odb ECO_BASE_LEF=$(VIEWS)/$(1).lef \
 	ECO_FLOW_LEF=$(2) ECO_LEF=$(3) openroad -no_init -no_splash -exit eco/abstract_obs.tcl
 

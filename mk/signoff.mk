@@ -12,6 +12,7 @@ signoff: signoff-civet_conv signoff-civet_contour
 	$(MAKE) --no-print-directory -k own-checks
 	$(MAKE) --no-print-directory -k signoff-eco own-checks-eco
 	$(MAKE) --no-print-directory -k signoff-eco-civet_aie own-checks-eco-civet_aie
+	$(MAKE) --no-print-directory -k flat-timing-eco
 
 $(SIGNOFF_LEVELS:%=signoff-%): signoff-%: final-%
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)

@@ -466,6 +466,16 @@ is the router's violation count, then sign-off's drc check.
      - 0
      - rounds 1 and 2 ended with 1 marker each (u_conv1's obstruction); drc M4.W.3 1,250 ('tool:' row)
      - 2,234.5
+   * - ninth pass, the top's second stepping on civet_conv's redrawn second-stepping abstract
+     - civet_aie
+     - 7,812 (top only)
+     - GDS; record run SIGNOFF OPEN (drc M4.W.3 'tool:' row alone)
+     - +18.3 (sign-off)
+     - 0
+     - +1.2 (sign-off, 10 ps uncertainty)
+     - 0
+     - round 1: 5,050, 541, 326, 38, 22, 22, 0; round 2: 401, 55, 42, 7, 5, 5, 0 (router); drc M4.W.3 1,250 ('tool:' row)
+     - 2,234.2
 
 Records:
 
@@ -511,3 +521,9 @@ Records:
   the partitions' second-stepping masters, with ports in its transitions,
   and the router marker that civet_conv's second-stepping obstruction
   leaves.
+- ``ninth_pass.rst``: the router marker's cause in civet_conv's
+  second-stepping abstract, an attempt to route the stepping's wires back
+  inside the base's box, the abstract redrawn with the base's box and the
+  stepping's outside wires, the top's second stepping on it (SIGNOFF OPEN
+  on the M4.W.3 'tool:' row alone), and flat timing of the second
+  stepping.

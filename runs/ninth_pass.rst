@@ -56,7 +56,11 @@ The marker was against the abstract's blanket, not against metal. The
 stepping's LEF is now written by ``eco/abstract_obs.tcl`` (``mk/eco.mk``,
 commit 1a312a3) from the flow's: every layer of the flow's OBS gets the
 base's box, and each layer the shapes of the stepping's wires that leave
-it. The script fails unless the box of all these equals the flow's box,
+it. (The message of commit 1a312a3 and the script's first comment said
+18 um of edge and 102 um to the marker; the wires run along 38 um, and
+the marker is 18 um from the nearest. The comments were corrected, which
+left the written LEF byte for byte the same.) The script fails unless the
+box of all these equals the flow's box,
 so that no metal goes uncovered; run on the base's database against the
 stepping's flow LEF it failed, as it should (the flow's box 0.54 0.031
 112.968 91.769 against 0.54 0.175 112.968 91.625). For civet_conv:
@@ -124,3 +128,57 @@ settings read 54.7 ps at ``clkbuf_leaf_1_clktap_clk_hw_clk/A`` (at most
 A probe run with ``--only routing,macros`` (its own ``--out``) passed the
 macros check (11 of 11, the new LEF against the database) and found
 nothing under the pending row of the marker, which was then removed.
+
+The stepping's sign-off
+-----------------------
+
+``signoff run signoff/civet_aie_eco.toml --record`` (04:14 to 04:53,
+``-j 10``):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       5 of 5 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  routing      6 of 6 items passed, 715 s
+   PASS  lvs          7 of 7 items passed, 1029 s
+   OPEN  drc          3 of 4 items passed, 2218 s
+         fail rule/M4.W.3: 1250 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... [open: tool: ...]
+   PASS  levels       2 of 2 items passed
+   figures: ... setup_slack_ns=0.018329 hold_slack_ns=0.001162 ...
+   SIGNOFF OPEN civet_aie_eco (not signed off): 29 passed; open: drc; not applicable: antenna, rebuilt, faults, record
+
+Its rows in ``runs/signoff.csv``: setup +18.3 ps at SS (eighth pass
++15.4 ps), hold +1.2 ps at FF with 10 ps of uncertainty (+1.1 ps), cell
+area 2,234.2 um2. drc is open on the M4.W.3 'tool:' row alone, with the
+same 1,250 markers; ``make check-sram-landings-eco`` passed (1,250 of
+1,250 on the SRAMs' M4 metal).
+
+Flat timing of the second stepping
+----------------------------------
+
+``make flat-timing-eco`` (commit 05e7a18) reads the three levels' stepping
+sign-off runs, each still on the databases that it judged, and the top's
+stepping constraints:
+
+.. code-block:: text
+
+   FLAT  setup func SS: WNS 18.51 ps, TNS 0.00 ps, 0 of 62926 endpoints failing; sign-off of civet_aie_eco 18.33 ps, flat minus sign-off +0.18 ps
+   FLAT  setup shift SS: WNS 558.54 ps, TNS 0.00 ps, 0 of 42695 endpoints failing; sign-off of civet_aie_eco 558.54 ps, flat minus sign-off -0.00 ps
+   FLAT  hold func FF: WNS 1.16 ps, TNS 0.00 ps, 0 of 42659 endpoints failing; sign-off of civet_aie_eco 1.16 ps, flat minus sign-off -0.00 ps
+   FLAT  hold shift FF: WNS 1.16 ps, TNS 0.00 ps, 0 of 42659 endpoints failing; sign-off of civet_aie_eco 1.16 ps, flat minus sign-off -0.00 ps
+
+With ``FLAT_LEAVE_OUT=u_conv0`` the annotation check failed, as it should
+(32,508 loaded drivers without parasitics), and an unknown
+``FLAT_REVISION`` stops the session with a failure. Before this run, on
+the eighth pass's stepping, the func session at SS read +15.56 ps against
+sign-off's +15.38 ps.
+
+What was not run
+----------------
+
+No level's base revision was built or signed off again; the base's
+figures are the eighth pass's. No ``make signoff`` from a clean checkout
+was run. The M4.W.3 'tool:' rows stay, with signoff 1.6d as before.

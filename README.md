@@ -21,7 +21,7 @@ cells in its four 12 um channels.
 
 ## Status
 
-The design is not signed off. Release 1.0 is named below with what stays
+The design is not signed off. Release 1.1 is named below with what stays
 open. Both partitions pass sign-off in record runs on the specified
 outlines, in the base revision and in the second stepping (ECO). The top
 is built by make, its last violations are mended by a scripted closing
@@ -36,45 +36,53 @@ for it and passes. The M6.W.3 markers of the seventh pass are mended.
 Flat timing, the IR sum over the levels, the clock reports, scan shift and
 the four-state reset pass on the top's closing database. The top's second
 stepping, with the partitions' second-stepping masters in its database,
-met every limit on its own extraction (setup +15.4 ps, hold +1.1 ps with
-10 ps of uncertainty, data 97.8 ps, clock 54.7 ps);
-its record run gave SIGNOFF OPEN: 28 checks passed (setup +15.4 ps at SS,
-hold +1.1 ps at FF, electrical, macros, [frozen] and equivalence, lvs,
-clocks and mutants among them), routing is open on one marker at
-u_conv1's edge and drc on the same M4.W.3 'tool:' row (1,250 markers).
-The open items are in `signoff/pending` and at the end of this page.
+met every limit on its own extraction (setup +18.3 ps, hold +1.2 ps with
+10 ps of uncertainty, data 99.3 ps, clock 54.7 ps), and in the ninth pass
+its router ended with no violation, since civet_conv's second-stepping
+LEF now shows its stepping's wires where they are instead of one box
+around all its metal (`eco/abstract_obs.tcl`). Its record run gave
+SIGNOFF OPEN: 29 checks passed (setup +18.3 ps at SS, hold +1.2 ps at
+FF, electrical, routing, macros, [frozen] and equivalence, lvs, clocks
+and mutants among them), and drc is open on the same M4.W.3 'tool:' row
+alone (1,250 markers; `make check-sram-landings-eco` passes). Flat timing
+of the stepping agrees with its sign-off (flat minus sign-off +0.18 ps
+setup, 0.00 ps hold). The open items are in `signoff/pending` and at the
+end of this page.
 
 ![civet_conv routed](runs/civet_conv_routed.png)
 
 ![civet_aie routed](runs/civet_aie_routed.png)
 
-Figures come from the sixth, seventh and eighth passes
-(`runs/sixth_pass.rst`, `runs/seventh_pass.rst`, `runs/eighth_pass.rst`).
+Figures come from the sixth to ninth passes
+(`runs/sixth_pass.rst`, `runs/seventh_pass.rst`, `runs/eighth_pass.rst`,
+`runs/ninth_pass.rst`).
 Sign-off figures are those of the `signoff run --record` rows in
 `runs/signoff.csv`; the partitions' rows were written in earlier passes and
 read the same in the sixth. The top's base figures come from the record
 runs of the closing database in the seventh pass (commit 9f08413 records
 them) and the eighth (SIGNOFF OPEN, the same figures), its second
-stepping's from the eighth pass's runs named in `runs/eighth_pass.rst`.
+stepping's from the ninth pass's runs named in `runs/ninth_pass.rst`.
 They come from these stage and record runs, not from one `make signoff`
 run from a clean checkout; the last rebuild of every level from an empty
 build folder was the sixth pass's.
 
-### Release 1.0
+### Release 1.1
 
-Release 1.0 is the commit whose message begins "Release 1.0:" (tagged
-`v1.0` where tags are kept), with the figures below and the runs named
-above. It is not signed off: civet_aie is
-SIGNOFF OPEN on the M4.W.3 'tool:' row, its second stepping
-is SIGNOFF OPEN on the same row and on one router marker at u_conv1's
-edge, and the base's own 50 ps clock transition target is
-missed at every level (see Open items). `signoff run --release` is not run,
-since items are open.
+Release 1.1 is the commit whose message begins "Release 1.1:" (tagged
+`v1.1` where tags are kept), with the figures below and the runs named
+above. It replaces release 1.0 (the commit whose message begins "Release
+1.0:", 5acd9b5) in civet_conv's second-stepping LEF and the top's second
+stepping, which 1.0 left SIGNOFF OPEN on one router marker at u_conv1's
+edge; the base revision of every level is 1.0's. It is not signed off:
+civet_aie and its second stepping are SIGNOFF OPEN on the M4.W.3
+'tool:' row alone, and the base's own 50 ps clock transition target is
+missed at every level (see Open items). `signoff run --release` is not
+run, since items are open.
 
 | target (specification) | limit | base revision: measured | second stepping (ECO): measured | run |
 |---|---|---|---|---|
-| core clock at SS | 0.943 ns | sign-off setup +111.3 ps (civet_conv), +141.4 ps (civet_contour), +10.9 ps (civet_aie) | +52.4 ps, +137.6 ps, +15.4 ps (civet_aie) | record runs |
-| hold at FF | 0 ps (ECO: with 10 ps of uncertainty) | +16.1 ps, +16.1 ps, +4.8 ps | +10.0 ps, +10.2 ps, +1.1 ps | record runs |
+| core clock at SS | 0.943 ns | sign-off setup +111.3 ps (civet_conv), +141.4 ps (civet_contour), +10.9 ps (civet_aie) | +52.4 ps, +137.6 ps, +18.3 ps (civet_aie, ninth pass) | record runs |
+| hold at FF | 0 ps (ECO: with 10 ps of uncertainty) | +16.1 ps, +16.1 ps, +4.8 ps | +10.0 ps, +10.2 ps, +1.2 ps | record runs |
 | stream clock at SS | 1.000 ns | within the top's slack above, which sign-off takes over both clocks and modes | as the base | top record run |
 | site latency x lanes | at most 88,000 | 21,265 x 4 = 85,060 | unchanged function | bench `test=workload`, sign-off figures |
 | sizing parameter P | 3 to 5 | 4 | 4 | |
@@ -83,16 +91,16 @@ since items are open.
 | utilization (routed, specification's definition) | 52% conv, 54% contour | 52.6%, 54.1% | | `make check-floorplan-LEVEL`, sixth pass |
 | die area (locked goals) | at most 10,500, 9,700 and 60,500 um2 | 10,370, 9,500 and 59,945 um2 | frozen | sign-off `die_area_um2` |
 | top channel width | at most 12 um | 11.88 um in all four channels | frozen | `make check-channels`, eighth pass |
-| max transition, data | 140 ps (ECO: 100 ps) | no pin over at any level (sign-off electrical); 139.4 ps at the top on the closing stage's extraction | 99.9 ps, 99.8 ps, 97.8 ps at the top (ports 95.9 ps) on its last round's extraction; sign-off electrical passes | sign-off electrical; the rounds' end reports |
+| max transition, data | 140 ps (ECO: 100 ps) | no pin over at any level (sign-off electrical); 139.4 ps at the top on the closing stage's extraction | 99.9 ps, 99.8 ps, 99.3 ps at the top (ports 95.9 ps) on its last round's extraction; sign-off electrical passes | sign-off electrical; the rounds' end reports |
 | max transition, clock | 70 ps (ECO: 55 ps); the base is built for 50 ps at SS | 63.0 ps, 54.6 ps, 59.0 ps at SS; the 50 ps base target is missed at every level | 54.5 ps, 54.7 ps, 54.7 ps (the top, its last round's extraction) | `make clock-report-LEVEL`, `make own-checks-eco-LEVEL` |
 | SLVT share | at most 25% of cells | 0% at every level | 0% | `make check-cells-LEVEL` |
-| hold-buffer area | under 10% of cell area | 5.61% (3,344 buffers), 6.03% (2,840), 3.74% (801) | 5.66% (3,403), 5.96% (2,857), 3.68% (810) | `make check-cells-LEVEL`, `make own-checks-eco-LEVEL` |
-| ECO size per partition | at most 3% added, 1% moved | | civet_conv 462 added (1.39%), 36 moved (0.11%); civet_contour 742 added (2.77%), 14 moved (0.05%); the top 577 added (3.35% of 17,208; the 3% limit binds the partitions), 50 moved (0.29%) | `make eco-count-LEVEL`, `make eco-count-civet_aie` (eighth pass) |
+| hold-buffer area | under 10% of cell area | 5.61% (3,344 buffers), 6.03% (2,840), 3.74% (801) | 5.66% (3,403), 5.96% (2,857), 3.68% (810, ninth pass) | `make check-cells-LEVEL`, `make own-checks-eco-LEVEL` |
+| ECO size per partition | at most 3% added, 1% moved | | civet_conv 462 added (1.39%), 36 moved (0.11%); civet_contour 742 added (2.77%), 14 moved (0.05%); the top 573 added (3.33% of 17,208; the 3% limit binds the partitions), 50 moved (0.29%) | `make eco-count-LEVEL`, `make eco-count-civet_aie` (ninth pass) |
 | static IR drop | 1% per partition, 2% at the top, 3% per rail in all | 0.57% (civet_conv), 0.49% (civet_contour) on the worse rail, fed at their landing points; 1.87% at the top (sign-off ir); summed over the levels 2.36% (VDD) and 1.93% (VSS) | | sign-off ir; `make ir-sum`, seventh and eighth passes |
-| flat timing (both modes, SS and FF) | setup and hold met | setup +10.94 ps at SS, hold +4.80 ps at FF, flat minus sign-off 0.00 ps in every session | not run | `make flat-timing`, seventh and eighth passes |
+| flat timing (both modes, SS and FF) | setup and hold met | setup +10.94 ps at SS, hold +4.80 ps at FF, flat minus sign-off 0.00 ps in every session | setup +18.51 ps at SS (func; shift +558.54 ps), hold +1.16 ps at FF in both modes; flat minus sign-off +0.18 ps (func setup), 0.00 ps in the other sessions | `make flat-timing`, seventh and eighth passes; `make flat-timing-eco`, ninth pass |
 | scan | every flop on a chain, four chains per partition, 24 at the top | 3,423 and 3,662 flops on 4 chains at each partition, 24 chains over all 2,841 top registers; shift simulation passes on every chain | | `make scan-shift-LEVEL` |
 | coverage | 90% of lines and branches | 100%/100% (civet_conv), 100%/100% (civet_contour), 99.8%/99.8% (civet_aie) | | sign-off coverage |
-| sign-off | SIGNOFF PASS at every level | civet_conv PASS, civet_contour PASS, civet_aie OPEN (drc on the M4.W.3 'tool:' row alone; 28 checks passed, eighth pass) | civet_conv_eco PASS, civet_contour_eco PASS, civet_aie_eco OPEN (routing, 1 marker at u_conv1's edge; drc on the M4.W.3 'tool:' row, 1,250 markers; 28 checks passed, eighth pass) | `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at every level | civet_conv PASS, civet_contour PASS, civet_aie OPEN (drc on the M4.W.3 'tool:' row alone; 28 checks passed, eighth pass) | civet_conv_eco PASS, civet_contour_eco PASS (run again in the ninth pass), civet_aie_eco OPEN (drc on the M4.W.3 'tool:' row alone, 1,250 markers; 29 checks passed, ninth pass) | `runs/signoff.csv` |
 
 The testbench passes all twelve runs against the reference model. In the
 CI run of 8f78ed7 the mutants check caught all 30 drawn mutants at
@@ -132,6 +140,7 @@ The flow is driven by make, one stage at a time per level:
     make eco                                    # the partitions' second stepping
     make eco-civet_aie                          # the top's second stepping
     make eco-count eco-count-civet_aie          # cells added, resized and moved by each level's stepping
+    make flat-timing flat-timing-eco            # both revisions timed flat across the levels
     make pictures                               # layout pictures in runs/
     make handoff handoff-eco handoff-eco-civet_aie   # GDS, LEF, Liberty, netlist, SPEF, SDC
     make signoff                                # all of it, sign-off and the own checks
@@ -143,7 +152,7 @@ transition and clock reports, scan shift simulation through every chain,
 the four-state reset simulation in Icarus, flat timing across the levels,
 the IR drop summed over them, and `make check-sram-landings`, which stands
 in for drc's M4.W.3 at the top), and then the second stepping with its
-sign-off and checks, partitions first. It runs outside CI. In the sixth
+sign-off and checks, partitions first, and its flat timing. It runs outside CI. In the sixth
 pass the base revision took about four hours on 15 cores, with the
 partitions side by side at 8 threads each. A stage reruns when the content
 of its inputs changes. `build/` may be a link to a cache folder.
@@ -190,30 +199,25 @@ absent.
   the kit SRAMs' M4 supply strips. Sign-off draws those SRAMs as their LEF
   pins at each partition, where the plates pass, but not inside the
   partitions at the top, also with `lef` given for them; drawing the pins
-  into the GDS instead makes lvs fail. signoff 1.6d, tried again in this
-  pass, reads the same. It stands as a 'tool:' row in `signoff/pending`,
+  into the GDS instead makes lvs fail. signoff 1.6d reads the same in the
+  eighth pass's run of the base and the ninth pass's run of the second
+  stepping (1,250 markers; `make check-sram-landings-eco` passes 1,250 of
+  1,250). It stands as a 'tool:' row in `signoff/pending`,
   and `make check-sram-landings` stands in for it (every marker on an
   SRAM's M4 metal, 1,270 of 1,270 in the eighth pass). A way that does not
   depend on the tool is open and not tried: the plates are 0.096 um tall,
   four M4 widths, and a plate of an odd multiple (0.072 or 0.120 um)
   passes the rule alone; that changes the partitions' grid and rebuilds
   every level.
-- The top's second stepping (eighth pass): record run SIGNOFF OPEN (28 checks
-  passed: setup +15.4 ps at SS, hold +1.1 ps at FF with 10 ps of
-  uncertainty, electrical, macros, [frozen], equivalence, lvs, clocks and
-  mutants). drc is open on M4.W.3 (1,250 markers, the same 'tool:' row;
-  `make check-sram-landings-eco` passes 1,250 of 1,250).
-  One router marker stays at the top: a Metal Spacing marker on M3 between
-  `net5851` and u_conv1 at (102.789, 93.938) um, 17 nm from civet_conv's
-  second-stepping obstruction. That LEF covers every layer to the bounding
-  box of all of civet_conv's metal, and civet_conv's own stepping routed
-  wires of its tile SRAM nets within 0.045 um of its edge, so the
-  obstruction reaches 0.031 um from the edge (the base's 0.175 um). The
-  cause is in civet_conv's stepping, whose wires should keep out of the
-  band that the top's pins use; mending it rebuilds civet_conv's stepping,
-  its views and the top's stepping. It stands in `signoff/pending`. The
-  top adds 577 cells (3.35%) in its stepping, over the 3% that binds each
-  partition.
+- The top adds 573 cells (3.33%) in its second stepping (ninth pass), over
+  the 3% that binds each partition; the top's figure is recorded only.
+- civet_conv's second-stepping LEF is the flow's abstract redrawn by
+  `eco/abstract_obs.tcl` (the base's box and the stepping's wires outside
+  it). An attempt to route those six nets back inside the base's box
+  failed on the base's own wires in that band (ninth pass, 32 router
+  violations after 15 iterations, stopped), so civet_conv's stepping keeps
+  wires up to 0.144 um past the base's box along 38 um of its upper and
+  lower edges.
 - Clock transition against the base's own 50 ps target at SS: 63.0 ps
   (civet_conv, a lane gate's leaf buffer), 54.6 ps (civet_contour) and
   59.0 ps (civet_aie, a leaf buffer of the hw channel), all under the
@@ -246,7 +250,11 @@ absent.
   `eco/top_closing.tcl` close to that of `eco/round.tcl`, and its
   rerouting near a named pin close to a loop in `eco/lib.tcl`. They were
   left apart, because moving either into `eco/lib.tcl` would change the
-  partitions' round inputs and rebuild their second stepping.
+  partitions' round inputs and rebuild their second stepping. It also
+  finds the reading of the router's rectangles from a wire's encoding in
+  both `eco/abstract_obs.tcl` and `eco/top_closing.tcl`; sharing it would
+  change the closing stage's inputs and rebuild the top from its closing
+  stage.
 - Mutant survivors that no test at the block's ports can kill: at the top
   18 (an index bit that Verilator truncates), 23 (a clock gate's test
   enable, seen only in power), 26 (a one-cycle reset extension while every
