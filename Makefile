@@ -15,10 +15,14 @@ flow = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	DONT_USE_CELLS='$(DONT_USE)'
 results = build/$(1)/results/asap7/$(1)/base
 # The database that each level is signed off and handed off from: the
-# top's closing stage (mk/closing.mk) after its flow, the partitions' flow
+# top's closing stage (mk/closing.mk) after its flow, the partitions' SRAM
+# via stage (mk/sram_vias.mk)
 CLOSING_HOME = build/civet_aie/closing
 CLOSING_RESULTS = $(CLOSING_HOME)/results/asap7/civet_aie/base
-final_results = $(if $(filter civet_aie,$(1)),$(CLOSING_RESULTS),$(call results,$(1)))
+sram_vias_home = build/$(1)/sram_vias
+eco_sram_vias_home = build/$(1)/eco_sram_vias
+eco_sram_vias_results = $(call eco_sram_vias_home,$(1))/results/asap7/$(1)/base
+final_results = $(if $(filter civet_aie,$(1)),$(CLOSING_RESULTS),$(call sram_vias_home,$(1))/results/asap7/$(1)/base)
 
 # From the clock tree on, each level reads flow/late/LEVEL.mk, which adds the
 # later stages' settings to its config.mk. Those settings then rerun only the

@@ -290,6 +290,18 @@ They are centred on the core, so the set of VDD straps, and that of VSS
 straps, maps onto itself under MY and R180, and no strap moves under MX.
 The SRAMs' M4 supply pins connect to every M5 strap that crosses them.
 
+pdngen sizes the M4 plate of each such via to the SRAM's supply strip,
+0.096 um or four M4 widths, and M4.W.3 forbids an even multiple of the
+width. Inside the partition the plate merges with the strip, but the kit's
+SRAMs have no layout, so at the top every plate stands alone and breaks
+the rule. A stage after routing (``flow/sram_vias.tcl``, run by make on
+the base and on the second stepping) therefore redraws these vias as one
+row of cuts, 0.216 by 0.024 um, under an M4 plate of 0.072 um centred in
+the strip, so that no metal is drawn outside the strip. It changes no
+cell, pin or signal wire, so the views and the stepping's rounds are
+taken from the flow's own databases, and the stage's databases are the
+ones that sign-off reads and the hand-off takes.
+
 Sign-off's IR solver joins a hardened block to the top at the middle of
 each of its supply pins, so each partition's whole current enters the top
 along the row through its middle. The top's grid is drawn for that:

@@ -27,13 +27,14 @@ $(CLOSING_RESULTS)/6_final.odb: $(call results,civet_aie)/6_final.odb eco/top_cl
 		{ test -f $(CLOSING_RESULTS)/6_final_reroute && $(call closing_session,$<,closing_reroute_2,1); } || \
 		{ test -f $(CLOSING_RESULTS)/6_final_reroute && $(call closing_session,$<,closing_reroute_3,1); }
 
-# The stream merges the partitions' own GDS and nothing else. The flow's
+# The stream merges the partitions' GDS from their SRAM via stage
+# (mk/sram_vias.mk) and nothing else. The flow's
 # stream also fills the partitions' empty SRAM cells with the SRAM views'
 # pin metal (build/sram_pins.gds); sign-off then found the partition cells
 # not drawn as in their library (lvs, drc gds/cells) and 134 M4.S.2
 # markers at those pins, while each partition's own GDS, SRAM cells empty,
 # passes its drc with no M4.S.2 and no M4.W.3 (fifth pass).
-CLOSING_GDS = $(foreach partition,$(PARTITIONS),$(CURDIR)/$(call results,$(partition))/6_final.gds)
+CLOSING_GDS = $(foreach partition,$(PARTITIONS),$(CURDIR)/$(call final_results,$(partition))/6_final.gds)
 $(CLOSING_RESULTS)/6_final.gds: $(CLOSING_RESULTS)/6_final.odb $(CLOSING_GDS) mk/closing.mk
 	$(closing_flow) ADDITIONAL_GDS='$(CLOSING_GDS)' do-gds
 

@@ -17,7 +17,7 @@ TOP_ECO_FINAL_HOME = build/civet_aie/eco_final
 TOP_ECO_RESULTS = $(TOP_ECO_FINAL_HOME)/results/asap7/civet_aie/base
 TOP_ECO_LEFS = $(foreach partition,$(PARTITIONS),$(HANDOFF)/$(partition)_eco/$(partition).lef)
 top_eco_libs = $(foreach partition,$(PARTITIONS),$(HANDOFF)/$(partition)_eco/$(partition)_$(1).lib)
-TOP_ECO_GDS = $(foreach partition,$(PARTITIONS),$(call eco_results,$(partition))/6_final.gds)
+TOP_ECO_GDS = $(foreach partition,$(PARTITIONS),$(call eco_sram_vias_results,$(partition))/6_final.gds)
 
 # The top's flow settings with the partitions' second-stepping views in
 # place of the base's
@@ -79,7 +79,8 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_ROUNDS)/6_final.odb eco/top_eco_round.
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_FINAL_HOME)/reports/asap7/civet_aie/base $(TOP_ECO_FINAL_HOME)/logs/asap7/civet_aie/base
 	$(call top_eco_round,$<,$(TOP_ECO_ROUNDS)/6_final.spef,6_final,eco_3,0,15,$(TOP_ECO_RESULTS),$(TOP_ECO_FINAL_HOME))
 
-# The stream merges the partitions' second-stepping GDS
+# The stream merges the partitions' second-stepping GDS from their SRAM
+# via stage (mk/sram_vias.mk)
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_GDS) mk/top_eco.mk
 	rm -f $(TOP_ECO_FINAL_HOME)/objects/asap7/civet_aie/base/klayout.lyt
 	$(top_eco_flow) ADDITIONAL_GDS='$(abspath $(TOP_ECO_GDS))' do-gds

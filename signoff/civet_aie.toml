@@ -39,14 +39,14 @@ output_ns = [0.0, 0.470]
 [[macro]]
 name = "civet_conv"
 lef = "build/views/civet_conv.lef"
-gds = "build/civet_conv/results/asap7/civet_conv/base/6_final.gds"
+gds = "build/civet_conv/sram_vias/results/asap7/civet_conv/base/6_final.gds"
 lib = { slow = "build/views/civet_conv_slow.lib", typical = "build/views/civet_conv_typical.lib", fast = "build/views/civet_conv_fast.lib" }
 model = ["rtl/conv/*.sv"]
 
 [[macro]]
 name = "civet_contour"
 lef = "build/views/civet_contour.lef"
-gds = "build/civet_contour/results/asap7/civet_contour/base/6_final.gds"
+gds = "build/civet_contour/sram_vias/results/asap7/civet_contour/base/6_final.gds"
 lib = { slow = "build/views/civet_contour_slow.lib", typical = "build/views/civet_contour_typical.lib", fast = "build/views/civet_contour_fast.lib" }
 model = ["rtl/contour/*.sv"]
 

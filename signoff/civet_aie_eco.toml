@@ -54,7 +54,7 @@ output_ns = [0.0, 0.470]
 [[macro]]
 name = "civet_conv"
 lef = "build/handoff/civet_conv_eco/civet_conv.lef"
-gds = "build/civet_conv/eco/results/asap7/civet_conv/base/6_final.gds"
+gds = "build/civet_conv/eco_sram_vias/results/asap7/civet_conv/base/6_final.gds"
 lib = { slow = "build/handoff/civet_conv_eco/civet_conv_slow.lib", typical = "build/handoff/civet_conv_eco/civet_conv_typical.lib", fast = "build/handoff/civet_conv_eco/civet_conv_fast.lib" }
 report = "build/signoff/civet_conv_eco/report.json"
 model = ["rtl/conv/*.sv"]
@@ -62,7 +62,7 @@ model = ["rtl/conv/*.sv"]
 [[macro]]
 name = "civet_contour"
 lef = "build/handoff/civet_contour_eco/civet_contour.lef"
-gds = "build/civet_contour/eco/results/asap7/civet_contour/base/6_final.gds"
+gds = "build/civet_contour/eco_sram_vias/results/asap7/civet_contour/base/6_final.gds"
 lib = { slow = "build/handoff/civet_contour_eco/civet_contour_slow.lib", typical = "build/handoff/civet_contour_eco/civet_contour_typical.lib", fast = "build/handoff/civet_contour_eco/civet_contour_fast.lib" }
 report = "build/signoff/civet_contour_eco/report.json"
 model = ["rtl/contour/*.sv"]

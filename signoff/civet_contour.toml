@@ -1,10 +1,11 @@
 include = ["signoff/civet_contour.limits.toml", "signoff/civet_contour.sources.toml"]
 design = "designs/civet_contour.json"
 
+# The routed database with its SRAM supply vias redrawn (mk/sram_vias.mk)
 [files]
 synth = "build/civet_contour/results/asap7/civet_contour/base/1_2_yosys.v"
-odb = "build/civet_contour/results/asap7/civet_contour/base/6_final.odb"
-gds = "build/civet_contour/results/asap7/civet_contour/base/6_final.gds"
+odb = "build/civet_contour/sram_vias/results/asap7/civet_contour/base/6_final.odb"
+gds = "build/civet_contour/sram_vias/results/asap7/civet_contour/base/6_final.gds"
 
 # Modes
 

@@ -5,8 +5,10 @@ design = "designs/civet_contour.json"
 
 [vars]
 base = "build/civet_contour/results/asap7/civet_contour/base"
-eco = "build/civet_contour/eco/results/asap7/civet_contour/base"
+eco = "build/civet_contour/eco_sram_vias/results/asap7/civet_contour/base"
 
+# The last round's database with its SRAM supply vias redrawn
+# (mk/sram_vias.mk)
 [files]
 synth = "$base/1_2_yosys.v"
 odb = "$eco/6_final.odb"

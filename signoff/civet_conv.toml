@@ -1,10 +1,11 @@
 include = ["signoff/civet_conv.limits.toml", "signoff/civet_conv.sources.toml"]
 design = "designs/civet_conv.json"
 
+# The routed database with its SRAM supply vias redrawn (mk/sram_vias.mk)
 [files]
 synth = "build/civet_conv/results/asap7/civet_conv/base/1_2_yosys.v"
-odb = "build/civet_conv/results/asap7/civet_conv/base/6_final.odb"
-gds = "build/civet_conv/results/asap7/civet_conv/base/6_final.gds"
+odb = "build/civet_conv/sram_vias/results/asap7/civet_conv/base/6_final.odb"
+gds = "build/civet_conv/sram_vias/results/asap7/civet_conv/base/6_final.gds"
 
 # Modes
 

@@ -5,8 +5,10 @@ design = "designs/civet_conv.json"
 
 [vars]
 base = "build/civet_conv/results/asap7/civet_conv/base"
-eco = "build/civet_conv/eco/results/asap7/civet_conv/base"
+eco = "build/civet_conv/eco_sram_vias/results/asap7/civet_conv/base"
 
+# The last round's database with its SRAM supply vias redrawn
+# (mk/sram_vias.mk)
 [files]
 synth = "$base/1_2_yosys.v"
 odb = "$eco/6_final.odb"
