@@ -96,9 +96,12 @@ foreach via [$block getVias] {
   $params setYBottomEnclosure [expr {(3 * $m4_width - $cut_height) / 2}]
   $params setYTopEnclosure 0
   set name [regsub {^(via4_5_\d+)_\d+_.*} [$via getName] "\\1_[expr {3 * $m4_width}]_1_row"]
-  set single [odb::dbVia_create $block $name]
-  $single setViaGenerateRule [$via getViaGenerateRule]
-  $single setViaParams $params
+  set single [$block findVia $name]
+  if {$single eq "NULL"} {
+    set single [odb::dbVia_create $block $name]
+    $single setViaGenerateRule [$via getViaGenerateRule]
+    $single setViaParams $params
+  }
   set bbox [$via getBBox]
   dict set replacements [$via getName] [list $single [expr {[$bbox xMax] - [$bbox xMin]}] $height]
   puts "sram_vias: [$via getName] ([expr {$height / 1000.0}] um of M4) becomes $name ([expr {[plate_height $single] / 1000.0}] um)"
