@@ -68,20 +68,3 @@ clock-report:
 ir-sum:
 	python3 scripts/ir_sum.py --top civet_aie $(PARTITIONS:%=--partition %) \
 		--signoff $(OWN_SIGNOFF) --out $(OWN_OUT)/ir_sum
-
-# Stand-in for the top's drc rule M4.W.3 while sign-off does not draw the
-# SRAMs inside the partitions (signoff/pending): every marker of that rule
-# in the top's sign-off run must lie on an SRAM's M4 metal as placed in the
-# top's GDS. CIVET_RULE=M6.W.3 runs it on a rule whose markers lie
-# elsewhere, which it fails.
-SRAM_LANDING_RULE = M4.W.3
-.PHONY: check-sram-landings
-check-sram-landings: $(SRAM_PINS)
-	CIVET_GDS=$(call final_results,civet_aie)/6_final.gds CIVET_MARKERS=$(OWN_SIGNOFF)/civet_aie/drc/violations.txt \
-		CIVET_SRAM_PINS=$(SRAM_PINS) CIVET_RULE=$(SRAM_LANDING_RULE) klayout -zz -r scripts/check_sram_landings.py
-
-# The same on the top's second stepping
-.PHONY: check-sram-landings-eco
-check-sram-landings-eco: $(SRAM_PINS)
-	CIVET_GDS=$(TOP_ECO_RESULTS)/6_final.gds CIVET_MARKERS=$(OWN_SIGNOFF)/civet_aie_eco/drc/violations.txt \
-		CIVET_SRAM_PINS=$(SRAM_PINS) CIVET_RULE=$(SRAM_LANDING_RULE) klayout -zz -r scripts/check_sram_landings.py

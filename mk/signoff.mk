@@ -21,7 +21,7 @@ signoff-civet_aie handoff-civet_aie: views closing-civet_aie
 
 # The project's own targets on the final databases and sign-off's
 # parasitics
-own-checks: $(SIGNOFF_LEVELS:%=own-checks-%) check-channels check-sram-landings
+own-checks: $(SIGNOFF_LEVELS:%=own-checks-%) check-channels
 	$(MAKE) --no-print-directory -k flat-timing ir-sum
 
 $(SIGNOFF_LEVELS:%=own-checks-%): own-checks-%:

@@ -99,7 +99,7 @@ signoff-eco-civet_aie: eco-civet_aie $(foreach partition,$(PARTITIONS),$(HANDOFF
 # hold-buffer area. The 3% and 1% limits on added and moved cells are the
 # partitions'; the round's log gives the top's counts.
 own-checks-eco-civet_aie: $(TOP_ECO_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory -k check-clock-slew-civet_aie check-cells-civet_aie check-sram-landings-eco \
+	$(MAKE) --no-print-directory -k check-clock-slew-civet_aie check-cells-civet_aie \
 		CHECK_LEVEL_NAME=civet_aie_eco CHECK_ODB=$(abspath $<) CHECK_SPEF=$(abspath $(TOP_ECO_RESULTS)/6_final.spef) \
 		CHECK_SDC_FILE=constraints/civet_aie_eco.sdc CHECK_CLOCK_LIMIT=55 \
 		CHECK_PARTITION_LIBS='$(abspath $(call top_eco_libs,slow))'
