@@ -10,10 +10,12 @@ closing_flow = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/late/civet_aie.mk WORK_HOME=
 # that this run's logs name (eco/top_closing.tcl).
 # One session: start database, log name, and 1 for a rerouting session
 # after a stop at a pin without an access point (eco/top_closing.tcl). The
-# base revision's limits, 140 ps on data and 70 ps on clocks, with no
-# slew margin and 2 ps of hold margin: the sixth pass's closing read hold
-# at FF with 0.0 ps to spare on the flow's extraction.
-closing_session = ECO_REROUTE=$(3) ECO_LOG_STEM=closing ECO_DATA_LIMIT=140 ECO_CLOCK_LIMIT=70 \
+# base revision's 140 ps on data, and on clocks the base's own target of
+# 50 ps under its 70 ps limit, with no slew margin and 2 ps of hold margin:
+# the sixth pass's closing read hold at FF with 0.0 ps to spare on the
+# flow's extraction. At 70 ps the tree's hw tap net left 59.0 ps at its
+# leaf buffers (eighth pass); at 50 ps the closing resizes them.
+closing_session = ECO_REROUTE=$(3) ECO_LOG_STEM=closing ECO_DATA_LIMIT=140 ECO_CLOCK_LIMIT=50 \
 	ECO_SLEW_MARGIN=0 ECO_HOLD_MARGIN=2 ECO_START=$(abspath $(1)) ECO_SPEF=$(abspath $(call results,civet_aie)/6_final.spef) \
 	ECO_SDC=$(CURDIR)/constraints/civet_aie.sdc ECO_OUT=$(abspath $(CLOSING_RESULTS))/6_final \
 	$(closing_flow) RUN_SCRIPT=$(CURDIR)/eco/top_closing.tcl RUN_LOG_NAME_STEM=$(2) run

@@ -46,11 +46,9 @@ $$(call eco_results,$(1))/6_final.odb: $$(ECO_BASE_$(1)) $$(ECO_PARASITICS_$(1))
 	$$(call eco_round,$(1),$$(ECO_BASE_$(1)),$$(ECO_PARASITICS_$(1))/SS.spef,$$(ECO_PARASITICS_$(1))/FF.spef,$$(call eco_results,$(1))/eco_1,eco_1,10)
 	$$(call eco_round,$(1),$$(call eco_results,$(1))/eco_1.odb,$$(call eco_results,$(1))/eco_1.spef,$$(call eco_results,$(1))/eco_1.spef,$$(call eco_results,$(1))/6_final,eco_2,0)
 
-$$(call eco_results,$(1))/6_final.gds: $$(call eco_results,$(1))/6_final.odb
-	$$(call eco_flow,$(1)) do-gds
-
 .PHONY: eco-$(1) eco-count-$(1) signoff-eco-$(1) own-checks-eco-$(1)
-eco-$(1): $$(call eco_results,$(1))/6_final.gds
+# The stepping's GDS comes from the SRAM via stage (mk/sram_vias.mk)
+eco-$(1): $$(call eco_sram_vias_results,$(1))/6_final.gds
 
 eco-count-$(1): $$(call eco_results,$(1))/6_final.odb
 	ECO_LEVEL=$(1) ECO_BASE=$$(ECO_BASE_$(1)) ECO_RESULT=$$< \
@@ -84,14 +82,14 @@ eco_abstract = ECO_RESULT=$(call eco_results,$(1))/6_final.odb ECO_BASE_LEF=$(VI
 define eco_handoff_rules
 $(eval $(call view_rules,$(1),6_final,$(HANDOFF)/$(1)_eco,eco_flow,$(call eco_results,$(1)),eco_abstract,eco/abstract_obs.tcl $(VIEWS)/$(1).lef))
 .PHONY: handoff-eco-$(1)
-handoff-eco-$(1): $$(call eco_results,$(1))/6_final.gds $(addprefix $(HANDOFF)/$(1)_eco/$(1),.lef _slow.lib _typical.lib _fast.lib)
-	cp $$(call eco_results,$(1))/6_final.gds $(HANDOFF)/$(1)_eco/$(1).gds
+handoff-eco-$(1): $$(call eco_sram_vias_results,$(1))/6_final.gds $(addprefix $(HANDOFF)/$(1)_eco/$(1),.lef _slow.lib _typical.lib _fast.lib)
+	cp $$(call eco_sram_vias_results,$(1))/6_final.gds $(HANDOFF)/$(1)_eco/$(1).gds
 	cp $$(call eco_results,$(1))/6_final.v $(HANDOFF)/$(1)_eco/$(1).v
 	cp $$(call eco_results,$(1))/6_final.spef $(HANDOFF)/$(1)_eco/$(1).spef
 	cp constraints/$(1)_eco.sdc constraints/$(1).sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)_eco/
 
 # Routed picture of the second stepping, for the run records
-runs/$(1)_eco_routed.png: $$(call eco_results,$(1))/6_final.gds flow/routed_picture.py
+runs/$(1)_eco_routed.png: $$(call eco_sram_vias_results,$(1))/6_final.gds flow/routed_picture.py
 	CIVET_GDS=$$< CIVET_PICTURE=$$@ klayout -zz -r flow/routed_picture.py
 endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_handoff_rules,$(level))))
