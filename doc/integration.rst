@@ -20,7 +20,7 @@ The partitions' second stepping comes first. The top's second stepping
 then takes the partitions' second-stepping LEF masters into a copy of the
 top's base database (``eco/top_eco_masters.tcl``) and runs three rounds on
 it (``mk/top_eco.mk``), timed with the partitions' second-stepping views
-and streamed with their GDS. In the ninth pass it met setup, hold and the
+and streamed with their GDS. In the tenth pass it met setup, hold and the
 transition limits on its own extraction, and its router ended with no
 violation.
 
@@ -39,8 +39,11 @@ base's. civet_contour's stepping LEF equals the flow's.
      - base revision
      - second stepping
    * - partitions' routed databases and GDS
-     - ``build/LEVEL/results/asap7/LEVEL/base/6_final.*``
-     - ``build/LEVEL/eco/results/asap7/LEVEL/base/6_final.*``
+     - ``build/LEVEL/sram_vias/results/asap7/LEVEL/base/6_final.*``:
+       the flow's routed partition with its SRAM supply vias redrawn
+       (``make sram-vias-LEVEL``, ``flow/sram_vias.tcl``)
+     - ``build/LEVEL/eco_sram_vias/results/asap7/LEVEL/base/6_final.*``,
+       the last round's result with the same vias redrawn
        (``make eco-LEVEL``)
    * - the top's routed database and GDS
      - ``build/civet_aie/closing/results/asap7/civet_aie/base/6_final.*``:
@@ -59,7 +62,10 @@ base's. civet_contour's stepping LEF equals the flow's.
        partitions, ``make handoff-eco-civet_aie`` for the top)
 
 The top's GDS holds each partition's own GDS, in which the kit's SRAMs are
-empty cells (the kit has no SRAM layout). The partitions' LEF and
+empty cells (the kit has no SRAM layout). The partitions' M4-M5 vias on
+the SRAMs' supply strips have an M4 plate of 0.072 um centred in the
+0.096 um strip, so that they meet M4.W.3 with or without the SRAM's metal
+drawn. The partitions' LEF and
 Liberty are written for the top only, one corner a session and without a
 driving cell on the clock port, and are not needed at chip level. The
 SRAMs are the kit's fakeram views, whose Liberty is a typical-only model,
@@ -85,9 +91,9 @@ Clocks and resets
    * - scan_en
      - 0 in functional operation, 1 while shifting at 100 MHz
 
-Inside the block clk reaches the top's registers at 466 ps on average at
-SS (399 to 535 ps) and 281 ps at FF, on the closing database's sign-off
-parasitics (``make clock-report-civet_aie``, seventh pass), and each
+Inside the block clk reaches the top's registers at 465 ps on average at
+SS (399 to 535 ps) and 280 ps at FF, on the closing database's sign-off
+parasitics (``make clock-report-civet_aie``, tenth pass), and each
 partition's clock pin is tapped so
 that its registers line up with them. The partitions' own insertion delay
 from their clock pin to their registers, at sign-off:

@@ -476,6 +476,46 @@ is the router's violation count, then sign-off's drc check.
      - 0
      - round 1: 5,050, 541, 326, 38, 22, 22, 0; round 2: 401, 55, 42, 7, 5, 5, 0 (router); drc M4.W.3 1,250 ('tool:' row)
      - 2,234.2
+   * - tenth pass, both partitions with their SRAM supply vias redrawn, both revisions
+     - civet_conv, civet_contour
+     - 27,156, 20,456
+     - SRAM via stage, GDS; SIGNOFF PASS in all four runs
+     - +111.3, +141.4 (ECO +52.4, +137.6)
+     - 0
+     - +16.1, +16.1 (ECO +10.0, +10.2)
+     - 0
+     - drc pass
+     - 4,347, 3,432
+   * - tenth pass, the eighth pass's closing database streamed with the redrawn partitions
+     - civet_aie
+     - 7,812 (top only)
+     - GDS; SIGNOFF PASS (drc with no M4.W.3 marker); the second stepping likewise SIGNOFF PASS
+     - +10.9 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - drc pass
+     - 2,188.5
+   * - tenth pass, closing stage to the base's 50 ps clock target
+     - civet_aie
+     - 7,812 (top only)
+     - closing database and GDS; record run SIGNOFF PASS
+     - +12.2 (sign-off)
+     - 0
+     - +2.3 (sign-off)
+     - 0
+     - 878, 91, 75, 13, 9, 9, 0 (router); drc pass
+     - 2,184.0
+   * - tenth pass, the top's second stepping on the new closing database
+     - civet_aie
+     - 7,812 (top only)
+     - GDS; record run SIGNOFF PASS
+     - +15.5 (sign-off)
+     - 0
+     - +2.1 (sign-off, 10 ps uncertainty)
+     - 0
+     - round 1: 4,847, 511, 309, 17, 3, 3, 0; round 2: 402, 57, 45, 9, 9, 0 (router); drc pass
+     - 2,232.3
 
 Records:
 
@@ -527,3 +567,7 @@ Records:
   stepping's outside wires, the top's second stepping on it (SIGNOFF OPEN
   on the M4.W.3 'tool:' row alone), and flat timing of the second
   stepping.
+- ``tenth_pass.rst``: the cause of the top's M4.W.3 markers in the
+  partitions' SRAM vias and the stage that redraws them, every level's
+  sign-off on them (SIGNOFF PASS), the top's closing to the base's 50 ps
+  clock target, and the top's second stepping on it.

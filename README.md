@@ -21,68 +21,50 @@ cells in its four 12 um channels.
 
 ## Status
 
-The design is not signed off. Release 1.1 is named below with what stays
-open. Both partitions pass sign-off in record runs on the specified
-outlines, in the base revision and in the second stepping (ECO). The top
-is built by make, its last violations are mended by a scripted closing
-stage on the routed database, and in the eighth pass the record run of
-that closing database gave SIGNOFF OPEN: 28 checks passed (slack +10.9 ps
-setup at SS and +4.8 ps hold at FF, electrical, routing, lvs, ir, clocks
-and mutants among them) and drc is open on one rule, M4.W.3 (1,270
-markers at the partitions' via plates on the kit SRAMs' supply strips,
-which sign-off draws at each partition but not at the top). That is a
-'tool:' row in `signoff/pending`, and `make check-sram-landings` stands in
-for it and passes. The M6.W.3 markers of the seventh pass are mended.
-Flat timing, the IR sum over the levels, the clock reports, scan shift and
-the four-state reset pass on the top's closing database. The top's second
-stepping, with the partitions' second-stepping masters in its database,
-met every limit on its own extraction (setup +18.3 ps, hold +1.2 ps with
-10 ps of uncertainty, data 99.3 ps, clock 54.7 ps), and in the ninth pass
-its router ended with no violation, since civet_conv's second-stepping
-LEF now shows its stepping's wires where they are instead of one box
-around all its metal (`eco/abstract_obs.tcl`). Its record run gave
-SIGNOFF OPEN: 29 checks passed (setup +18.3 ps at SS, hold +1.2 ps at
-FF, electrical, routing, macros, [frozen] and equivalence, lvs, clocks
-and mutants among them), and drc is open on the same M4.W.3 'tool:' row
-alone (1,250 markers; `make check-sram-landings-eco` passes). Flat timing
-of the stepping agrees with its sign-off (flat minus sign-off +0.18 ps
-setup, 0.00 ps hold). The open items are in `signoff/pending` and at the
-end of this page.
+Every level is SIGNOFF PASS in record runs, in the base revision and in
+the second stepping (ECO), and the project's own target scripts pass on
+them except the base's own 50 ps clock transition target inside the
+partitions (see Open items). The design is not signed off by the
+specification's rule, because these figures come from stage and record
+runs on a build folder kept across passes, not from one `make signoff` run
+from a clean checkout; the last rebuild of every level from an empty
+build folder was the sixth pass's.
+
+In the tenth pass (`runs/tenth_pass.rst`) the partitions' SRAM supply
+vias were redrawn on their routed databases (`flow/sram_vias.tcl`), one
+cut row under an M4 plate of three widths in place of pdngen's plate of
+four, which M4.W.3 forbids and which stood alone at the top because the
+kit's SRAMs have no layout. The M4.W.3 markers (1,270 in the base, 1,250
+in the stepping) are gone and with them the 'tool:' rows. The top's
+closing stage now works to the base's own 50 ps clock target (47.6 ps at
+SS), and the top's second stepping was run again on that closing
+database.
 
 ![civet_conv routed](runs/civet_conv_routed.png)
 
 ![civet_aie routed](runs/civet_aie_routed.png)
 
-Figures come from the sixth to ninth passes
-(`runs/sixth_pass.rst`, `runs/seventh_pass.rst`, `runs/eighth_pass.rst`,
-`runs/ninth_pass.rst`).
 Sign-off figures are those of the `signoff run --record` rows in
-`runs/signoff.csv`; the partitions' rows were written in earlier passes and
-read the same in the sixth. The top's base figures come from the record
-runs of the closing database in the seventh pass (commit 9f08413 records
-them) and the eighth (SIGNOFF OPEN, the same figures), its second
-stepping's from the ninth pass's runs named in `runs/ninth_pass.rst`.
-They come from these stage and record runs, not from one `make signoff`
-run from a clean checkout; the last rebuild of every level from an empty
-build folder was the sixth pass's.
+`runs/signoff.csv`. The partitions' rows were written in earlier passes
+and read the same in the tenth pass's runs on the redrawn vias; the top's
+base and second-stepping rows were written in the tenth pass.
 
-### Release 1.1
+### Release 1.2
 
-Release 1.1 is the commit whose message begins "Release 1.1:" (tagged
-`v1.1` where tags are kept), with the figures below and the runs named
-above. It replaces release 1.0 (the commit whose message begins "Release
-1.0:", 5acd9b5) in civet_conv's second-stepping LEF and the top's second
-stepping, which 1.0 left SIGNOFF OPEN on one router marker at u_conv1's
-edge; the base revision of every level is 1.0's. It is not signed off:
-civet_aie and its second stepping are SIGNOFF OPEN on the M4.W.3
-'tool:' row alone, and the base's own 50 ps clock transition target is
-missed at every level (see Open items). `signoff run --release` is not
-run, since items are open.
+Release 1.2 is the commit whose message begins "Release 1.2:" (tagged
+`v1.2` where tags are kept), with the figures below and the runs named in
+`runs/tenth_pass.rst`. It replaces release 1.1 in every level's GDS (the
+partitions' SRAM vias), in the top's base closing database (the 50 ps
+clock target) and in the top's second stepping, which was run again on it.
+The partitions' netlists, views and stepping rounds are 1.1's. It is not
+signed off: the partitions miss the base's own 50 ps clock target, and no
+`make signoff` from a clean checkout was run. `signoff run --release` is
+not run, since items are open.
 
 | target (specification) | limit | base revision: measured | second stepping (ECO): measured | run |
 |---|---|---|---|---|
-| core clock at SS | 0.943 ns | sign-off setup +111.3 ps (civet_conv), +141.4 ps (civet_contour), +10.9 ps (civet_aie) | +52.4 ps, +137.6 ps, +18.3 ps (civet_aie, ninth pass) | record runs |
-| hold at FF | 0 ps (ECO: with 10 ps of uncertainty) | +16.1 ps, +16.1 ps, +4.8 ps | +10.0 ps, +10.2 ps, +1.2 ps | record runs |
+| core clock at SS | 0.943 ns | sign-off setup +111.3 ps (civet_conv), +141.4 ps (civet_contour), +12.2 ps (civet_aie, tenth pass) | +52.4 ps, +137.6 ps, +15.5 ps (civet_aie, tenth pass) | record runs |
+| hold at FF | 0 ps (ECO: with 10 ps of uncertainty) | +16.1 ps, +16.1 ps, +2.3 ps | +10.0 ps, +10.2 ps, +2.1 ps | record runs |
 | stream clock at SS | 1.000 ns | within the top's slack above, which sign-off takes over both clocks and modes | as the base | top record run |
 | site latency x lanes | at most 88,000 | 21,265 x 4 = 85,060 | unchanged function | bench `test=workload`, sign-off figures |
 | sizing parameter P | 3 to 5 | 4 | 4 | |
@@ -91,16 +73,16 @@ run, since items are open.
 | utilization (routed, specification's definition) | 52% conv, 54% contour | 52.6%, 54.1% | | `make check-floorplan-LEVEL`, sixth pass |
 | die area (locked goals) | at most 10,500, 9,700 and 60,500 um2 | 10,370, 9,500 and 59,945 um2 | frozen | sign-off `die_area_um2` |
 | top channel width | at most 12 um | 11.88 um in all four channels | frozen | `make check-channels`, eighth pass |
-| max transition, data | 140 ps (ECO: 100 ps) | no pin over at any level (sign-off electrical); 139.4 ps at the top on the closing stage's extraction | 99.9 ps, 99.8 ps, 99.3 ps at the top (ports 95.9 ps) on its last round's extraction; sign-off electrical passes | sign-off electrical; the rounds' end reports |
-| max transition, clock | 70 ps (ECO: 55 ps); the base is built for 50 ps at SS | 63.0 ps, 54.6 ps, 59.0 ps at SS; the 50 ps base target is missed at every level | 54.5 ps, 54.7 ps, 54.7 ps (the top, its last round's extraction) | `make clock-report-LEVEL`, `make own-checks-eco-LEVEL` |
+| max transition, data | 140 ps (ECO: 100 ps) | no pin over at any level (sign-off electrical); 139.5 ps at the top on the closing stage's extraction (tenth pass) | 99.9 ps, 99.8 ps, 98.5 ps at the top (ports 95.9 ps, tenth pass) on its last round's extraction; sign-off electrical passes | sign-off electrical; the rounds' end reports |
+| max transition, clock | 70 ps (ECO: 55 ps); the base is built for 50 ps at SS | 63.0 ps, 54.6 ps, 47.6 ps at SS; the 50 ps base target is met at the top (tenth pass) and missed at both partitions | 54.5 ps, 54.7 ps, 47.5 ps (the top, its last round's extraction, tenth pass) | `make clock-report-LEVEL`, `make own-checks-eco-LEVEL` |
 | SLVT share | at most 25% of cells | 0% at every level | 0% | `make check-cells-LEVEL` |
-| hold-buffer area | under 10% of cell area | 5.61% (3,344 buffers), 6.03% (2,840), 3.74% (801) | 5.66% (3,403), 5.96% (2,857), 3.68% (810, ninth pass) | `make check-cells-LEVEL`, `make own-checks-eco-LEVEL` |
-| ECO size per partition | at most 3% added, 1% moved | | civet_conv 462 added (1.39%), 36 moved (0.11%); civet_contour 742 added (2.77%), 14 moved (0.05%); the top 573 added (3.33% of 17,208; the 3% limit binds the partitions), 50 moved (0.29%) | `make eco-count-LEVEL`, `make eco-count-civet_aie` (ninth pass) |
-| static IR drop | 1% per partition, 2% at the top, 3% per rail in all | 0.57% (civet_conv), 0.49% (civet_contour) on the worse rail, fed at their landing points; 1.87% at the top (sign-off ir); summed over the levels 2.36% (VDD) and 1.93% (VSS) | | sign-off ir; `make ir-sum`, seventh and eighth passes |
-| flat timing (both modes, SS and FF) | setup and hold met | setup +10.94 ps at SS, hold +4.80 ps at FF, flat minus sign-off 0.00 ps in every session | setup +18.51 ps at SS (func; shift +558.54 ps), hold +1.16 ps at FF in both modes; flat minus sign-off +0.18 ps (func setup), 0.00 ps in the other sessions | `make flat-timing`, seventh and eighth passes; `make flat-timing-eco`, ninth pass |
+| hold-buffer area | under 10% of cell area | 5.61% (3,344 buffers), 6.03% (2,840), 3.74% (801, tenth pass) | 5.66% (3,403), 5.96% (2,857), 3.68% (808, tenth pass) | `make check-cells-LEVEL`, `make own-checks-eco-LEVEL` |
+| ECO size per partition | at most 3% added, 1% moved | | civet_conv 462 added (1.39%), 36 moved (0.11%); civet_contour 742 added (2.77%), 14 moved (0.05%); the top 569 added (3.31% of 17,208; the 3% limit binds the partitions), 50 moved (0.29%) | `make eco-count-LEVEL`, `make eco-count-civet_aie` (tenth pass) |
+| static IR drop | 1% per partition, 2% at the top, 3% per rail in all | 0.59% (civet_conv, on the redrawn SRAM vias, tenth pass), 0.49% (civet_contour) on the worse rail, fed at their landing points; 1.87% at the top (sign-off ir); summed over the levels 2.36% (VDD) and 1.93% (VSS) | | sign-off ir; `make ir-sum`, seventh and eighth passes |
+| flat timing (both modes, SS and FF) | setup and hold met | setup +12.23 ps at SS, hold +2.31 ps at FF, flat minus sign-off 0.00 ps in every session | setup +15.71 ps at SS (func; shift +558.72 ps), hold +2.09 ps at FF in both modes; flat minus sign-off +0.18 ps (func setup), 0.00 ps in the other sessions | `make flat-timing`, `make flat-timing-eco`, tenth pass |
 | scan | every flop on a chain, four chains per partition, 24 at the top | 3,423 and 3,662 flops on 4 chains at each partition, 24 chains over all 2,841 top registers; shift simulation passes on every chain | | `make scan-shift-LEVEL` |
 | coverage | 90% of lines and branches | 100%/100% (civet_conv), 100%/100% (civet_contour), 99.8%/99.8% (civet_aie) | | sign-off coverage |
-| sign-off | SIGNOFF PASS at every level | civet_conv PASS, civet_contour PASS, civet_aie OPEN (drc on the M4.W.3 'tool:' row alone; 28 checks passed, eighth pass) | civet_conv_eco PASS, civet_contour_eco PASS (run again in the ninth pass), civet_aie_eco OPEN (drc on the M4.W.3 'tool:' row alone, 1,250 markers; 29 checks passed, ninth pass) | `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at every level | civet_conv PASS, civet_contour PASS, civet_aie PASS (29 checks passed, record run, tenth pass) | civet_conv_eco PASS, civet_contour_eco PASS, civet_aie_eco PASS (30 checks passed, record run, tenth pass); the partitions' runs on the redrawn vias are the tenth pass's | `runs/signoff.csv` |
 
 The testbench passes all twelve runs against the reference model. In the
 CI run of 8f78ed7 the mutants check caught all 30 drawn mutants at
@@ -134,6 +116,7 @@ minutes on eight cores.
 The flow is driven by make, one stage at a time per level:
 
     make final-civet_conv final-civet_contour   # partitions to GDS, under build/LEVEL
+    make sram-vias-civet_conv sram-vias-civet_contour   # their SRAM supply vias redrawn
     make views                                  # their LEF and Liberty for the top
     make final-civet_aie                        # the top on those views
     make closing-civet_aie                      # the top's last violations mended on its database
@@ -150,9 +133,9 @@ run` on the partitions and then the top, then the project's own checks
 (utilization, channel width, SLVT share, hold-buffer area, clock
 transition and clock reports, scan shift simulation through every chain,
 the four-state reset simulation in Icarus, flat timing across the levels,
-the IR drop summed over them, and `make check-sram-landings`, which stands
-in for drc's M4.W.3 at the top), and then the second stepping with its
-sign-off and checks, partitions first, and its flat timing. It runs outside CI. In the sixth
+and the IR drop summed over them), and then the second stepping with its
+sign-off and checks, partitions first, and its flat timing. It runs
+outside CI. In the sixth
 pass the base revision took about four hours on 15 cores, with the
 partitions side by side at 8 threads each. A stage reruns when the content
 of its inputs changes. `build/` may be a link to a cache folder.
@@ -194,22 +177,7 @@ absent.
 
 ## Open items
 
-- drc at the top, M4.W.3 (eighth pass record run of the closing
-  database, SIGNOFF OPEN): 1,270 markers at the partitions' via plates on
-  the kit SRAMs' M4 supply strips. Sign-off draws those SRAMs as their LEF
-  pins at each partition, where the plates pass, but not inside the
-  partitions at the top, also with `lef` given for them; drawing the pins
-  into the GDS instead makes lvs fail. signoff 1.6d reads the same in the
-  eighth pass's run of the base and the ninth pass's run of the second
-  stepping (1,250 markers; `make check-sram-landings-eco` passes 1,250 of
-  1,250). It stands as a 'tool:' row in `signoff/pending`,
-  and `make check-sram-landings` stands in for it (every marker on an
-  SRAM's M4 metal, 1,270 of 1,270 in the eighth pass). A way that does not
-  depend on the tool is open and not tried: the plates are 0.096 um tall,
-  four M4 widths, and a plate of an odd multiple (0.072 or 0.120 um)
-  passes the rule alone; that changes the partitions' grid and rebuilds
-  every level.
-- The top adds 573 cells (3.33%) in its second stepping (ninth pass), over
+- The top adds 569 cells (3.31%) in its second stepping (tenth pass), over
   the 3% that binds each partition; the top's figure is recorded only.
 - civet_conv's second-stepping LEF is the flow's abstract redrawn by
   `eco/abstract_obs.tcl` (the base's box and the stepping's wires outside
@@ -219,11 +187,17 @@ absent.
   wires up to 0.144 um past the base's box along 38 um of its upper and
   lower edges.
 - Clock transition against the base's own 50 ps target at SS: 63.0 ps
-  (civet_conv, a lane gate's leaf buffer), 54.6 ps (civet_contour) and
-  59.0 ps (civet_aie, a leaf buffer of the hw channel), all under the
-  70 ps limit. The partitions' gated trees are built for 45 ps on the M5
-  wire estimate, and their extracted leaf nets come out longer. The second
-  stepping reaches 55 ps at every level by resizing.
+  (civet_conv, a lane gate's leaf buffer) and 54.6 ps (civet_contour),
+  under the 70 ps limit. The partitions' gated trees are built for 45 ps
+  on the M5 wire estimate, and their extracted leaf nets come out longer.
+  Resizing them in a partition's own closing stage, as the top's closing
+  now does, would change the partitions' views and so rebuild the top from
+  synthesis; it was not tried. The second stepping reaches 55 ps at every
+  level by resizing. The top meets 50 ps since the tenth pass (47.6 ps).
+- The partitions' SRAM supply vias are redrawn after routing, not by the
+  power grid script, because pdngen draws the plate as tall as the strip
+  that it lands on and the grid comes before placement. Halving the cuts
+  there raised civet_conv's VDD drop from 0.570% to 0.588%.
 - Mutant 98 of the top (the TILE configuration read's bank select of
   u_conv3's captured even bank inverted) survived the seventh pass's record
   run. A bench step added after it (commit 8f78ed7) reads four words of
