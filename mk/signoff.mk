@@ -1,16 +1,23 @@
 # Full build and sign-off of every level, outside CI
 
-SIGNOFF_JOBS = 8
+# Four checks at a time, so that a run beside a flow at 8 threads keeps
+# to the machine's 15 cores
+SIGNOFF_JOBS = 4
 SIGNOFF_LEVELS = civet_conv civet_contour civet_aie
 
 .PHONY: signoff $(SIGNOFF_LEVELS:%=signoff-%) own-checks $(SIGNOFF_LEVELS:%=own-checks-%)
 
 # The partitions are signed off before the top, whose levels check reads
-# their reports
-signoff: signoff-civet_conv signoff-civet_contour
-	$(MAKE) --no-print-directory signoff-civet_aie
-	$(MAKE) --no-print-directory -k own-checks
-	$(MAKE) --no-print-directory -k signoff-eco own-checks-eco
+# their reports, and each revision's partitions before its top. Under
+# make -j the partitions are signed off while the top is built, and their
+# second stepping and the top's run while the top's base is signed off:
+# the stepping's rounds start from the partitions' sign-off parasitics
+# (mk/eco.mk), which the first line leaves, and the top's from the closing
+# stage's own extraction (mk/top_eco.mk).
+signoff:
+	$(MAKE) --no-print-directory signoff-civet_conv signoff-civet_contour views closing-civet_aie
+	$(MAKE) --no-print-directory signoff-civet_aie eco eco-civet_aie
+	$(MAKE) --no-print-directory -k own-checks signoff-eco own-checks-eco
 	$(MAKE) --no-print-directory -k signoff-eco-civet_aie own-checks-eco-civet_aie
 	$(MAKE) --no-print-directory -k flat-timing-eco
 
