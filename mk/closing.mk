@@ -36,9 +36,9 @@ $(CLOSING_RESULTS)/6_final.odb: $(call results,civet_aie)/6_final.odb eco/top_cl
 # not drawn as in their library (lvs, drc gds/cells) and 134 M4.S.2
 # markers at those pins, while each partition's own GDS, SRAM cells empty,
 # passes its drc with no M4.S.2 and no M4.W.3 (fifth pass).
-CLOSING_GDS = $(foreach partition,$(PARTITIONS),$(CURDIR)/$(call final_results,$(partition))/6_final.gds)
+CLOSING_GDS = $(foreach partition,$(PARTITIONS),$(call final_results,$(partition))/6_final.gds)
 $(CLOSING_RESULTS)/6_final.gds: $(CLOSING_RESULTS)/6_final.odb $(CLOSING_GDS) mk/closing.mk
-	$(closing_flow) ADDITIONAL_GDS='$(CLOSING_GDS)' do-gds
+	$(closing_flow) ADDITIONAL_GDS='$(abspath $(CLOSING_GDS))' do-gds
 
 .PHONY: closing-civet_aie
 closing-civet_aie: $(CLOSING_RESULTS)/6_final.gds
