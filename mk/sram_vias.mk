@@ -14,6 +14,10 @@ $(2)/results/asap7/$(1)/base/6_final.odb: $(3)/6_final.odb flow/sram_vias.tcl
 	grep '^sram_vias:' $(2)/logs/asap7/$(1)/base/sram_vias.log
 	cp $(3)/6_final.v $(3)/6_final.spef $(3)/6_final.sdc $$(@D)/
 
+# The netlist, parasitics and constraints come with the database
+$(2)/results/asap7/$(1)/base/6_final.v $(2)/results/asap7/$(1)/base/6_final.spef \
+		$(2)/results/asap7/$(1)/base/6_final.sdc: $(2)/results/asap7/$(1)/base/6_final.odb ;
+
 $(2)/results/asap7/$(1)/base/6_final.gds: $(2)/results/asap7/$(1)/base/6_final.odb
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/late/$(1).mk WORK_HOME=$(abspath $(2)) \
 		NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' do-gds
