@@ -1,6 +1,11 @@
 # CIVET-AIE implementation
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+# The flow's own makefile runs its steps one at a time (-j1): under make -j
+# it started a floorplan's second step before the first had written the
+# constraints that the step names as a by-product, and stopped with 'No
+# rule to make target ... 2_1_floorplan.sdc'. Levels still build side by
+# side.
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile
 LEVELS = civet_conv civet_contour civet_aie
 PARTITIONS = civet_conv civet_contour
 NUM_CORES = 8
