@@ -571,3 +571,5 @@ Records:
   partitions' SRAM vias and the stage that redraws them, every level's
   sign-off on them (SIGNOFF PASS), the top's closing to the base's 50 ps
   clock target, and the top's second stepping on it.
+- ``eleventh_pass.rst``: ``make -j3 signoff`` from a clean checkout on a
+  new machine with no build folder: three stops, their causes and fixes.

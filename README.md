@@ -28,7 +28,12 @@ partitions (see Open items). The design is not signed off by the
 specification's rule, because these figures come from stage and record
 runs on a build folder kept across passes, not from one `make signoff` run
 from a clean checkout; the last rebuild of every level from an empty
-build folder was the sixth pass's.
+build folder was the sixth pass's. The build folder of these runs was
+lost with its machine. In the eleventh pass (`runs/eleventh_pass.rst`)
+`make -j3 signoff` was started from a clean checkout: it stopped three
+times at faults in the makefiles that a kept build folder had hidden,
+which are fixed, and its third start had not ended when the records
+landed, so no figure below comes from it.
 
 In the tenth pass (`runs/tenth_pass.rst`) the partitions' SRAM supply
 vias were redrawn on their routed databases (`flow/sram_vias.tcl`), one
@@ -126,7 +131,7 @@ The flow is driven by make, one stage at a time per level:
     make flat-timing flat-timing-eco            # both revisions timed flat across the levels
     make pictures                               # layout pictures in runs/
     make handoff handoff-eco handoff-eco-civet_aie   # GDS, LEF, Liberty, netlist, SPEF, SDC
-    make signoff                                # all of it, sign-off and the own checks
+    make -j3 signoff                            # all of it, sign-off and the own checks
 
 `make signoff` rebuilds every level from a clean checkout, runs `signoff
 run` on the partitions and then the top, then the project's own checks
@@ -135,9 +140,14 @@ transition and clock reports, scan shift simulation through every chain,
 the four-state reset simulation in Icarus, flat timing across the levels,
 and the IR drop summed over them), and then the second stepping with its
 sign-off and checks, partitions first, and its flat timing. It runs
-outside CI. In the sixth
-pass the base revision took about four hours on 15 cores, with the
-partitions side by side at 8 threads each. A stage reruns when the content
+outside CI. Under `make -j3` the partitions are signed off while the top
+is built, and both steppings run beside the top's base sign-off; each flow
+runs at 8 threads, each round at 4 or 8, each sign-off run 4 checks at a
+time. In the sixth pass the base revision took about four hours on 15
+cores, with the partitions side by side at 8 threads each. The eleventh
+pass (`runs/eleventh_pass.rst`) started it from a clean checkout; its
+three stops on the way are fixed, and it had not ended when that pass's
+records were written. A stage reruns when the content
 of its inputs changes. `build/` may be a link to a cache folder.
 
 The hand-off sets land in `build/handoff/LEVEL` (base) and
