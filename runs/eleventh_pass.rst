@@ -61,18 +61,51 @@ a build folder kept across passes had hidden:
      - the flow's makefile runs with ``-j1`` (``Makefile``); the levels
        still build side by side
 
-The third start (commit 3dbebae, 14:15) passed both partitions'
-floorplans and placement. A partition takes about one to one and a half
-hours to GDS, and the top's build, closing stage, sign-off and second
-stepping follow; that chain is longer than what was left of the session,
-so this record was written while it ran and gives no sign-off figure from
-it. The figures of every level in ``runs/signoff.csv`` and the README are
-still the tenth pass's, from its build folder, which no longer exists.
+The third start (commit 3dbebae, 14:15) ran through the first two lines
+of ``make signoff``. Its sign-off runs, in its log (not record runs, so
+``runs/signoff.csv`` keeps the tenth pass's rows):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup at SS
+     - hold at FF
+     - cell area
+   * - civet_conv
+     - SIGNOFF PASS, 28 passed
+     - +111.3 ps
+     - +16.1 ps
+     - 4,347.0 um2
+   * - civet_contour
+     - SIGNOFF PASS, 28 passed
+     - +141.4 ps
+     - +16.1 ps
+     - 3,432.3 um2
+   * - civet_aie (about 15:54 to 16:35)
+     - SIGNOFF PASS, 29 passed, drc 3 of 3 (2,310 s)
+     - +4.0 ps
+     - +3.3 ps
+     - 2,183.9 um2
+
+Both partitions gave every recorded figure of ``runs/signoff.csv``
+again. The top did not: its closing stage started from setup -4.2 ps and
+14 clock pins over 50 ps (56.3 ps), added 3 cells and resized 25 as in the
+tenth pass, and ended at setup +8.2 ps, hold +3.3 ps and 46.7 ps of clock
+transition on its own extraction; sign-off then read setup +4.0 ps, where
+the tenth pass's record run read +12.2 ps. The top's build is not
+repeated exactly from a clean checkout, as the sixth pass also found.
+
+When this was written (16:50) the run was in its second line: the
+partitions' second stepping rounds and then the top's. Their sign-off,
+the own checks and flat timing had not run.
 
 What was not run
 ----------------
 
-No sign-off run ended in this pass, and no own check was run. The
+No own check and no flat timing was run on the clean checkout's results,
+and the second stepping's sign-off runs had not started. The
 partitions' clock transition against the base's own 50 ps target stays
 pending as in the tenth pass: a third attempt (a partition closing stage
 that resizes the gated trees' leaf drivers) would change the partitions'

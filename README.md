@@ -32,8 +32,12 @@ build folder was the sixth pass's. The build folder of these runs was
 lost with its machine. In the eleventh pass (`runs/eleventh_pass.rst`)
 `make -j3 signoff` was started from a clean checkout: it stopped three
 times at faults in the makefiles that a kept build folder had hidden,
-which are fixed, and its third start had not ended when the records
-landed, so no figure below comes from it.
+which are fixed. Its third start gave SIGNOFF PASS at all three levels of
+the base revision (the partitions with their recorded figures, the top
+with setup +4.0 ps and hold +3.3 ps against the tenth pass's +12.2 ps and
++2.3 ps); the second stepping, the own checks and flat timing had not run
+when the records landed, so the table below keeps the tenth pass's
+figures.
 
 In the tenth pass (`runs/tenth_pass.rst`) the partitions' SRAM supply
 vias were redrawn on their routed databases (`flow/sram_vias.tcl`), one
