@@ -25,6 +25,14 @@ results = build/$(1)/results/asap7/$(1)/base
 CLOSING_HOME = build/civet_aie/closing
 CLOSING_RESULTS = $(CLOSING_HOME)/results/asap7/civet_aie/base
 sram_vias_home = build/$(1)/sram_vias
+# The partitions' closing stage (mk/partition_closing.mk): the base revision
+# of a partition, from which its views, SRAM via stage and second stepping
+# start
+partition_closing_home = build/$(1)/closing
+partition_closing_results = $(call partition_closing_home,$(1))/results/asap7/$(1)/base
+partition_closing_flow = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/late/$(1).mk \
+	WORK_HOME=$(abspath $(call partition_closing_home,$(1))) NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)'
 eco_sram_vias_home = build/$(1)/eco_sram_vias
 eco_sram_vias_results = $(call eco_sram_vias_home,$(1))/results/asap7/$(1)/base
 final_results = $(if $(filter civet_aie,$(1)),$(CLOSING_RESULTS),$(call sram_vias_home,$(1))/results/asap7/$(1)/base)
@@ -155,7 +163,8 @@ $(3)/$(1)_typical.lib: $(or $(5),$(call results,$(1)))/$(2).odb $(3)/$(1)_fast.l
 $(3)/$(1).lef: $(if $(6),$(3)/$(1)_typical.lib $(7),$(3)/$(1)_slow.lib)
 $(if $(6),	$$(call $(6),$(1),$(or $(5),$(call results,$(1)))/$(1).lef,$$@))
 endef
-$(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition),6_final,$(VIEWS),late_flow)))
+# The views are written from the partitions' closing stage
+$(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition),6_final,$(VIEWS),partition_closing_flow,$(call partition_closing_results,$(partition)))))
 
 # Pin metal of the kit's SRAMs, merged into the top's GDS, where the
 # partitions hold the SRAMs as empty cells

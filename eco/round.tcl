@@ -3,8 +3,13 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] lib.tcl]
-set data_limit 100
-set clock_limit 55
+# The stepping's limits: 100 ps on data and 55 ps on clocks, with 10 ps of
+# hold margin. The partitions' closing stage (mk/partition_closing.mk) runs
+# the same round on the base revision with the base's limits.
+set data_limit [expr {[info exists ::env(ECO_DATA_LIMIT)] ? $::env(ECO_DATA_LIMIT) : 100}]
+set clock_limit [expr {[info exists ::env(ECO_CLOCK_LIMIT)] ? $::env(ECO_CLOCK_LIMIT) : 55}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
+puts "eco: limits data $data_limit ps, clock $clock_limit ps, hold margin $hold_margin ps"
 # The resizer's slew margin (percent) is the round's: the first round aims
 # under the limit, the second only mends what is still over it
 if {![info exists ::env(ECO_SLEW_MARGIN)]} {
@@ -43,7 +48,7 @@ if {$reroute} {
 } else {
   remove_fillers
   if {[eco_report start $data_limit $clock_limit] > 0} {
-    eco_round $data_limit $clock_limit $::env(ECO_SLEW_MARGIN) 10
+    eco_round $data_limit $clock_limit $::env(ECO_SLEW_MARGIN) $hold_margin
   }
 }
 

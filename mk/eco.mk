@@ -24,7 +24,7 @@ eco_round = $(call eco_session,$(1),$(2),$(3),$(4),$(5),$(6),$(7)) || \
 	{ test -f $(5)_reroute && ECO_REROUTE=1 $(call eco_session,$(1),$(5)_preroute.odb,$(3),$(4),$(5),$(6)_reroute,$(7)); }
 
 define eco_rules
-ECO_BASE_$(1) = $(call results,$(1))/6_final.odb
+ECO_BASE_$(1) = $(call partition_closing_results,$(1))/6_final.odb
 ECO_PARASITICS_$(1) = build/signoff/$(1)/parasitics
 ECO_HOME_$(1) = build/$(1)/eco
 

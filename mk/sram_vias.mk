@@ -1,8 +1,10 @@
 # SRAM supply vias of the partitions, redrawn on their routed databases
 # (flow/sram_vias.tcl) in the base revision and in the second stepping.
 # The results are what sign-off judges, the top's GDS merges and the
-# hand-off takes. The views and the stepping's rounds start from the flow's
-# own databases, since the vias change no pin, cell or signal wire.
+# hand-off takes. The base revision's stage starts from the partitions'
+# closing stage (mk/partition_closing.mk). The views and the stepping's
+# rounds start from the databases before the vias, since the vias change no
+# pin, cell or signal wire.
 
 # Level, work folder of the stage, results folder of its start
 define sram_vias_rules
@@ -22,7 +24,7 @@ $(2)/results/asap7/$(1)/base/6_final.gds: $(2)/results/asap7/$(1)/base/6_final.o
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/late/$(1).mk WORK_HOME=$(abspath $(2)) \
 		NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' do-gds
 endef
-$(foreach partition,$(PARTITIONS),$(eval $(call sram_vias_rules,$(partition),$(call sram_vias_home,$(partition)),$(call results,$(partition)))))
+$(foreach partition,$(PARTITIONS),$(eval $(call sram_vias_rules,$(partition),$(call sram_vias_home,$(partition)),$(call partition_closing_results,$(partition)))))
 $(foreach partition,$(PARTITIONS),$(eval $(call sram_vias_rules,$(partition),$(call eco_sram_vias_home,$(partition)),$(call eco_results,$(partition)))))
 
 .PHONY: $(PARTITIONS:%=sram-vias-%)

@@ -4,13 +4,13 @@ include = ["signoff/civet_contour.limits.toml", "signoff/civet_contour.sources.t
 design = "designs/civet_contour.json"
 
 [vars]
-base = "build/civet_contour/results/asap7/civet_contour/base"
+base = "build/civet_contour/closing/results/asap7/civet_contour/base"
 eco = "build/civet_contour/eco_sram_vias/results/asap7/civet_contour/base"
 
 # The last round's database with its SRAM supply vias redrawn
 # (mk/sram_vias.mk)
 [files]
-synth = "$base/1_2_yosys.v"
+synth = "build/civet_contour/results/asap7/civet_contour/base/1_2_yosys.v"
 odb = "$eco/6_final.odb"
 gds = "$eco/6_final.gds"
 

@@ -4,13 +4,13 @@ include = ["signoff/civet_conv.limits.toml", "signoff/civet_conv.sources.toml"]
 design = "designs/civet_conv.json"
 
 [vars]
-base = "build/civet_conv/results/asap7/civet_conv/base"
+base = "build/civet_conv/closing/results/asap7/civet_conv/base"
 eco = "build/civet_conv/eco_sram_vias/results/asap7/civet_conv/base"
 
 # The last round's database with its SRAM supply vias redrawn
 # (mk/sram_vias.mk)
 [files]
-synth = "$base/1_2_yosys.v"
+synth = "build/civet_conv/results/asap7/civet_conv/base/1_2_yosys.v"
 odb = "$eco/6_final.odb"
 gds = "$eco/6_final.gds"
 
