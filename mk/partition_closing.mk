@@ -7,10 +7,13 @@
 # clock cells), with no slew margin and 2 ps of hold margin. It starts from
 # the flow's own extraction of the routed database, for both corners.
 #
-# The stage aims at 48 ps on clocks: a trial of the same round at 50 ps on
-# civet_conv (from sign-off's parasitics of the flow's database, twelfth
-# pass) ended at 49.9 ps on its own extraction, and sign-off extracts with
-# via resistances of its own.
+# The stage aims at the 50 ps target itself. The flow's extraction of the
+# routed partitions gives the same worst clock transitions as sign-off's
+# (63.0 ps and 54.6 ps, twelfth pass). A stage run aiming at 48 ps left
+# civet_conv at 53.8 ps on the estimate: the input of the lane SRAM clock
+# buffer clksram_u_tiles_u_ref_even_u_macro is wire-limited, and the round
+# lightens such a load only while its own output stays under 0.75 of the
+# limit, which the buffer's 25 fF SRAM pin does not allow at 48 ps.
 #
 # The gated trees are built for 45 ps on the M5 wire estimate and their
 # extracted leaf nets come out longer: the flow's databases read 63.0 ps
@@ -21,7 +24,7 @@
 # Where the router stops at a pin without an access point, a second session
 # routes the round's database again with every wire removed (eco/lib.tcl).
 
-partition_closing_session = ECO_DATA_LIMIT=140 ECO_CLOCK_LIMIT=48 ECO_HOLD_MARGIN=2 ECO_SLEW_MARGIN=0 \
+partition_closing_session = ECO_DATA_LIMIT=140 ECO_CLOCK_LIMIT=50 ECO_HOLD_MARGIN=2 ECO_SLEW_MARGIN=0 \
 	ECO_START=$(abspath $(2)) ECO_SLOW_SPEF=$(abspath $(3)) ECO_FAST_SPEF=$(abspath $(3)) \
 	ECO_OUT=$(abspath $(call partition_closing_results,$(1)))/6_final ECO_SDC=$(CURDIR)/constraints/$(1).sdc \
 	$(call partition_closing_flow,$(1)) RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=$(4) run
