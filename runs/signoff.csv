@@ -33,19 +33,19 @@ civet_aie_eco,timed_endpoints,18094
 civet_aie_eco,wire_length_um,263009
 civet_contour,bench_lanes,4
 civet_contour,bench_site_cycles,21265
-civet_contour,cell_area_um2,3432.34
+civet_contour,cell_area_um2,3429.04
 civet_contour,core_area_um2,9237.89
 civet_contour,die_area_um2,9500.33
 civet_contour,excepted_endpoints,7324
 civet_contour,exceptions,3
-civet_contour,hold_slack_ns,0.016059
+civet_contour,hold_slack_ns,0.015234
 civet_contour,max_delays_ns,0.7
 civet_contour,period_ns,0.943
-civet_contour,power_mw,39.6049
-civet_contour,setup_slack_ns,0.141405
+civet_contour,power_mw,39.5072
+civet_contour,setup_slack_ns,0.141752
 civet_contour,synth_cells,20456
 civet_contour,timed_endpoints,19108
-civet_contour,wire_length_um,135812
+civet_contour,wire_length_um,135821
 civet_contour_eco,bench_lanes,4
 civet_contour_eco,bench_site_cycles,21265
 civet_contour_eco,cell_area_um2,3496.11
@@ -63,19 +63,19 @@ civet_contour_eco,timed_endpoints,19108
 civet_contour_eco,wire_length_um,136186
 civet_conv,bench_lanes,4
 civet_conv,bench_site_cycles,21265
-civet_conv,cell_area_um2,4346.97
+civet_conv,cell_area_um2,4336.35
 civet_conv,core_area_um2,10150.5
 civet_conv,die_area_um2,10370.5
 civet_conv,excepted_endpoints,6862
 civet_conv,exceptions,3
-civet_conv,hold_slack_ns,0.016101
+civet_conv,hold_slack_ns,0.01034
 civet_conv,max_delays_ns,0.7
 civet_conv,period_ns,0.943
-civet_conv,power_mw,38.7828
-civet_conv,setup_slack_ns,0.111251
+civet_conv,power_mw,38.4918
+civet_conv,setup_slack_ns,0.115567
 civet_conv,synth_cells,27156
 civet_conv,timed_endpoints,18141
-civet_conv,wire_length_um,138812
+civet_conv,wire_length_um,138814
 civet_conv_eco,bench_lanes,4
 civet_conv_eco,bench_site_cycles,21265
 civet_conv_eco,cell_area_um2,4380.82
