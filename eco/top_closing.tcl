@@ -345,6 +345,39 @@ proc eco_detailed_route {name} {
   eco_detailed_route_base $name
 }
 
+# The signal nets on the partitions' pins and the top cells that drive them
+# stay as routed, marked dont_touch for the repair and released before the
+# results are written. In the twelfth pass the setup repair sized up the
+# repeater wire4274 that drives u_contour/scan_in[0], and the global router
+# then found no segment of the net that reached the partition's pin
+# (GRT-0703), which stopped the session. Clock nets are left to the clock
+# resizing.
+proc closing_partition_nets {} {
+  set clock_nets {}
+  foreach net [sta::find_all_clk_nets] {
+    dict set clock_nets [$net getName] 1
+  }
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $clock_nets [$net getName]]} {
+        continue
+      }
+      lappend held $net
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && ![[[$other getInst] getMaster] isBlock]} {
+          lappend held [$other getInst]
+        }
+      }
+    }
+  }
+  return [lsort -unique $held]
+}
+
 # Libraries, the routed database and the flow's extraction of it, which
 # serves both corners as sign-off's one set of RC rules does
 suppress_message STA 1212
@@ -367,10 +400,21 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Repair and routing of the touched nets
 if {$reroute} {
   closing_reroute_near [closing_named_pins] 3.0
+  foreach object [closing_partition_nets] {
+    $object setDoNotTouch 0
+  }
 } else {
   remove_fillers
+  set held [closing_partition_nets]
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+  puts "closing: [llength $held] nets on partition pins and their top drivers held as routed"
   if {[eco_report start $data_limit $clock_limit] > 0} {
     eco_round $data_limit $clock_limit $::env(ECO_SLEW_MARGIN) $::env(ECO_HOLD_MARGIN)
+  }
+  foreach object $held {
+    $object setDoNotTouch 0
   }
 }
 foreach piece [closing_short_wide_pieces] {
