@@ -346,8 +346,8 @@ proc eco_detailed_route {name} {
 }
 
 # The signal nets on the partitions' pins and the top cells that drive them
-# stay as routed, marked dont_touch for the repair and released before the
-# results are written. In the twelfth pass the setup repair sized up the
+# stay as routed during setup repair: marked dont_touch for it and released
+# after it. In the twelfth pass the setup repair sized up the
 # repeater wire4274 that drives u_contour/scan_in[0], and the global router
 # then found no segment of the net that reached the partition's pin
 # (GRT-0703), which stopped the session. Clock nets are left to the clock
@@ -378,6 +378,27 @@ proc closing_partition_nets {} {
   return [lsort -unique $held]
 }
 
+# Setup repair runs with those nets held. Slew repair is left free on them,
+# since a partition's output pin can drive a long top net over the limit
+# (u_ce/_0592_/A2 at 147.0 ps in the twelfth pass), and its buffering did
+# not stop the session.
+rename repair_timing closing_repair_timing_base
+proc repair_timing {args} {
+  if {"-setup" ni $args} {
+    return [closing_repair_timing_base {*}$args]
+  }
+  set held [closing_partition_nets]
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+  puts "closing: [llength $held] nets on partition pins and their top drivers held as routed for setup repair"
+  set failed [catch {closing_repair_timing_base {*}$args} result options]
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  return -options $options $result
+}
+
 # Libraries, the routed database and the flow's extraction of it, which
 # serves both corners as sign-off's one set of RC rules does
 suppress_message STA 1212
@@ -400,21 +421,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Repair and routing of the touched nets
 if {$reroute} {
   closing_reroute_near [closing_named_pins] 3.0
-  foreach object [closing_partition_nets] {
-    $object setDoNotTouch 0
-  }
 } else {
   remove_fillers
-  set held [closing_partition_nets]
-  foreach object $held {
-    $object setDoNotTouch 1
-  }
-  puts "closing: [llength $held] nets on partition pins and their top drivers held as routed"
   if {[eco_report start $data_limit $clock_limit] > 0} {
     eco_round $data_limit $clock_limit $::env(ECO_SLEW_MARGIN) $::env(ECO_HOLD_MARGIN)
-  }
-  foreach object $held {
-    $object setDoNotTouch 0
   }
 }
 foreach piece [closing_short_wide_pieces] {
