@@ -345,57 +345,27 @@ proc eco_detailed_route {name} {
   eco_detailed_route_base $name
 }
 
-# The signal nets on the partitions' pins and the top cells that drive them
-# stay as routed during setup repair: marked dont_touch for it and released
-# after it. In the twelfth pass the setup repair sized up the
-# repeater wire4274 that drives u_contour/scan_in[0], and the global router
-# then found no segment of the net that reached the partition's pin
-# (GRT-0703), which stopped the session. Clock nets are left to the clock
-# resizing.
-proc closing_partition_nets {} {
-  set clock_nets {}
-  foreach net [sta::find_all_clk_nets] {
-    dict set clock_nets [$net getName] 1
-  }
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $clock_nets [$net getName]]} {
-        continue
-      }
-      lappend held $net
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal] && ![[[$other getInst] getMaster] isBlock]} {
-          lappend held [$other getInst]
-        }
-      }
-    }
-  }
-  return [lsort -unique $held]
-}
-
-# Setup repair runs with those nets held. Slew repair is left free on them,
-# since a partition's output pin can drive a long top net over the limit
-# (u_ce/_0592_/A2 at 147.0 ps in the twelfth pass), and its buffering did
-# not stop the session.
+# Setup repair estimates the nets that it changes from placement, as the
+# round's slew and hold repair do (eco/lib.tcl), and not from incremental
+# global routes: repair_timing takes a routed design's changed nets from the
+# global router, which found no segment reaching a partition's pin in the
+# twelfth pass (GRT-0703, on the net of the buffer that slew repair put on
+# a partition output, while setup repair worked on u_contour/scan_in[0]),
+# and the session stopped. The round's routing and extraction then give the
+# end figures.
 rename repair_timing closing_repair_timing_base
 proc repair_timing {args} {
   if {"-setup" ni $args} {
     return [closing_repair_timing_base {*}$args]
   }
-  set held [closing_partition_nets]
-  foreach object $held {
-    $object setDoNotTouch 1
+  rename design_is_routed closing_design_is_routed
+  proc design_is_routed {args} {
+    return 0
   }
-  puts "closing: [llength $held] nets on partition pins and their top drivers held as routed for setup repair"
   set failed [catch {closing_repair_timing_base {*}$args} result options]
-  foreach object $held {
-    $object setDoNotTouch 0
-  }
+  rename design_is_routed ""
+  rename closing_design_is_routed design_is_routed
+  puts "closing: setup repair on placement estimates of the changed nets"
   return -options $options $result
 }
 
