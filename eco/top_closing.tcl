@@ -362,6 +362,8 @@ proc repair_timing {args} {
   proc design_is_routed {args} {
     return 0
   }
+  # The hold repair before it has set the routed design's source
+  est::set_parasitics_src placement
   set failed [catch {closing_repair_timing_base {*}$args} result options]
   rename design_is_routed ""
   rename closing_design_is_routed design_is_routed
