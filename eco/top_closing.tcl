@@ -345,30 +345,27 @@ proc eco_detailed_route {name} {
   eco_detailed_route_base $name
 }
 
-# Setup repair estimates the nets that it changes from placement, as the
-# round's slew and hold repair do (eco/lib.tcl), and not from incremental
-# global routes: repair_timing takes a routed design's changed nets from the
-# global router, which found no segment reaching a partition's pin in the
-# twelfth pass (GRT-0703, on the net of the buffer that slew repair put on
-# a partition output, while setup repair worked on u_contour/scan_in[0]),
-# and the session stopped. The round's routing and extraction then give the
-# end figures.
+# Slew repair runs after setup repair. Setup repair takes a routed
+# design's changed nets from incremental global routes, and in the twelfth
+# pass the global router found no segment reaching a partition's pin on the
+# net of a buffer that slew repair had put on a partition output
+# (u_ce/_0592_/A2 at 147.0 ps): the session stopped at GRT-0703, with the
+# nets estimated from placement as well. With no such buffer the repair
+# went through. The round's routing and extraction give the end figures.
+rename repair_design closing_repair_design_base
+proc repair_design {args} {
+  set ::closing_design_args $args
+  puts "closing: slew repair deferred until after setup repair"
+}
 rename repair_timing closing_repair_timing_base
 proc repair_timing {args} {
   if {"-setup" ni $args} {
     return [closing_repair_timing_base {*}$args]
   }
-  rename design_is_routed closing_design_is_routed
-  proc design_is_routed {args} {
-    return 0
-  }
-  # The hold repair before it has set the routed design's source
+  set result [closing_repair_timing_base {*}$args]
   est::set_parasitics_src placement
-  set failed [catch {closing_repair_timing_base {*}$args} result options]
-  rename design_is_routed ""
-  rename closing_design_is_routed design_is_routed
-  puts "closing: setup repair on placement estimates of the changed nets"
-  return -options $options $result
+  closing_repair_design_base {*}$::closing_design_args
+  return $result
 }
 
 # Libraries, the routed database and the flow's extraction of it, which
