@@ -352,20 +352,27 @@ proc eco_detailed_route {name} {
 # (u_ce/_0592_/A2 at 147.0 ps): the session stopped at GRT-0703, with the
 # nets estimated from placement as well. With no such buffer the repair
 # went through. The round's routing and extraction give the end figures.
-rename repair_design closing_repair_design_base
-proc repair_design {args} {
-  set ::closing_design_args $args
-  puts "closing: slew repair deferred until after setup repair"
-}
-rename repair_timing closing_repair_timing_base
-proc repair_timing {args} {
-  if {"-setup" ni $args} {
-    return [closing_repair_timing_base {*}$args]
+#
+# The second stepping's rounds (eco/top_eco_round.tcl) keep slew repair
+# first: at 100 ps it adds hundreds of buffers, which setup repair must
+# follow. With slew repair last, the twelfth pass's first round repaired to
+# setup -11.9 ps (22 endpoints) and its second to -15.4 ps (51).
+if {[info procs top_eco_overrides] eq ""} {
+  rename repair_design closing_repair_design_base
+  proc repair_design {args} {
+    set ::closing_design_args $args
+    puts "closing: slew repair deferred until after setup repair"
   }
-  set result [closing_repair_timing_base {*}$args]
-  est::set_parasitics_src placement
-  closing_repair_design_base {*}$::closing_design_args
-  return $result
+  rename repair_timing closing_repair_timing_base
+  proc repair_timing {args} {
+    if {"-setup" ni $args} {
+      return [closing_repair_timing_base {*}$args]
+    }
+    set result [closing_repair_timing_base {*}$args]
+    est::set_parasitics_src placement
+    closing_repair_design_base {*}$::closing_design_args
+    return $result
+  }
 }
 
 # Libraries, the routed database and the flow's extraction of it, which
