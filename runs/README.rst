@@ -573,3 +573,6 @@ Records:
   clock target, and the top's second stepping on it.
 - ``eleventh_pass.rst``: ``make -j3 signoff`` from a clean checkout on a
   new machine with no build folder: three stops, their causes and fixes.
+- ``twelfth_pass.rst``: the partitions' closing stage (the base's 50 ps
+  clock target met), the top's closing stopped at GRT-0703 and mended, and
+  the clean-clone build's sign-off and own checks.
