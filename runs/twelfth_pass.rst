@@ -215,3 +215,60 @@ Second stepping of the partitions
        3,492.7 um2
      - 737 cells added (2.75%), 14 moved (0.05%), clock 53.3 ps, hold
        buffers 5.97%
+
+Second stepping of the top
+--------------------------
+
+The first ``make eco-civet_aie`` ran with the closing stage's new order
+(slew repair after setup repair) in its rounds too, since they source the
+closing script: round 1 repaired to -11.9 ps (22 endpoints) on the
+estimate and routed to -13.4 ps, round 2 repaired to -15.4 ps (51
+endpoints). It was stopped, and the order was made the closing stage's
+only (commit 4fd71a2). That change does not alter the closing stage's
+own run, so its database was kept: its files' dates were moved past the
+script's rather than running the stage again (an explicit ``touch``, the
+one step of the pass outside make).
+
+``make eco-civet_aie`` from 4fd71a2 (21:19 to 22:16):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - start (extraction)
+     - setup repair's own start, after slew repair
+     - repaired (estimate)
+     - cells added, resized, moved
+     - end (the round's extraction)
+   * - 1
+     - setup -17.2 ps, 3 endpoints
+     -
+     - +11.2 ps
+     - 545, 144, 49
+     - setup -9.2 ps (1 endpoint), hold +1.5 ps, 20 data pins over 100 ps
+       (118.5 ps)
+   * - 2
+     - as round 1's end
+     - -38.2 ps, 62 endpoints
+     - +12.4 ps
+     - 18, 4, 1
+     - setup -8.8 ps (7 endpoints), hold +2.1 ps, 5 data pins over 100 ps
+       (111.0 ps)
+   * - 3 (15 ps setup margin)
+     - as round 2's end
+     - -44.6 ps, 70 endpoints (u_hw/u_record_fifo/rec_tdata[60])
+     - +10.3 ps
+     - 8, 22, 13
+     - setup -28.3 ps (64 endpoints), hold +2.2 ps, 5 data pins over
+       100 ps (133.8 ps at wire6421/A), rec_tready 124.8 ps
+
+The rounds do not converge. In rounds 2 and 3 the timer read setup 30 to
+36 ps worse once slew repair had put its few buffers in and the changed
+nets were estimated from placement than on the extraction it started
+from, and each routed end read about 20 to 40 ps worse than the repaired
+estimate. The worst paths end in the top's record FIFO
+(u_hw/u_record_fifo), whose rec_tdata and rec_tready pins stand on the
+west edge about 60 um from the nearest row. The tenth pass's stepping on
+the previous top build ended at +15.5 ps. The top's second stepping is
+therefore not signed off in this pass; no second attempt was started,
+since a round with its sign-off takes longer than the session had left.

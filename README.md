@@ -33,8 +33,12 @@ again on it. The top's closing stage stopped twice at a global router
 error (GRT-0703) and was mended (slew repair after setup repair, commit
 2e0a6f4), and the later lines of `make signoff` were then run as make
 commands of their own in the same clone, not as one `make signoff`
-invocation. The second stepping's results are listed in
-`runs/twelfth_pass.rst` as far as they had run when the records landed.
+invocation. In the second stepping both partitions are SIGNOFF PASS with
+their own checks passing, but the top's rounds did not converge: its third
+round ended at setup -28.3 ps (64 endpoints) with 5 data pins over 100 ps
+and rec_tready at 124.8 ps, so the top's second stepping is not signed
+off and `make signoff` as a whole does not pass. The design is therefore
+not signed off by the specification's rule; the base revision is.
 
 ![civet_conv routed](runs/civet_conv_routed.png)
 
@@ -221,6 +225,13 @@ absent.
   civet_conv at 53.8 ps, because the round lightens the load on a
   wire-limited net only while the load's own output stays under 0.75 of
   the limit.
+- The top's second stepping (twelfth pass) does not converge on the new
+  top build: each round's routed extraction reads setup 20 to 40 ps worse
+  than its repaired estimate, and the third ends at -28.3 ps with data and
+  port transitions over the stepping's 100 ps, on paths that end in the
+  record FIFO beside the west edge's record pins. The tenth pass's
+  stepping, on the previous top build, ended at +15.5 ps. Not attempted
+  again in that pass.
 - The top's closing stage runs slew repair after setup repair, because
   setup repair stopped at the global router's GRT-0703 (no segment
   reaching a partition's pin) once slew repair had buffered a partition
