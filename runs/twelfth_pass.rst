@@ -175,6 +175,12 @@ Base revision: sign-off and the own checks
    setup_slack_func_SS_ns 0.006149, setup_slack_shift_SS_ns 0.552927, hold_slack_ns 0.005696,
    cell_area_um2 2179.84, ir_drop_pct 1.867
 
+``signoff run signoff/civet_aie.toml -j 3 --record --out
+build/signoff_record/civet_aie`` (21:28 to 22:20) repeated those figures:
+``SIGNOFF PASS civet_aie: 28 passed; not applicable: lock, frozen,
+antenna, rebuilt, faults, record``, setup_slack_ns 0.006149,
+hold_slack_ns 0.005696, cell_area_um2 2179.84.
+
 ``make -k own-checks`` (21:26 to 21:47) printed no FAIL line:
 
 .. code-block:: text

@@ -46,22 +46,23 @@ not signed off by the specification's rule; the base revision is.
 
 Sign-off figures are those of the `signoff run --record` rows in
 `runs/signoff.csv`. The partitions' base rows and the top's base row were
-written in the twelfth pass (commit 044d04c for the partitions, the top's
-in the run named in `runs/twelfth_pass.rst`); the second-stepping rows
-are the tenth pass's unless that record says otherwise.
+written in the twelfth pass (commit 044d04c for the partitions, e63dafb
+for the top); the second-stepping rows are still the tenth pass's, since
+the twelfth pass made no record run of the second stepping.
 
 ### Twelfth pass, base revision
 
 Figures of the twelfth pass's clean-clone build (`runs/twelfth_pass.rst`,
-commits 044d04c to 4fd71a2): sign-off from the record runs of the
-partitions and from `make signoff-civet_aie`'s run of the top, the other
-rows from `make own-checks` on those runs' outputs.
+commits 044d04c to 4fd71a2): sign-off from the record runs of every
+level (`runs/signoff.csv`; the top's record run repeats the figures of
+`make signoff-civet_aie`'s run), the other rows from `make own-checks` on
+the outputs of `make signoff`'s runs.
 
 | target (specification) | limit | civet_conv | civet_contour | civet_aie | run |
 |---|---|---|---|---|---|
 | core clock at SS | 0.943 ns | setup +115.6 ps | +141.8 ps | +6.1 ps (shift mode +552.9 ps) | sign-off |
 | hold at FF | 0 ps | +10.3 ps | +15.2 ps | +5.7 ps | sign-off |
-| sign-off | SIGNOFF PASS | PASS, 27 passed and the record | PASS, 27 passed and the record | PASS, 29 passed | `signoff run` |
+| sign-off | SIGNOFF PASS | PASS, 27 passed and the record | PASS, 27 passed and the record | PASS, 29 passed (record run: 28 and the record) | `signoff run` |
 | clock transition at SS | 70 ps; the base is built for 50 ps | 49.9 ps (FF 44.6 ps) | 49.9 ps (FF 42.4 ps) | 49.2 ps (FF 41.4 ps) | `make clock-report-LEVEL` |
 | utilization (routed) | 50 to 54%, 52 to 56% | 52.4% | 54.1% | | `make check-floorplan-LEVEL` |
 | top channel width | at most 12 um | | | 11.88 um | `make check-channels` |
