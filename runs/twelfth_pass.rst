@@ -278,3 +278,14 @@ west edge about 60 um from the nearest row. The tenth pass's stepping on
 the previous top build ended at +15.5 ps. The top's second stepping is
 therefore not signed off in this pass; no second attempt was started,
 since a round with its sign-off takes longer than the session had left.
+
+Pictures
+--------
+
+``runs/civet_conv_routed.png``, ``runs/civet_contour_routed.png`` and
+``runs/civet_aie_routed.png`` are this pass's base GDS (the partitions'
+SRAM via stage on their closing stage, the top's closing stage), and
+``runs/civet_conv_eco_routed.png`` and ``runs/civet_contour_eco_routed.png``
+the partitions' second stepping, each drawn by ``flow/routed_picture.py``
+as the Makefile's picture rules run it. ``runs/civet_aie_eco_routed.png``
+is still the tenth pass's, since this pass's top stepping failed.

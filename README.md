@@ -46,7 +46,7 @@ not signed off by the specification's rule; the base revision is.
 
 Sign-off figures are those of the `signoff run --record` rows in
 `runs/signoff.csv`. The partitions' base rows and the top's base row were
-written in the twelfth pass (commit 044d04c for the partitions, e63dafb
+written in the twelfth pass (runs at commit fb7f3fa for the partitions and 4fd71a2
 for the top); the second-stepping rows are still the tenth pass's, since
 the twelfth pass made no record run of the second stepping.
 
