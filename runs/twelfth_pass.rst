@@ -289,3 +289,26 @@ SRAM via stage on their closing stage, the top's closing stage), and
 the partitions' second stepping, each drawn by ``flow/routed_picture.py``
 as the Makefile's picture rules run it. ``runs/civet_aie_eco_routed.png``
 is still the tenth pass's, since this pass's top stepping failed.
+
+Sign-off of the top's second stepping (``make signoff-eco-civet_aie``,
+22:17 to 23:00):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 6 pins over; worst wire6421/A 0.1338 ns (at most 0.1), rec_tready 0.1248 ns (at most 0.1)
+         fail slew/shift/SS: 6 pins over; (as func)
+   FAIL  slack        29 of 30 items passed
+         fail setup/func/SS: -0.027667 ns (at least 0), rec_tready to u_hw/u_record_fifo/rec_tdata[52]$_DFFE_PP_/D; 64 of 9835 endpoints miss, by 0.9238 ns in all
+   FAIL  record       17 of 18 items passed
+         fail setup_slack_ns: -0.027667, recorded as 0.015528 (within 0.0189)
+   SIGNOFF FAIL civet_aie_eco (not signed off): 27 passed; failed: slack, electrical, record
+
+The worst path starts at the input port rec_tready, which the record
+FIFO's 64 data registers' enables load, and the port's own transition is
+over the stepping's 100 ps: the round can buffer the port's net but
+cannot size its driver, which is outside the block. The three failing
+items stand in ``signoff/pending`` with these figures. The record item
+fails against the tenth pass's recorded stepping figure. Flat timing of
+the stepping (``make flat-timing-eco``) and ``make
+own-checks-eco-civet_aie`` were not run.
