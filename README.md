@@ -36,8 +36,10 @@ commands of their own in the same clone, not as one `make signoff`
 invocation. In the second stepping both partitions are SIGNOFF PASS with
 their own checks passing, but the top's rounds did not converge: its third
 round ended at setup -28.3 ps (64 endpoints) with 5 data pins over 100 ps
-and rec_tready at 124.8 ps, so the top's second stepping is not signed
-off and `make signoff` as a whole does not pass. The design is therefore
+and rec_tready at 124.8 ps, and its sign-off run reads SIGNOFF FAIL
+(setup -27.7 ps from the input port rec_tready into the record FIFO, 6
+pins over 100 ps; three rows in `signoff/pending`). So the top's second
+stepping is not signed off and `make signoff` as a whole does not pass. The design is therefore
 not signed off by the specification's rule; the base revision is.
 
 ![civet_conv routed](runs/civet_conv_routed.png)
@@ -230,9 +232,12 @@ absent.
   top build: each round's routed extraction reads setup 20 to 40 ps worse
   than its repaired estimate, and the third ends at -28.3 ps with data and
   port transitions over the stepping's 100 ps, on paths that end in the
-  record FIFO beside the west edge's record pins. The tenth pass's
-  stepping, on the previous top build, ended at +15.5 ps. Not attempted
-  again in that pass.
+  record FIFO beside the west edge's record pins; the worst starts at the
+  input port rec_tready, whose net loads the FIFO's 64 data registers'
+  enables and whose own transition (124.8 ps) is over 100 ps. The tenth
+  pass's stepping, on the previous top build, ended at +15.5 ps. Not
+  attempted again in that pass; flat timing and the own checks of the
+  top's stepping were not run on it.
 - The top's closing stage runs slew repair after setup repair, because
   setup repair stopped at the global router's GRT-0703 (no segment
   reaching a partition's pin) once slew repair had buffered a partition
