@@ -87,7 +87,13 @@ civet_place_pins $tiles west M6 [expr {$middle_y + 1}] [expr {$middle_y + 40}]
 set captured [concat [civet_bus cap_tdata] [civet_bus cap_tvalid] [civet_bus cap_tlast] \
   [civet_bus cap_tuser] [civet_bus cap_tready]]
 civet_place_pins $captured west M6 [expr {$middle_y - 40}] [expr {$middle_y - 1}]
-set records [concat [civet_bus rec_tdata] [civet_bus rec_tvalid] [civet_bus rec_tready]]
+# rec_tready, the group's only input, comes first, nearest hw: its
+# external driver (a BUFx2 in the constraints) drives the wire from the pin
+# to the first row, which no buffer can shorten. At the group's far end,
+# 66 um above the centre line, that wire gave the port 124.8 ps at SS,
+# over the second stepping's 100 ps limit, and each stepping round buffered
+# its net once more (twelfth pass).
+set records [concat [civet_bus rec_tready] [civet_bus rec_tvalid] [civet_bus rec_tdata]]
 civet_place_pins $records west M6 [expr {$middle_y + 41}] [expr {$middle_y + 66}]
 
 # Register port on the east edge, around he
