@@ -178,7 +178,7 @@ changes size moves the rest with it.
    * - records, rec_tready
      - W
      - M6
-     - 41 to 66 um above the centre line
+     - 41 to 66 um above the centre line, rec_tready lowest, nearest hw
    * - register port
      - E
      - M6

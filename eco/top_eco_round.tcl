@@ -1,5 +1,5 @@
 # civet_aie: one round of the top's second stepping (mk/top_eco.mk). It is
-# the closing stage's round (eco/top_closing.tcl) with three changes.
+# the closing stage's round (eco/top_closing.tcl) with four changes.
 #
 # Setup repair removes no buffer. In the seventh pass the first round's
 # repair_timing -setup removed a buffer on its second pass and the
@@ -13,6 +13,9 @@
 # 24 ps in the first round (567 cells added), 8 ps in the second and
 # 11.6 ps in the third, which repaired to a 10 ps margin and ended at
 # -3.9 ps.
+#
+# A partition's output pin gets a buffer beside it where its net is slow
+# and no load stands near the pin (top_eco_buffer_partition_outputs).
 #
 # Ports count in the transitions. The procedures of eco/lib.tcl read the
 # pins of cells only, and in the seventh pass sign-off found five ports
@@ -98,6 +101,88 @@ proc top_eco_overrides {} {
       }
     }
     return $nets
+  }
+
+  # A partition's output pin gets a buffer beside it where its net is over
+  # nine tenths of the limit and no load stands within 5 um of the pin. The
+  # partitions' output drivers are sized for the 5 fF load of their own
+  # constraints (civet_conv's cfg_rdata: 81 ps at 5 fF, 8 ps more for each
+  # further fF at SS), the round cannot resize them, and the resizer
+  # repeats long wires but does not shorten the first one: in the twelfth
+  # pass the routed net from u_conv3/cfg_rdata[19] to the round's buffer,
+  # 20 um up the channel, read 110.6 ps at the pin and 111.0 ps at the
+  # buffer against 100 ps. The buffer goes 1 um outside the partition's
+  # edge at the pin, and legalization puts it on the nearest free site.
+  proc top_eco_buffer_partition_outputs {limit} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set master BUFx4f_ASAP7_75t_L
+    if {[[ord::get_db] findMaster $master] eq "NULL"} {
+      error "top_eco_round: no $master for the partitions' output buffers"
+    }
+    set clock_nets {}
+    foreach net [sta::find_all_clk_nets] {
+      dict set clock_nets [$net getName] 1
+    }
+    set near [expr {5 * $micron}]
+    set outside [expr {1 * $micron}]
+    set buffered 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [dict exists $clock_nets [$net getName]]} {
+          continue
+        }
+        if {[eco_net_slew $net] <= 0.9 * $limit} {
+          continue
+        }
+        set pin [$iterm getBBox]
+        set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set nearest ""
+        foreach other [$net getITerms] {
+          if {$other eq $iterm} {
+            continue
+          }
+          set load [$other getBBox]
+          set distance [expr {abs(([$load xMin] + [$load xMax]) / 2 - $px) + abs(([$load yMin] + [$load yMax]) / 2 - $py)}]
+          if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+          }
+        }
+        if {$nearest eq "" || $nearest <= $near} {
+          continue
+        }
+        # The edge that the pin stands on, and a point outside it
+        set edges [list \
+          [list [expr {$px - [$box xMin]}] [expr {[$box xMin] - $outside}] $py] \
+          [list [expr {[$box xMax] - $px}] [expr {[$box xMax] + $outside}] $py] \
+          [list [expr {$py - [$box yMin]}] $px [expr {[$box yMin] - $outside}]] \
+          [list [expr {[$box yMax] - $py}] $px [expr {[$box yMax] + $outside}]]]
+        lassign [lindex [lsort -real -index 0 $edges] 0] - x y
+        set name [$net getName]
+        insert_buffer -net [get_nets $name] -buffer_cell $master \
+          -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+          -buffer_name eco_partition_out -net_name eco_partition_out
+        incr buffered
+      }
+    }
+    puts "eco: $buffered partition outputs buffered at their pins"
+    return $buffered
+  }
+
+  rename eco_resize_drivers eco_resize_drivers_cells
+  proc eco_resize_drivers {limit passes} {
+    set resized [eco_resize_drivers_cells $limit $passes]
+    top_eco_buffer_partition_outputs $limit
+    return $resized
   }
 
   rename eco_report eco_report_pins
