@@ -353,6 +353,12 @@ proc eco_detailed_route {name} {
 # nets estimated from placement as well. With no such buffer the repair
 # went through. The round's routing and extraction give the end figures.
 #
+# Setup repair here sizes cells and swaps pins but inserts no buffer: in
+# the thirteenth pass's top it stopped with RSZ-0074 (no tree from the
+# global routes for the net of fanout4465/Y, a scan_en fanout buffer, route
+# to 1 of its 4 loads) two iterations into mending -4.0 ps on the
+# scan_en path delays into u_conv1 and u_conv2.
+#
 # The second stepping's rounds (eco/top_eco_round.tcl) keep slew repair
 # first: at 100 ps it adds hundreds of buffers, which setup repair must
 # follow. With slew repair last, the twelfth pass's first round repaired to
@@ -368,7 +374,7 @@ if {[info procs top_eco_overrides] eq ""} {
     if {"-setup" ni $args} {
       return [closing_repair_timing_base {*}$args]
     }
-    set result [closing_repair_timing_base {*}$args]
+    set result [closing_repair_timing_base {*}$args -skip_buffering -skip_gate_cloning -skip_buffer_removal]
     est::set_parasitics_src placement
     closing_repair_design_base {*}$::closing_design_args
     return $result
