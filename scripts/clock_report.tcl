@@ -38,10 +38,10 @@ foreach {match database hash} $databases {
   }
 }
 set spef [required $signoff/parasitics/$corner.spef "the $corner parasitics"]
-set database $signoff/layout/final.odb
-if {![file readable $database]} {
-  set database [required build/$level/results/asap7/$level/base/6_final.odb "the final database"]
-}
+# Sign-off's own copy of the layout. The flow's database is not the final
+# one since the closing and SRAM via stages, so a missing copy stops the
+# report.
+set database [required $signoff/layout/final.odb "sign-off's copy of the layout"]
 note "$level $corner: $database, $spef"
 
 # Libraries of the corner, in the flavours that the layout uses

@@ -70,13 +70,9 @@ set parasitics {}
 foreach level [concat $partitions $top] {
   set folder $signoff/$level$revision
   set report($level) [current_report $folder]
-  set netlist $folder/layout/final.v
-  if {![file readable $netlist]} {
-    if {$revision ne ""} {
-      cannot_run "cannot read the final netlist $netlist"
-    }
-    set netlist [required build/$level/results/asap7/$level/base/6_final.v "the final netlist of $level"]
-  }
+  # Sign-off's own copy of the netlist. The flow's netlist is not the
+  # final one since the closing and SRAM via stages.
+  set netlist [required $folder/layout/final.v "the final netlist of $level$revision"]
   dict set netlists $level $netlist
   dict set parasitics $level [required $folder/parasitics/$corner.spef "the $corner parasitics of $level$revision"]
   note "$level: $netlist, [dict get $parasitics $level]"
