@@ -1,20 +1,20 @@
 name,figure,value
 civet_aie,bench_lanes,4
 civet_aie,bench_site_cycles,21265
-civet_aie,cell_area_um2,2179.84
+civet_aie,cell_area_um2,2178.89
 civet_aie,core_area_um2,58310.9
 civet_aie,die_area_um2,59944.8
 civet_aie,excepted_endpoints,5844
 civet_aie,exceptions,15
-civet_aie,hold_slack_ns,0.005696
+civet_aie,hold_slack_ns,0.002216
 civet_aie,max_delays_ns,0.943
 civet_aie,period_ns,0.943
-civet_aie,power_mw,204.922
-civet_aie,setup_slack_ns,0.006149
+civet_aie,power_mw,204.957
+civet_aie,setup_slack_ns,0.009497
 civet_aie,site_cycles_x_lanes,85060
 civet_aie,synth_cells,7812
 civet_aie,timed_endpoints,18094
-civet_aie,wire_length_um,261616
+civet_aie,wire_length_um,270100
 civet_aie_eco,bench_lanes,4
 civet_aie_eco,bench_site_cycles,21265
 civet_aie_eco,cell_area_um2,2232.26
