@@ -113,6 +113,9 @@ proc top_eco_overrides {} {
   # 20 um up the channel, read 110.6 ps at the pin and 111.0 ps at the
   # buffer against 100 ps. The buffer goes 1 um outside the partition's
   # edge at the pin, and legalization puts it on the nearest free site.
+  # The buffers and their nets take prefixes of their own: insert_buffer
+  # numbers instances and nets apart, and with one prefix for both a
+  # buffer and a net of the same name stopped sign-off's netlist reader.
   proc top_eco_buffer_partition_outputs {limit} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
@@ -170,7 +173,7 @@ proc top_eco_overrides {} {
         set name [$net getName]
         insert_buffer -net [get_nets $name] -buffer_cell $master \
           -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-          -buffer_name eco_partition_out -net_name eco_partition_out
+          -buffer_name eco_partition_out_buf -net_name eco_partition_out_net
         incr buffered
       }
     }
