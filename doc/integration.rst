@@ -20,9 +20,12 @@ The partitions' second stepping comes first. The top's second stepping
 then takes the partitions' second-stepping LEF masters into a copy of the
 top's base database (``eco/top_eco_masters.tcl``) and runs three rounds on
 it (``mk/top_eco.mk``), timed with the partitions' second-stepping views
-and streamed with their GDS. In the tenth pass it met setup, hold and the
-transition limits on its own extraction, and its router ended with no
-violation.
+and streamed with their GDS. Its rounds put a buffer beside each
+partition output pin whose net is slow with no load near the pin, since
+the partitions' output drivers are sized for their own 5 fF load. In the
+thirteenth pass its third round met setup (+14.7 ps), hold (+2.1 ps at
+FF) and the transition limits (98.9 ps on data, 49.2 ps on clocks) on its
+own extraction.
 
 The partitions' second-stepping LEFs are not the flow's abstracts as
 written: each obstruction layer holds the base revision's box and, on

@@ -576,3 +576,7 @@ Records:
 - ``twelfth_pass.rst``: the partitions' closing stage (the base's 50 ps
   clock target met), the top's closing stopped at GRT-0703 and mended, and
   the clean-clone build's sign-off and own checks.
+- ``thirteenth_pass.rst``: the causes of the top stepping's failure (the
+  rec_tready pin's place, the partitions' output drivers), the top built
+  again on the moved pin, its closing stage past RSZ-0074, and the sign-off
+  of both revisions.
