@@ -17,20 +17,20 @@ civet_aie,timed_endpoints,18094
 civet_aie,wire_length_um,270100
 civet_aie_eco,bench_lanes,4
 civet_aie_eco,bench_site_cycles,21265
-civet_aie_eco,cell_area_um2,2232.26
+civet_aie_eco,cell_area_um2,2234.85
 civet_aie_eco,core_area_um2,58310.9
 civet_aie_eco,die_area_um2,59944.8
 civet_aie_eco,excepted_endpoints,5844
 civet_aie_eco,exceptions,15
-civet_aie_eco,hold_slack_ns,0.002085
+civet_aie_eco,hold_slack_ns,0.001917
 civet_aie_eco,max_delays_ns,0.943
 civet_aie_eco,period_ns,0.943
-civet_aie_eco,power_mw,205.547
-civet_aie_eco,setup_slack_ns,0.015528
+civet_aie_eco,power_mw,205.18
+civet_aie_eco,setup_slack_ns,0.014664
 civet_aie_eco,site_cycles_x_lanes,85060
 civet_aie_eco,synth_cells,7812
 civet_aie_eco,timed_endpoints,18094
-civet_aie_eco,wire_length_um,263009
+civet_aie_eco,wire_length_um,271302
 civet_contour,bench_lanes,4
 civet_contour,bench_site_cycles,21265
 civet_contour,cell_area_um2,3429.04

@@ -147,3 +147,91 @@ reset simulation at every level.
 
 The top's hold slack fell from +5.7 ps to +2.2 ps with the new build; it
 is met, and flat timing reads the same.
+
+Second stepping
+---------------
+
+``make signoff-eco`` (02:37 to 03:03) on the partitions' stepping, which
+``make signoff`` had built again: SIGNOFF PASS at civet_conv_eco (setup
++57.3 ps, hold +8.5 ps) and civet_contour_eco (+142.2 ps, +10.0 ps), 29
+passed each, the record item included. ``make -k own-checks-eco``: 462
+cells added (1.39%), 36 moved (0.11%), clock 49.9 ps at civet_conv; 737
+added (2.75%), 14 moved (0.05%), clock 53.3 ps at civet_contour.
+
+``make eco-civet_aie`` from ce2e3bd (03:07 to 04:12), on the closing
+stage's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - start (extraction)
+     - partition outputs buffered
+     - repaired (estimate)
+     - cells added, resized, moved
+     - end (the round's extraction)
+   * - 1
+     - setup -13.7 ps, hold -2.8 ps at FF, 750 data pins over 100 ps
+     - 31
+     - +10.2 ps
+     - 629, 192, 61
+     - setup +3.2 ps, hold +0.3 ps, 20 data pins over 100 ps (109.8 ps),
+       ports 97.4 ps
+   * - 2
+     - as round 1's end
+     - 2
+     - +10.2 ps
+     - 13, 4, 1
+     - setup +9.4 ps, hold +2.1 ps, 3 data pins over 100 ps (104.6 ps)
+   * - 3 (15 ps setup margin)
+     - as round 2's end
+     - 0
+     - +17.7 ps
+     - 1, 5, 2
+     - setup +14.7 ps, hold +2.1 ps, data 98.9 ps, clock 49.2 ps, ports
+       97.4 ps, nothing over its limit
+
+The first build of the stepping from a7f45a7 ended with the same figures
+in every round; its sign-off stopped at the frozen check on the buffers'
+names (above).
+
+``make signoff-eco-civet_aie`` (04:14 to 05:01) read SIGNOFF FAIL on the
+record item alone (wire length 271,300 um against the tenth pass's
+263,010 um); ``signoff run signoff/civet_aie_eco.toml -j 3 --record --out
+build/signoff_record/civet_aie_eco``, run beside it, wrote the new row:
+
+.. code-block:: text
+
+   SIGNOFF PASS civet_aie_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   setup_slack_func_SS_ns 0.014664, setup_slack_shift_SS_ns 0.564088, hold_slack_ns 0.001917,
+   cell_area_um2 2234.9, ir_drop_pct 1.867
+
+``make own-checks-eco-civet_aie``: clock 49.2 ps at SS (at most 55), SLVT
+0%, hold buffers 3.65% (799). ``make eco-count-civet_aie``: 643 added
+(3.73% of 17,229, over the partitions' 3%, which the top's figure is not
+held to), 63 moved (0.37%). ``make -k flat-timing-eco``:
+
+.. code-block:: text
+
+   FLAT  setup func SS: WNS 14.91 ps, ... sign-off of civet_aie_eco 14.66 ps, flat minus sign-off +0.25 ps
+   FLAT  setup shift SS: WNS 564.09 ps, ... flat minus sign-off -0.00 ps
+   FLAT  hold func FF: WNS 2.25 ps, ... sign-off of civet_aie_eco 1.92 ps, flat minus sign-off +0.34 ps
+   FLAT  hold shift FF: WNS 2.25 ps, ... flat minus sign-off +0.34 ps
+
+The three rows of the top's stepping left ``signoff/pending``.
+
+What was not done
+-----------------
+
+``make signoff`` did not run as one invocation to its end: it stopped at
+the top's base record item, and the record runs and later targets ran as
+commands of their own in the same clone. The CI check (``.ci/run`` on a
+fresh clone with an empty HOME) passed at ce2e3bd. The partitions were
+not built again from their inputs in this pass.
+
+Pictures
+--------
+
+``runs/civet_aie_routed.png``, ``runs/civet_aie_eco_routed.png`` and
+``runs/civet_aie_placed.png`` are this pass's top, drawn by the
+Makefile's picture rules.

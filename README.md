@@ -21,60 +21,58 @@ cells in its four 12 um channels.
 
 ## Status
 
-In the twelfth pass (`runs/twelfth_pass.rst`) every level was built
-again from a clean clone with `make -j3 signoff`, and the base revision
-is SIGNOFF PASS at civet_conv, civet_contour and civet_aie, with the
-project's own target scripts passing on it (`make own-checks`, no FAIL
-line), the base's own 50 ps clock target included. The partitions now
-have a closing stage of their own (`mk/partition_closing.mk`), which
-resized their gated trees' leaf buffers from 63.0 ps and 54.6 ps to
-49.9 ps at SS; their views, and so the top from synthesis on, were built
-again on it. The top's closing stage stopped twice at a global router
-error (GRT-0703) and was mended (slew repair after setup repair, commit
-2e0a6f4), and the later lines of `make signoff` were then run as make
-commands of their own in the same clone, not as one `make signoff`
-invocation. In the second stepping both partitions are SIGNOFF PASS with
-their own checks passing, but the top's rounds did not converge: its third
-round ended at setup -28.3 ps (64 endpoints) with 5 data pins over 100 ps
-and rec_tready at 124.8 ps, and its sign-off run reads SIGNOFF FAIL
-(setup -27.7 ps from the input port rec_tready into the record FIFO, 6
-pins over 100 ps; three rows in `signoff/pending`). So the top's second
-stepping is not signed off and `make signoff` as a whole does not pass. The design is therefore
-not signed off by the specification's rule; the base revision is.
+In the thirteenth pass (`runs/thirteenth_pass.rst`) the top was built
+again from its floorplan with the input rec_tready's pin moved nearest the
+top's hw channel, and the top's second stepping converged on it. The base
+revision is SIGNOFF PASS at civet_conv, civet_contour and civet_aie, with
+the project's own target scripts passing on it (`make own-checks`, no
+FAIL line), and the top's second stepping met setup, hold and the
+stepping's transition limits on its rounds' extraction (+14.7 ps, +2.1 ps
+at FF, 98.9 ps on data, 49.2 ps on clocks) and is SIGNOFF PASS in its
+record run, with its own checks and flat timing passing. `make signoff` was started from a clean clone but did not run to
+the end as one invocation: it stopped at the top's base record item
+(the record row still held the twelfth pass's wire length), and the record
+run and the later steps then ran as commands of their own in the same
+clone, as in the twelfth pass. The design is therefore not signed off by
+the specification's rule of one `make signoff` from a clean checkout.
 
 ![civet_conv routed](runs/civet_conv_routed.png)
 
 ![civet_aie routed](runs/civet_aie_routed.png)
 
 Sign-off figures are those of the `signoff run --record` rows in
-`runs/signoff.csv`. The partitions' base rows and the top's base row were
-written in the twelfth pass (runs at commit fb7f3fa for the partitions and 4fd71a2
-for the top); the second-stepping rows are still the tenth pass's, since
-the twelfth pass made no record run of the second stepping.
+`runs/signoff.csv`. The partitions' base rows were written in the twelfth
+pass (runs at commit fb7f3fa; `make signoff`'s runs of the thirteenth pass
+read the same verdicts on the same databases), the top's base row and the
+second-stepping rows of the top in the thirteenth pass (commits f662286
+and ce2e3bd); the partitions' second-stepping rows are the tenth pass's,
+against which this pass's runs passed their record item.
 
-### Twelfth pass, base revision
+### Thirteenth pass
 
-Figures of the twelfth pass's clean-clone build (`runs/twelfth_pass.rst`,
-commits 044d04c to 4fd71a2): sign-off from the record runs of every
-level (`runs/signoff.csv`; the top's record run repeats the figures of
-`make signoff-civet_aie`'s run), the other rows from `make own-checks` on
-the outputs of `make signoff`'s runs.
+Figures of the thirteenth pass's clean-clone build (`runs/thirteenth_pass.rst`):
+sign-off from the record runs and `make signoff`'s runs named above,
+the other rows from `make own-checks`, `make own-checks-eco`,
+`make own-checks-eco-civet_aie`, `make eco-count-civet_aie` and
+`make flat-timing-eco` on them.
 
 | target (specification) | limit | civet_conv | civet_contour | civet_aie | run |
 |---|---|---|---|---|---|
-| core clock at SS | 0.943 ns | setup +115.6 ps | +141.8 ps | +6.1 ps (shift mode +552.9 ps) | sign-off |
-| hold at FF | 0 ps | +10.3 ps | +15.2 ps | +5.7 ps | sign-off |
-| sign-off | SIGNOFF PASS | PASS, 27 passed and the record | PASS, 27 passed and the record | PASS, 29 passed (record run: 28 and the record) | `signoff run` |
-| clock transition at SS | 70 ps; the base is built for 50 ps | 49.9 ps (FF 44.6 ps) | 49.9 ps (FF 42.4 ps) | 49.2 ps (FF 41.4 ps) | `make clock-report-LEVEL` |
+| core clock at SS | 0.943 ns | setup +115.6 ps; ECO +57.3 ps | +141.8 ps; ECO +142.2 ps | +9.5 ps (shift mode +563.9 ps); ECO +14.7 ps (shift +564.1 ps) | sign-off |
+| hold at FF | 0 ps (ECO: with 10 ps of uncertainty) | +10.3 ps; ECO +8.5 ps | +15.2 ps; ECO +10.0 ps | +2.2 ps; ECO +1.9 ps | sign-off |
+| sign-off | SIGNOFF PASS | PASS; ECO PASS (29 passed) | PASS; ECO PASS (29 passed) | PASS (record run: 28 passed and the record); ECO PASS (record run: 29 passed and the record) | `signoff run` |
+| clock transition at SS | 70 ps (ECO: 55 ps); the base is built for 50 ps | 49.9 ps (FF 44.6 ps); ECO 49.9 ps | 49.9 ps (FF 42.4 ps); ECO 53.3 ps | 49.3 ps (FF 43.1 ps); ECO 49.2 ps | `make clock-report-LEVEL`, own checks of the stepping |
+| max transition, data | 140 ps (ECO: 100 ps) | sign-off electrical passes | sign-off electrical passes | base passes; ECO 98.9 ps on data and 97.4 ps at the ports on the third round's extraction, sign-off electrical passes | sign-off electrical, the rounds' end reports |
 | utilization (routed) | 50 to 54%, 52 to 56% | 52.4% | 54.1% | | `make check-floorplan-LEVEL` |
 | top channel width | at most 12 um | | | 11.88 um | `make check-channels` |
-| SLVT share | at most 25% | 0% | 0% | 0% | `make check-cells-LEVEL` |
-| hold-buffer area | under 10% | 5.62% (3,344) | 6.04% (2,840) | 3.67% (784) | `make check-cells-LEVEL` |
+| SLVT share | at most 25% | 0%; ECO 0% | 0%; ECO 0% | 0%; ECO 0% | `make check-cells-LEVEL` |
+| hold-buffer area | under 10% | 5.62% (3,344); ECO 5.67% | 6.04% (2,840); ECO 5.97% | 3.74% (798); ECO 3.65% (799) | `make check-cells-LEVEL` |
+| ECO size | at most 3% added, 1% moved (each partition) | 462 added (1.39%), 36 moved (0.11%) | 737 added (2.75%), 14 moved (0.05%) | 643 added (3.73% of 17,229; recorded only, the limit binds the partitions), 63 moved (0.37%) | `make eco-count-LEVEL` |
 | static IR drop | 1% per partition, 2% at the top, 3% per rail in all | 0.59% | 0.47% | 1.87% (sign-off ir); summed 2.33% VDD, 1.92% VSS | sign-off ir, `make ir-sum` |
-| flat timing | met, within 5 ps of sign-off | | | func SS setup +5.54 ps (-0.61 ps from sign-off), shift SS +552.93 ps, hold at FF +5.70 ps in both modes (0.00 ps) | `make flat-timing` |
+| flat timing | met, within 5 ps of sign-off | | | func SS setup +8.88 ps (-0.62 ps from sign-off), shift SS +563.95 ps, hold at FF +2.22 ps in both modes (0.00 ps); ECO func SS +14.91 ps (+0.25 ps), shift SS +564.09 ps, hold +2.25 ps in both modes (+0.34 ps) | `make flat-timing`, `make flat-timing-eco` |
 | scan shift | every chain | 4 chains pass | 4 chains pass | 24 chains pass | `make scan-shift-LEVEL` |
 | four-state reset | outputs known after reset | passes | passes | passes | `make four-state-LEVEL` |
-| cell area | | 4,336.4 um2 | 3,429.0 um2 | 2,179.8 um2 | sign-off |
+| cell area | | 4,336.4 um2; ECO 4,377.9 um2 | 3,429.0 um2; ECO 3,492.7 um2 | 2,178.9 um2; ECO 2,234.9 um2 | sign-off, own checks |
 
 ### Release 1.2
 
@@ -172,7 +170,11 @@ pass (`runs/eleventh_pass.rst`) started it from a clean checkout; its
 three stops on the way are fixed. In the twelfth pass, on a faster
 machine, the partitions were routed about 35 minutes after a clean start
 and the top's base was signed off about 2 h 40 min after the partitions'
-closing stage was started (`runs/twelfth_pass.rst`). A stage reruns when the content
+closing stage was started (`runs/twelfth_pass.rst`). In the thirteenth
+pass the top's flow from the floorplan took about 30 minutes, its closing
+stage 15, its base sign-off 40 (drc most of it), the stepping's three
+rounds about an hour and its sign-off about 45 minutes
+(`runs/thirteenth_pass.rst`). A stage reruns when the content
 of its inputs changes. `build/` may be a link to a cache folder.
 
 The hand-off sets land in `build/handoff/LEVEL` (base) and
@@ -212,8 +214,9 @@ absent.
 
 ## Open items
 
-- The top adds 569 cells (3.31%) in its second stepping (tenth pass), over
-  the 3% that binds each partition; the top's figure is recorded only.
+- The top adds 643 cells (3.73%) in its second stepping (thirteenth pass),
+  over the 3% that binds each partition; the top's figure is recorded
+  only.
 - civet_conv's second-stepping LEF is the flow's abstract redrawn by
   `eco/abstract_obs.tcl` (the base's box and the stepping's wires outside
   it). An attempt to route those six nets back inside the base's box
@@ -228,22 +231,26 @@ absent.
   civet_conv at 53.8 ps, because the round lightens the load on a
   wire-limited net only while the load's own output stays under 0.75 of
   the limit.
-- The top's second stepping (twelfth pass) does not converge on the new
-  top build: each round's routed extraction reads setup 20 to 40 ps worse
-  than its repaired estimate, and the third ends at -28.3 ps with data and
-  port transitions over the stepping's 100 ps, on paths that end in the
-  record FIFO beside the west edge's record pins; the worst starts at the
-  input port rec_tready, whose net loads the FIFO's 64 data registers'
-  enables and whose own transition (124.8 ps) is over 100 ps. The tenth
-  pass's stepping, on the previous top build, ended at +15.5 ps. Not
-  attempted again in that pass; flat timing and the own checks of the
-  top's stepping were not run on it.
+- The top's second stepping failed in the twelfth pass because the input
+  rec_tready's pin stood 60 um of wire from the nearest row, which only
+  its external driver drives, and because the partitions' output drivers,
+  sized for their own 5 fF load, drove the first wire to the round's
+  buffers. Since the thirteenth pass the pin stands 35 um from hw and the
+  rounds buffer slow partition outputs at their pins. rec_tready's net
+  still carries the port's wire of 35 um; a stepping with a tighter port
+  limit would need the pin inside the channel's span of the west edge.
 - The top's closing stage runs slew repair after setup repair, because
   setup repair stopped at the global router's GRT-0703 (no segment
   reaching a partition's pin) once slew repair had buffered a partition
-  output net. The cause inside the global router was not found; the
-  stepping's rounds keep slew repair first, and a round that meets the
-  same error stops.
+  output net (twelfth pass), and its setup repair inserts, clones and
+  removes no buffer, because it stopped with RSZ-0074 (no tree from the
+  global routes of a scan_en fanout net) on the rebuilt top (thirteenth
+  pass). The causes inside the global router and the resizer were not
+  found; the stepping's rounds keep slew repair first and full setup
+  repair, and a round that meets either error stops.
+- The top's hold slack at FF is +2.2 ps on the base and +2.1 ps in the
+  stepping (thirteenth pass), the closing stage's and the rounds' 2 ps
+  hold margin; flat timing reads the same.
 - The partitions' SRAM supply vias are redrawn after routing, not by the
   power grid script, because pdngen draws the plate as tall as the strip
   that it lands on and the grid comes before placement. Halving the cuts
