@@ -185,13 +185,15 @@ TYPICAL_VIEWS = $(foreach partition,$(PARTITIONS),$(VIEWS)/$(partition)_typical.
 .PHONY: views
 views: $(PARTITION_VIEWS) $(TYPICAL_VIEWS)
 
-# CI: civet_conv through global placement, with the flow's own checks. The
-# placer runs without its timing and routability passes to keep it short.
+# CI: each partition through global placement, with the flow's own checks,
+# in a folder of its own under build/ci. The placer runs without its timing
+# and routability passes to keep it short.
 CI_WORK = build/ci
-.PHONY: ci-place
-ci-place:
-	rm -rf $(CI_WORK)
-	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/civet_conv/config.mk WORK_HOME=$(CURDIR)/$(CI_WORK) \
+CI_PLACE_LEVELS = civet_conv civet_contour
+.PHONY: $(CI_PLACE_LEVELS:%=ci-place-%)
+$(CI_PLACE_LEVELS:%=ci-place-%): ci-place-%:
+	rm -rf $(CI_WORK)/$*
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(CURDIR)/$(CI_WORK)/$* \
 		NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
 		GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 3_3_place_gp
 

@@ -604,9 +604,10 @@ Flow
    * - own-checks
      - utilization, channels, cells, clock transition, scan shift, four-state
        reset, clock reports, flat timing and the IR sum over the levels
-   * - ci-place
-     - civet_conv through global placement with the flow's checks, in
-       about 9.5 minutes
+   * - ci-place-civet_conv, ci-place-civet_contour
+     - that partition through global placement with the flow's checks, in
+       its own folder under ``build/ci``; CI judges both placed partitions
+       by ``signoff run --early`` and the floorplan check
    * - pictures
      - the placed and routed layout pictures in ``runs/``
 

@@ -1,9 +1,10 @@
 # CI and the project's own target checks
 
-# ci-place owns build/ci and empties it, so sign-off reports go elsewhere
+# ci-place-LEVEL owns build/ci/LEVEL and empties it, so sign-off reports go
+# elsewhere
 CI_OUT = build/ci_signoff
 CI_LEVELS = civet_aie civet_conv civet_contour
-CI_PLACED = build/ci/results/asap7/civet_conv/base/3_3_place_gp.odb
+ci_placed = build/ci/$(1)/results/asap7/$(1)/base/3_3_place_gp.odb
 level_results = build/$(1)/results/asap7/$(1)/base
 OPENROAD_CHECK = openroad -no_init -no_splash -exit -threads 4
 SIGNOFF_CORES = 4
@@ -28,18 +29,16 @@ ci-function: $(CI_LEVELS:%=ci-function-%)
 $(CI_LEVELS:%=ci-function-%): ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/$*
 
-# Constraints and taps before routing. Only civet_conv is placed in CI. The
-# other levels are judged on synthesized netlists.
+# Constraints and taps before routing. The partitions are judged placed,
+# since scan_en reaches the flops, and its exceptions match paths, only once
+# the floorplan has swapped in the scan flops and global placement has
+# stitched the chains. The top is judged on its synthesized netlist.
 
 ci-early: ci-early-civet_conv ci-early-civet_contour ci-early-civet_aie
 
 .PHONY: ci-early-civet_conv ci-early-civet_contour ci-early-civet_aie ci-synth-civet_aie
-ci-early-civet_conv: ci-place
-	signoff run signoff/civet_conv.toml -j $(SIGNOFF_CORES) --early $(CI_PLACED) --out $(CI_OUT)/civet_conv.early
-
-ci-early-civet_contour: synth-civet_contour
-	signoff run signoff/civet_contour.toml -j $(SIGNOFF_CORES) --early $(call level_results,civet_contour)/1_2_yosys.v \
-		--out $(CI_OUT)/civet_contour.early
+ci-early-civet_conv ci-early-civet_contour: ci-early-%: ci-place-%
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --early $(call ci_placed,$*) --out $(CI_OUT)/$*.early
 
 ci-early-civet_aie: ci-synth-civet_aie
 	signoff run signoff/civet_aie.toml -j $(SIGNOFF_CORES) --early $(CI_TOP_NETLIST) --out $(CI_OUT)/civet_aie.early
@@ -63,10 +62,10 @@ ci-synth-civet_aie:
 		$(CURDIR)/$(CI_TOP_SYNTH)
 	perl -0pe 's/\b(civet_conv|civet_contour) #\(.*?\)\s*(u_\w+) \(/$$1 $$2 (/sg' $(CI_TOP_SYNTH) > $(CI_TOP_NETLIST)
 
-# Floorplan and scan targets of the placed partition
+# Floorplan and scan targets of the placed partitions
 
-ci-floorplan: ci-place
-	$(MAKE) --no-print-directory check-floorplan-civet_conv CHECK_STAGE=place CHECK_ODB=$(CI_PLACED)
+ci-floorplan: $(CI_PLACE_LEVELS:%=ci-place-%)
+	$(foreach level,$(CI_PLACE_LEVELS),$(MAKE) --no-print-directory check-floorplan-$(level) CHECK_STAGE=place CHECK_ODB=$(call ci_placed,$(level)) &&) true
 
 # Own checks, one level at a time. The database defaults to the final one.
 
