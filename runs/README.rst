@@ -580,3 +580,8 @@ Records:
   rec_tready pin's place, the partitions' output drivers), the top built
   again on the moved pin, its closing stage past RSZ-0074, and the sign-off
   of both revisions.
+- ``fourteenth_pass.rst``: CI's early check of civet_contour on the placed
+  partition (the last pending row removed), and one ``make -j3 signoff``
+  from a clean clone with an empty build folder, which ended with exit
+  status 0: SIGNOFF PASS at every level and stepping, own checks and flat
+  timing passing.

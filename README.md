@@ -21,46 +21,44 @@ cells in its four 12 um channels.
 
 ## Status
 
-In the thirteenth pass (`runs/thirteenth_pass.rst`) the top was built
-again from its floorplan with the input rec_tready's pin moved nearest the
-top's hw channel, and the top's second stepping converged on it. The base
-revision is SIGNOFF PASS at civet_conv, civet_contour and civet_aie, with
-the project's own target scripts passing on it (`make own-checks`, no
-FAIL line), and the top's second stepping met setup, hold and the
-stepping's transition limits on its rounds' extraction (+14.7 ps, +2.1 ps
-at FF, 98.9 ps on data, 49.2 ps on clocks) and is SIGNOFF PASS in its
-record run, with its own checks and flat timing passing. `make signoff` was started from a clean clone but did not run to
-the end as one invocation: it stopped at the top's base record item
-(the record row still held the twelfth pass's wire length), and the record
-run and the later steps then ran as commands of their own in the same
-clone, as in the twelfth pass. The design is therefore not signed off by
-the specification's rule of one `make signoff` from a clean checkout.
+In the fourteenth pass (`runs/fourteenth_pass.rst`) one `make -j3 signoff`
+ran from a clean clone with an empty build folder to its end with exit
+status 0 in 4 h 21 min. It built every level, and read
+SIGNOFF PASS at civet_conv, civet_contour and civet_aie and at the three
+levels' second stepping, each run's record item included, with the
+project's own target scripts and flat timing of both revisions passing
+(no FAIL line). `signoff/pending` holds no row. The base revision and its
+second stepping are signed off by the specification's rule. The build's
+figures equal the thirteenth pass's, which built the same commits' flow
+in separate commands. The clone was made at d9bcefd and brought to
+b6f1a73 before any sign-off run; the two differ in CI targets, a document
+and `signoff/pending` only.
 
 ![civet_conv routed](runs/civet_conv_routed.png)
 
 ![civet_aie routed](runs/civet_aie_routed.png)
 
-Sign-off figures are those of the `signoff run --record` rows in
-`runs/signoff.csv`. The partitions' base rows were written in the twelfth
-pass (runs at commit fb7f3fa; `make signoff`'s runs of the thirteenth pass
-read the same verdicts on the same databases), the top's base row and the
-second-stepping rows of the top in the thirteenth pass (commits f662286
-and ce2e3bd); the partitions' second-stepping rows are the tenth pass's,
-against which this pass's runs passed their record item.
+Sign-off figures are those of the fourteenth pass's `make signoff` runs.
+Each run's record item passed against `runs/signoff.csv`, whose rows were
+written by `signoff run --record`: the partitions' base rows in the
+twelfth pass (commit fb7f3fa), the top's base and second-stepping rows in
+the thirteenth pass (commits f662286 and ce2e3bd), and the partitions'
+second-stepping rows in the tenth pass.
 
-### Thirteenth pass
+### Fourteenth pass
 
-Figures of the thirteenth pass's clean-clone build (`runs/thirteenth_pass.rst`):
-sign-off from the record runs and `make signoff`'s runs named above,
-the other rows from `make own-checks`, `make own-checks-eco`,
-`make own-checks-eco-civet_aie`, `make eco-count-civet_aie` and
-`make flat-timing-eco` on them.
+Figures of the fourteenth pass's `make -j3 signoff` from a clean clone
+at b6f1a73 (`runs/fourteenth_pass.rst`): sign-off from its runs, the
+other rows from its `make own-checks`, `make own-checks-eco`,
+`make own-checks-eco-civet_aie` and `make flat-timing-eco`, and from
+`make eco-count-civet_aie` run after it on the same build. Every figure
+equals the thirteenth pass's (`runs/thirteenth_pass.rst`).
 
 | target (specification) | limit | civet_conv | civet_contour | civet_aie | run |
 |---|---|---|---|---|---|
 | core clock at SS | 0.943 ns | setup +115.6 ps; ECO +57.3 ps | +141.8 ps; ECO +142.2 ps | +9.5 ps (shift mode +563.9 ps); ECO +14.7 ps (shift +564.1 ps) | sign-off |
 | hold at FF | 0 ps (ECO: with 10 ps of uncertainty) | +10.3 ps; ECO +8.5 ps | +15.2 ps; ECO +10.0 ps | +2.2 ps; ECO +1.9 ps | sign-off |
-| sign-off | SIGNOFF PASS | PASS; ECO PASS (29 passed) | PASS; ECO PASS (29 passed) | PASS (record run: 28 passed and the record); ECO PASS (record run: 29 passed and the record) | `signoff run` |
+| sign-off | SIGNOFF PASS | PASS (28 passed); ECO PASS (29 passed) | PASS (28 passed); ECO PASS (29 passed) | PASS (29 passed); ECO PASS (30 passed) | `signoff run` in `make signoff` |
 | clock transition at SS | 70 ps (ECO: 55 ps); the base is built for 50 ps | 49.9 ps (FF 44.6 ps); ECO 49.9 ps | 49.9 ps (FF 42.4 ps); ECO 53.3 ps | 49.3 ps (FF 43.1 ps); ECO 49.2 ps | `make clock-report-LEVEL`, own checks of the stepping |
 | max transition, data | 140 ps (ECO: 100 ps) | sign-off electrical passes | sign-off electrical passes | base passes; ECO 98.9 ps on data and 97.4 ps at the ports on the third round's extraction, sign-off electrical passes | sign-off electrical, the rounds' end reports |
 | utilization (routed) | 50 to 54%, 52 to 56% | 52.4% | 54.1% | | `make check-floorplan-LEVEL` |
@@ -174,7 +172,9 @@ closing stage was started (`runs/twelfth_pass.rst`). In the thirteenth
 pass the top's flow from the floorplan took about 30 minutes, its closing
 stage 15, its base sign-off 40 (drc most of it), the stepping's three
 rounds about an hour and its sign-off about 45 minutes
-(`runs/thirteenth_pass.rst`). A stage reruns when the content
+(`runs/thirteenth_pass.rst`). In the fourteenth pass the whole command
+took 4 h 21 min from a clean clone with an empty build folder
+(`runs/fourteenth_pass.rst`). A stage reruns when the content
 of its inputs changes. `build/` may be a link to a cache folder.
 
 The hand-off sets land in `build/handoff/LEVEL` (base) and
