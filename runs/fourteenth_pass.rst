@@ -133,4 +133,21 @@ No record run was made: the record items passed against the rows in
 ``runs/signoff.csv`` (the partitions' base rows of the twelfth pass, the
 other rows of the thirteenth), which is unchanged. The pictures in
 ``runs/`` are the thirteenth pass's; the build's figures are the same,
-and they were not drawn again. ``signoff run --release`` was not run.
+and they were not drawn again.
+
+Release runs
+------------
+
+With no open item, ``signoff run signoff/LEVEL.toml -j 4 --release --out
+build/signoff_release/LEVEL`` was run on the same build after
+``make signoff`` (09:36 to 10:16, b66d334, whose changes since b6f1a73 are
+documents only):
+
+.. code-block:: text
+
+   SIGNOFF PASS civet_conv: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS civet_contour: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS civet_aie: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The configurations list no fault for release runs, so these runs judged
+what the runs of ``make signoff`` judged, with the open list empty.

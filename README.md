@@ -27,8 +27,10 @@ status 0 in 4 h 21 min. It built every level, and read
 SIGNOFF PASS at civet_conv, civet_contour and civet_aie and at the three
 levels' second stepping, each run's record item included, with the
 project's own target scripts and flat timing of both revisions passing
-(no FAIL line). `signoff/pending` holds no row. The base revision and its
-second stepping are signed off by the specification's rule. The build's
+(no FAIL line). `signoff/pending` holds no row, and `signoff run
+--release` on the same build read SIGNOFF PASS at the three base levels.
+The base revision and its second stepping are signed off by the
+specification's rule. The build's
 figures equal the thirteenth pass's, which built the same commits' flow
 in separate commands. The clone was made at d9bcefd and brought to
 b6f1a73 before any sign-off run; the two differ in CI targets, a document
