@@ -149,5 +149,14 @@ documents only):
    SIGNOFF PASS civet_contour: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS civet_aie: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
+The second stepping's release runs followed (10:17 to about 11:00, same
+build and commit):
+
+.. code-block:: text
+
+   SIGNOFF PASS civet_conv_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS civet_contour_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS civet_aie_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
 The configurations list no fault for release runs, so these runs judged
 what the runs of ``make signoff`` judged, with the open list empty.

@@ -28,7 +28,8 @@ SIGNOFF PASS at civet_conv, civet_contour and civet_aie and at the three
 levels' second stepping, each run's record item included, with the
 project's own target scripts and flat timing of both revisions passing
 (no FAIL line). `signoff/pending` holds no row, and `signoff run
---release` on the same build read SIGNOFF PASS at the three base levels.
+--release` on the same build read SIGNOFF PASS at the three base levels
+and at their second stepping.
 The base revision and its second stepping are signed off by the
 specification's rule. The build's
 figures equal the thirteenth pass's, which built the same commits' flow
