@@ -158,6 +158,11 @@ module civet_aie_tb;
   int site_beats [2][int];
   bit measure_latency = 0;
   longint first_beat_cycle [$];
+  bit full_rate = 0;
+  longint stall_cycles [2] = '{0, 0};
+  bit log_transfers = 0;
+  longint transfer_cycle [2][$];
+  longint transfer_stalls [2][$];
 
   assign ref_tvalid = tile_valid[0];
   assign ref_tdata = tile_data[0];
@@ -171,12 +176,16 @@ module civet_aie_tb;
 
   for (genvar source = 0; source < 2; source++) begin : tile_source
     bit low_ready_due = 0;
+    longint frame_start = 0;
 
     always @(posedge clk) begin
       if (low_ready_due && tile_ready[source]) begin
         fail($sformatf("input %0d kept tready high in the cycle after a frame closed", source));
       end
       low_ready_due = 0;
+      if (tile_valid[source] && !tile_ready[source]) begin
+        stall_cycles[source]++;
+      end
       if (tile_valid[source] && tile_ready[source]) begin
         beat_t beat;
         beat = tile_beats[source].pop_front();
@@ -185,6 +194,19 @@ module civet_aie_tb;
         low_ready_due = beat.closes_clean;
         if (source == 0 && beat.first && measure_latency) begin
           first_beat_cycle.push_back(cycle);
+        end
+        if (log_transfers) begin
+          transfer_cycle[source].push_back(cycle);
+          transfer_stalls[source].push_back(stall_cycles[source]);
+        end
+
+        // Once its first beat is taken, a clean frame sent at full rate goes in without a stall
+        if (beat.first) begin
+          frame_start = cycle;
+        end
+        if (full_rate && beat.closes_clean && cycle - frame_start != 199) begin
+          fail($sformatf("input %0d took the 200 beats of site %0d in %0d cycles at full rate, not 200", source,
+                         beat.site, cycle - frame_start + 1));
         end
         tile_valid[source] <= 0;
       end
@@ -251,7 +273,12 @@ module civet_aie_tb;
     $display("record %0d, site %0d, cycle %0d: %s", records_total, site, cycle, fields(record));
   endtask
 
+  bit records_barred = 0;
+
   always @(posedge clk) begin
+    if (records_barred && rec_tvalid) begin
+      fail($sformatf("record offered while hold was set and no site was due: %s", fields(rec_tdata)));
+    end
     if (protocol_checks && rec_waiting && !core_in_reset && (!rec_tvalid || rec_tdata !== rec_waiting_data)) begin
       fail("rec_tvalid fell or rec_tdata changed before the record was taken");
     end
@@ -855,6 +882,56 @@ module civet_aie_tb;
     end
   endtask
 
+  // Drops with both inputs always valid
+
+  // Stall cycles of an input between two of its logged transfers
+  task automatic check_drop_stalls(input int source, input int from, input int to, input string what);
+    longint stalls;
+    if (transfer_stalls[source].size() <= to) begin
+      fail($sformatf("input %0d logged %0d transfers while it dropped %s", source, transfer_stalls[source].size(), what));
+    end
+    stalls = transfer_stalls[source][to] - transfer_stalls[source][from];
+    $display("input %0d dropped %s with %0d stall cycles in %0d cycles", source, what, stalls,
+             transfer_cycle[source][to] - transfer_cycle[source][from]);
+    if (stalls > 2) fail($sformatf("input %0d had tready low in %0d cycles while it dropped %s", source, stalls, what));
+  endtask
+
+  // Kinds: 0 the rest of a frame after the other input closed at beat 100, 1 the beats after a 200th beat
+  // without tlast, 2 a frame with the older tag. An 8-beat pair follows on both inputs at once.
+  task automatic watched_drop(input int kind, input int source);
+    if (tile_beats[0].size() != 0 || tile_beats[1].size() != 0) fail("beats still queued before a watched drop");
+    /* verilator unroll_disable */
+    for (int k = 0; k < 2; k++) begin
+      transfer_cycle[k].delete();
+      transfer_stalls[k].delete();
+    end
+    log_transfers = 1;
+    case (kind)
+      0: begin
+        if (source == 1) send_error(100, 99, 200, 199);
+        else send_error(200, 199, 100, 99);
+      end
+      1: begin
+        if (source == 1) send_error(200, 199, 230, 229);
+        else send_error(230, 229, 200, 199);
+      end
+      default: begin
+        send_skipped(source, 200, 199);
+      end
+    endcase
+    send_error(8, 7, 8, 7);
+    wait_records(3000);
+    log_transfers = 0;
+
+    // The count starts at the transfer of the last kept beat. A mismatched frame has none, and its first beat
+    // waits for the tag check like any first beat, so there the count starts at that beat's transfer.
+    case (kind)
+      0: check_drop_stalls(source, 99, 199, "beats 100 to 199 after the other input closed");
+      1: check_drop_stalls(source, 199, 229, "beats 200 to 229 after a 200th beat without tlast");
+      default: check_drop_stalls(source, 0, 199, "a frame with the older tag");
+    endcase
+  endtask
+
   // Configuration
   task automatic write_kernel(input int partition, input int setup);
     /* verilator unroll_disable */
@@ -916,6 +993,24 @@ module civet_aie_tb;
       data = beat_word(tiles[bank / 2][slot], 2 * word + bank % 2);
       reg_expect(1 + partition, TILE_STORE + 256 * bank + 2 * word + half, half ? data[63:32] : data[31:0],
                  $sformatf("u_conv%0d TILE bank %0d word %0d", partition, bank, word));
+    end
+  endtask
+
+  // Beats 0 to count - 1 of both images in u_conv0's tile banks
+  task automatic check_banked(input int slot, input int count, input string what);
+    /* verilator unroll_disable */
+    for (int n = 0; n < count; n++) begin
+      /* verilator unroll_disable */
+      for (int image = 0; image < 2; image++) begin
+        int bank;
+        logic [63:0] data;
+        bank = 2 * image + n % 2;
+        data = beat_word(tiles[image][slot], n);
+        reg_expect(1, TILE_STORE + 256 * bank + n - n % 2, data[31:0],
+                   $sformatf("u_conv0 TILE bank %0d word %0d %s", bank, n / 2, what));
+        reg_expect(1, TILE_STORE + 256 * bank + n - n % 2 + 1, data[63:32],
+                   $sformatf("u_conv0 TILE bank %0d word %0d %s", bank, n / 2, what));
+      end
     end
   endtask
 
@@ -1059,6 +1154,126 @@ module civet_aie_tb;
     wait_idle(1000);
   endtask
 
+  // A source stops in the middle of a frame that the block drops, and hold is set 200 cycles later. Kinds: 0 a
+  // captured frame with the older tag, 1 reference beats after a 200th beat without tlast, 2 the rest of a
+  // captured frame after the reference closed at beat 50. The tile banks must still hold the first beats of
+  // slot banked when the 3-beat frames that follow have waited under hold.
+  task automatic paused_drop(input int kind, input int banked);
+    int site, next, source, sent, total, waited;
+    logic [15:0] tag;
+    logic [31:0] status;
+    logic [31:0] word;
+    string what;
+    /* verilator unroll_disable */
+    for (int image = 0; image < 2; image++) begin
+      random_tile(image, 7);
+      random_tile(image, 6);
+    end
+    site = site_count++;
+    next = site_count++;
+    tag = tag_of(site);
+    case (kind)
+      0: begin
+        what = "a captured frame that lost the tag check";
+        source = 1;
+        sent = 140;
+        total = 200;
+        expect_error(tag, 0, 1, site);
+        push_frame(0, 0, 6, tag_of(next), 3, 2, 0, next);
+        push_beats(1, 1, 7, tag, 0, sent, 199, 0, site);
+      end
+      1: begin
+        what = "reference beats after a 200th beat without tlast";
+        source = 0;
+        sent = 240;
+        total = 300;
+        expect_error(tag, 1, 0, site);
+        push_beats(0, 0, 7, tag, 0, sent, 299, 0, site);
+        push_frame(1, 1, 7, tag, 200, 199, 0, site);
+        push_frame(1, 1, 6, tag_of(next), 3, 2, 0, next);
+      end
+      default: begin
+        what = "the rest of a captured frame after the reference closed";
+        source = 1;
+        sent = 140;
+        total = 200;
+        expect_error(tag, 1, 0, site);
+        push_frame(0, 0, 7, tag, 50, 49, 0, site);
+        push_frame(0, 0, 6, tag_of(next), 3, 2, 0, next);
+        push_beats(1, 1, 7, tag, 0, sent, 199, 0, site);
+      end
+    endcase
+
+    // Hold, then idle within 2000 cycles
+    wait_beats(source, site, sent, 5000);
+    repeat (200) @(posedge clk);
+    reg_write(TOP, CTRL, 1);
+    waited = 0;
+    forever begin
+      reg_read(TOP, STATUS, status);
+      if (status[0]) break;
+      if (waited >= 2000) begin
+        fail($sformatf("STATUS %08h under hold %0d cycles after it was set, with the source paused in %s", status,
+                       waited, what));
+      end
+      repeat (100) @(posedge clk);
+      waited += 100;
+    end
+    wait_records(200);
+    records_barred = 1;
+
+    // Store write while the source is paused, to a kernel word that no site uses
+    word = $urandom;
+    reg_write(1, KERNEL + 200, word);
+    reg_expect(TOP, STATUS, 1, $sformatf("STATUS after a KERNEL write under hold, source paused in %s", what));
+    reg_expect(1, KERNEL + 200, word, "KERNEL word 200 written under hold");
+
+    // The source resumes, and nothing may load under hold
+    push_beats(source, source, 7, tag, sent, total, total - 1, 0, site);
+    push_frame(source, source, 6, tag_of(next), 3, 2, 0, next);
+    wait_beats(source, site, total, 2000);
+    repeat (300) @(posedge clk);
+    reg_expect(TOP, STATUS, 1, $sformatf("STATUS under hold after the source finished %s", what));
+    check_banked(banked, 3, $sformatf("under hold after %s", what));
+
+    records_barred = 0;
+    reg_write(TOP, CTRL, 0);
+    expect_error(tag_of(next), 1, 0, next);
+    wait_records(2000);
+  endtask
+
+  // The reference drops beats 2 to 7 with hold clear, and its next frame comes only after hold is set.
+  // The captured input offers its next frame all along.
+  task automatic drop_then_hold();
+    int site, next;
+    /* verilator unroll_disable */
+    for (int image = 0; image < 2; image++) begin
+      random_tile(image, 7);
+      random_tile(image, 6);
+    end
+    site = site_count++;
+    next = site_count++;
+    expect_error(tag_of(site), 1, 0, site);
+    push_frame(0, 0, 7, tag_of(site), 8, 7, 0, site);
+    push_frame(1, 1, 7, tag_of(site), 2, 1, 0, site);
+    push_frame(1, 1, 6, tag_of(next), 20, 19, 0, next);
+    wait_beats(0, site, 8, 5000);
+    repeat (300) @(posedge clk);
+    reg_write(TOP, CTRL, 1);
+    wait_records(200);
+    records_barred = 1;
+
+    push_frame(0, 0, 6, tag_of(next), 20, 19, 0, next);
+    repeat (600) @(posedge clk);
+    reg_expect(TOP, STATUS, 1, "STATUS under hold with the next frames offered after a drop");
+    check_banked(7, 2, "under hold after a drop");
+
+    records_barred = 0;
+    reg_write(TOP, CTRL, 0);
+    expect_error(tag_of(next), 1, 0, next);
+    wait_records(2000);
+  endtask
+
   // Runs
 
   task automatic test_workload();
@@ -1067,6 +1282,7 @@ module civet_aie_tb;
     strm_valid_percent = 100;
     bring_up(0, 1);
     measure_latency = 1;
+    full_rate = 1;
     /* verilator unroll_disable */
     for (int k = 0; k < 3; k++) begin
       feature_site(k);
@@ -1131,6 +1347,13 @@ module civet_aie_tb;
     wait_records(8 * 23000);
     reg_expect(TOP, SITES, site_count, "SITES");
     reg_expect(TOP, ERRORS, site_count - 6, "ERRORS");
+
+    // Sources paused in dropped frames, each after a clean site
+    paused_drop(0, 5);
+    feature_site(6);
+    send_clean(6, 0, site);
+    wait_records(23000);
+    paused_drop(1, 7);
   endtask
 
   task automatic test_backpressure();
@@ -1165,6 +1388,17 @@ module civet_aie_tb;
     wait_records(30000);
     reg_expect(TOP, SITES, 8, "SITES");
     reg_expect(TOP, ERRORS, 7, "ERRORS");
+
+    // tready through every kind of drop on both inputs, both always valid
+    rec_ready_percent = 100;
+    gap_percent = '{0, 0};
+    /* verilator unroll_disable */
+    for (int kind = 2; kind >= 0; kind--) begin
+      /* verilator unroll_disable */
+      for (int source = 1; source >= 0; source--) begin
+        watched_drop(kind, source);
+      end
+    end
   endtask
 
   // Rewrites u_conv1's kernel between sites under traffic, and changes W and a weight during a site.
@@ -1172,6 +1406,7 @@ module civet_aie_tb;
   task automatic test_config();
     logic [31:0] data;
     int sites [4];
+    int site;
     longint loaded;
 
     standard_settings(setups[0]);
@@ -1289,6 +1524,13 @@ module civet_aie_tb;
     wait_records(23000);
     reg_expect(TOP, SITES, 4, "SITES");
     reg_expect(TOP, ERRORS, 0, "ERRORS");
+
+    // A source paused in a dropped frame, then hold after a finished drop, each after a clean site
+    paused_drop(2, 7);
+    feature_site(0);
+    send_clean(0, 2, site);
+    wait_records(23000);
+    drop_then_hold();
   endtask
 
   // Pin low for a number of clk edges, from a falling edge
@@ -2042,9 +2284,9 @@ module civet_aie_tb;
     tag_base = 16'($urandom);
     case (test_name)
       "workload": watchdog_cycles = 90000;
-      "framing": watchdog_cycles = 170000;
+      "framing": watchdog_cycles = 220000;
       "backpressure": watchdog_cycles = 70000;
-      "config": watchdog_cycles = 130000;
+      "config": watchdog_cycles = 170000;
       "core_reset": watchdog_cycles = 90000;
       "stream_reset": watchdog_cycles = 40000;
       "gate_drain": watchdog_cycles = 60000;

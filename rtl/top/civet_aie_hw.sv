@@ -56,7 +56,8 @@ module civet_aie_hw (
   logic ref_head_last;
   logic ref_head_close;
   logic ref_head_pop;
-  logic ref_held;
+  logic ref_fresh;
+  logic ref_pause;
   logic ref_open;
   logic ref_drop;
 
@@ -66,7 +67,8 @@ module civet_aie_hw (
   logic cap_head_last;
   logic cap_head_close;
   logic cap_head_pop;
-  logic cap_held;
+  logic cap_fresh;
+  logic cap_pause;
   logic cap_open;
   logic cap_drop;
 
@@ -97,8 +99,9 @@ module civet_aie_hw (
     .tuser(ref_tuser),
     .tready(ref_tready),
     .open_frame(ref_open),
+    .pause(ref_pause),
     .drop_frame(ref_drop),
-    .held(ref_held),
+    .fresh(ref_fresh),
     .head_valid(ref_head_valid),
     .head_data(ref_head_data),
     .head_user(ref_head_user),
@@ -117,8 +120,9 @@ module civet_aie_hw (
     .tuser(cap_tuser),
     .tready(cap_tready),
     .open_frame(cap_open),
+    .pause(cap_pause),
     .drop_frame(cap_drop),
-    .held(cap_held),
+    .fresh(cap_fresh),
     .head_valid(cap_head_valid),
     .head_data(cap_head_data),
     .head_user(cap_head_user),
@@ -136,21 +140,21 @@ module civet_aie_hw (
     .ref_user(ref_head_user),
     .ref_last(ref_head_last),
     .ref_close(ref_head_close),
-    .ref_held(ref_held),
+    .ref_fresh(ref_fresh),
     .ref_pop(ref_head_pop),
     .ref_open(ref_open),
+    .ref_pause(ref_pause),
     .ref_drop(ref_drop),
     .cap_valid(cap_head_valid),
     .cap_data(cap_head_data),
     .cap_user(cap_head_user),
     .cap_last(cap_head_last),
     .cap_close(cap_head_close),
-    .cap_held(cap_held),
+    .cap_fresh(cap_fresh),
     .cap_pop(cap_head_pop),
     .cap_open(cap_open),
+    .cap_pause(cap_pause),
     .cap_drop(cap_drop),
-    .ref_tvalid(ref_tvalid),
-    .cap_tvalid(cap_tvalid),
     .hold(hold),
     .busy(busy),
     .idle(idle),

@@ -1,11 +1,11 @@
 // We open a load when hold is clear, every convolution partition is idle and
-// both inputs offer a beat, then pair the two head beats and broadcast each
-// pair. If the first beats carry different tags, the input with the older tag
-// drops that frame, the other keeps its first beat for the next load, and the
-// site goes out as a tag mismatch with nothing loaded. When either frame
-// closes we note the site's errors, wait for the contour to release and pulse
-// site_start, with run unless the site has an error. The rest of a frame that
-// did not close with the pair is discarded.
+// both inputs present a beat of a new frame, then pair the two head beats and
+// broadcast each pair. If the first beats carry different tags, the input
+// with the older tag drops that frame, the other keeps its beats for the next
+// load, and the site goes out as a tag mismatch with nothing loaded. When
+// either frame closes we note the site's errors, wait for the contour to
+// release and pulse site_start, with run unless the site has an error. The
+// rest of a frame that did not close with the pair is discarded.
 module civet_aie_sequencer
   import civet_pkg::*;
 (
@@ -18,9 +18,10 @@ module civet_aie_sequencer
   input  logic [15:0] ref_user,
   input  logic ref_last,
   input  logic ref_close,
-  input  logic ref_held,
+  input  logic ref_fresh,
   output logic ref_pop,
   output logic ref_open,
+  output logic ref_pause,
   output logic ref_drop,
 
   // Captured head beat
@@ -29,14 +30,11 @@ module civet_aie_sequencer
   input  logic [15:0] cap_user,
   input  logic cap_last,
   input  logic cap_close,
-  input  logic cap_held,
+  input  logic cap_fresh,
   output logic cap_pop,
   output logic cap_open,
+  output logic cap_pause,
   output logic cap_drop,
-
-  // Beats offered at the tile ports
-  input  logic ref_tvalid,
-  input  logic cap_tvalid,
 
   // Control and status
   input  logic hold,
@@ -72,11 +70,8 @@ module civet_aie_sequencer
   logic [3:0] settle;
   logic released_seen;
   logic offered;
-  logic checked;
   logic same_tag;
   logic ref_older;
-  logic ref_kept;
-  logic cap_kept;
 
   logic [15:0] tag_distance;
   logic both_heads;
@@ -89,50 +84,40 @@ module civet_aie_sequencer
   logic start_site;
 
   // Load and pairing
-  // We wait for a beat on both inputs before opening a load, because a load
+  // A beat that an input still has to drop is not offered, because a load
   // left open with no tiles coming would keep idle low under hold.
   assign start_load = (state == WAIT_IDLE) & ~hold & ~busy & (settle == 4'd0) & offered;
-  assign ref_open = start_load & ~ref_kept;
-  assign cap_open = start_load & ~cap_kept;
+  assign ref_open = start_load;
+  assign cap_open = start_load;
 
   assign both_heads = (state == LOAD) & ref_valid & cap_valid & ~ref_discard & ~cap_discard;
   assign first = index == 8'd0;
-  assign mismatch = both_heads & first & checked & ~same_tag;
-  assign pair = both_heads & (~first | (checked & same_tag));
+  assign mismatch = both_heads & first & ~same_tag;
+  assign pair = both_heads & (~first | same_tag);
   assign pair_close = pair & (ref_close | cap_close);
   assign clean_close = (index == 8'(BEATS - 1)) & ref_last & cap_last;
   assign ref_pop = pair | (ref_discard & ref_valid);
   assign cap_pop = pair | (cap_discard & cap_valid);
 
   // Tag check
-  // The tags of the two heads are compared a cycle ahead, and the result holds
-  // while neither head moves. The reference tag is older when cap_user -
-  // ref_user lies in 1 to 32767. At exactly 32768 neither tag is older, and
-  // we then drop the captured frame.
+  // The reference tag is older when cap_user - ref_user lies in 1 to 32767.
+  // At exactly 32768 neither tag is older, and we then drop the captured
+  // frame.
   assign tag_distance = cap_user - ref_user;
+  assign same_tag = ref_user == cap_user;
+  assign ref_older = ~tag_distance[15];
 
-  always_ff @(posedge clk) begin
-    checked <= ref_valid & cap_valid & ~ref_pop & ~cap_pop;
-    same_tag <= ref_user == cap_user;
-    ref_older <= tag_distance < 16'd32768;
-  end
-
-  // The input with the newer tag keeps its first beat and its open frame, so
-  // the next load opens only the other input.
+  // Both inputs leave the load at a mismatch. The input with the newer tag
+  // keeps its beats for the next load.
   always_ff @(posedge clk) begin
     if (rst) begin
-      ref_kept <= 1'b0;
-      cap_kept <= 1'b0;
+      ref_pause <= 1'b0;
+      cap_pause <= 1'b0;
       ref_drop <= 1'b0;
       cap_drop <= 1'b0;
     end else begin
-      if (mismatch) begin
-        ref_kept <= ~ref_older;
-        cap_kept <= ref_older;
-      end else if (start_load) begin
-        ref_kept <= 1'b0;
-        cap_kept <= 1'b0;
-      end
+      ref_pause <= mismatch;
+      cap_pause <= mismatch;
       ref_drop <= mismatch & ref_older;
       cap_drop <= mismatch & ~ref_older;
     end
@@ -242,7 +227,7 @@ module civet_aie_sequencer
       tin_valid <= pair;
       tin_first <= pair & first;
       released_seen <= released;
-      offered <= (ref_tvalid | ref_held) & (cap_tvalid | cap_held);
+      offered <= ref_fresh & cap_fresh;
       idle <= (state == WAIT_IDLE) & (settle == 4'd0) & ~busy & released_seen;
     end
   end

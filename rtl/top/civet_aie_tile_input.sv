@@ -1,10 +1,11 @@
-// A transferred beat lands in the input register and moves on to the head
-// register, where the sequencer pairs it with the other input. We classify
-// beats in order as they leave the input register, counting frame beats and
-// marking the closing one (tlast or the 200th). After a frame closed at 200
-// without tlast, or one whose first beat had the older tag at the tag check,
-// we drop the beats that still carry its tag, up to and including a tlast.
-// tready falls after a closing beat until the sequencer opens the next frame.
+// A transferred beat lands in the input register and moves on into a
+// two-entry skid buffer (head and skid), whose head the sequencer pairs with
+// the other input. We classify beats in order as they leave the input
+// register, counting frame beats and marking the closing one (tlast or the
+// 200th). After a frame closed at 200 without tlast, or one that lost the tag
+// check, we drop the beats that still carry its tag, up to and including a
+// tlast, whether or not a load is open. tready is high while a load is open
+// for this input or while it drops, and the buffer has room.
 module civet_aie_tile_input
   import civet_pkg::*;
 (
@@ -19,12 +20,11 @@ module civet_aie_tile_input
   input  logic [15:0] tuser,
   output logic tready,
 
-  // One pulse per load, lets the next frame in
+  // Load control
   input  logic open_frame,
-
-  // Tag check
+  input  logic pause,
   input  logic drop_frame,
-  output logic held,
+  output logic fresh,
 
   // Head beat
   output logic head_valid,
@@ -45,10 +45,8 @@ module civet_aie_tile_input
   mode_t mode_next;
   logic [7:0] count;
   logic [7:0] count_next;
-  logic drop_after;
-  logic drop_after_next;
-  logic permit;
-  logic permit_next;
+  logic open;
+  logic open_next;
   logic [15:0] tag;
   logic ready;
 
@@ -57,51 +55,53 @@ module civet_aie_tile_input
   logic [15:0] in_user;
   logic in_last;
 
-  logic same_tag;
+  logic head_first;
+  logic skid_valid;
+  logic [63:0] skid_data;
+  logic [15:0] skid_user;
+  logic skid_last;
+  logic skid_close;
+  logic skid_first;
+
+  logic taken;
+  logic closing;
+  logic drop_done;
+  logic room;
   logic in_drop;
-  logic in_take;
   logic in_push;
+  logic in_first;
   logic in_close;
-  logic in_keep;
+  logic head_load;
+  logic head_from_skid;
+  logic skid_load;
   logic head_valid_next;
-  logic open_next;
-  logic last_next;
+  logic skid_valid_next;
   logic ready_next;
 
   // Classify the beat leaving the input register
-  assign same_tag = in_user == tag;
-  assign in_drop = (mode == DROP) & same_tag;
-  assign in_take = in_valid & (mode != CLOSED) & (in_drop | ~head_valid | head_pop);
-  assign in_push = in_take & ~in_drop;
+  // A drop is decided while the dropped frame's first beats are still held,
+  // and they all carry its tag, so we clear them at once.
+  assign drop_done = (head_valid & head_last) | (skid_valid & skid_last) | (in_valid & in_last);
+  assign room = ~skid_valid | head_pop;
+  assign in_drop = in_valid & (mode == DROP) & (in_user == tag);
+  assign in_push = in_valid & ~in_drop & room & ~drop_frame;
+  assign in_first = count == 8'd0;
   assign in_close = in_last | (count == 8'(BEATS - 1));
 
   always_comb begin
     mode_next = mode;
     count_next = count;
-    drop_after_next = drop_after;
-    permit_next = permit | open_frame;
     if (drop_frame) begin
-      mode_next = CLOSED;
+      mode_next = drop_done ? CLOSED : DROP;
       count_next = '0;
-      drop_after_next = ~head_last;
-    end else if (mode == CLOSED) begin
-      if (permit | open_frame) begin
-        if (drop_after) begin
-          mode_next = DROP;
-        end else begin
-          mode_next = FRAME;
-        end
-        permit_next = 1'b0;
-      end
-    end else if (in_take) begin
-      if (in_drop) begin
-        if (in_last) begin
-          mode_next = FRAME;
-        end
-      end else if (in_close) begin
+    end else if (in_drop) begin
+      if (in_last) begin
         mode_next = CLOSED;
+      end
+    end else if (in_push) begin
+      if (in_close) begin
+        mode_next = in_last ? CLOSED : DROP;
         count_next = '0;
-        drop_after_next = ~in_last;
       end else begin
         mode_next = FRAME;
         count_next = count + 8'd1;
@@ -113,50 +113,87 @@ module civet_aie_tile_input
     if (rst) begin
       mode <= CLOSED;
       count <= '0;
-      drop_after <= 1'b0;
-      permit <= 1'b0;
     end else begin
       mode <= mode_next;
       count <= count_next;
-      drop_after <= drop_after_next;
-      permit <= permit_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_push && count == 8'd0) begin
+    if (in_push && in_first) begin
       tag <= in_user;
     end
   end
 
-  // Ready for the next cycle
-  // While ready is high the input register empties in the same cycle, so a
-  // transfer needs only a free head register. We lower ready after a tlast
-  // beat even while dropping, because with another tag it closes a one-beat
-  // frame, and raise it again a cycle later if the beat was dropped.
-  assign in_keep = in_valid & ~in_take;
-  assign head_valid_next = (in_push | (head_valid & ~head_pop)) & ~drop_frame;
-  assign open_next = mode_next != CLOSED;
-  assign last_next = (mode_next == FRAME) & (count_next == 8'(BEATS - 1));
+  // Skid buffer
+  // ready is low whenever the skid entry is full, so the input register
+  // always finds room and empties in every cycle in which ready is high.
+  assign head_from_skid = skid_valid & head_pop;
+  assign head_load = in_push & (~head_valid | (head_pop & ~skid_valid));
+  assign skid_load = in_push & head_valid & ~(head_pop & ~skid_valid);
+  assign head_valid_next = ~drop_frame & (in_push | (head_valid & ~head_pop) | skid_valid);
+  assign skid_valid_next = ~drop_frame & ((skid_valid & ~head_pop) | skid_load);
 
-  always_comb begin
-    if (ready && tvalid) begin
-      ready_next = open_next & ~head_valid_next & ~tlast & ~last_next;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      ready_next = open_next & ~(in_keep & head_valid_next);
+      head_valid <= head_valid_next;
+      skid_valid <= skid_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (head_from_skid) begin
+      head_data <= skid_data;
+      head_user <= skid_user;
+      head_last <= skid_last;
+      head_close <= skid_close;
+      head_first <= skid_first;
+    end else if (head_load) begin
+      head_data <= in_data;
+      head_user <= in_user;
+      head_last <= in_last;
+      head_close <= in_close;
+      head_first <= in_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_data <= in_data;
+      skid_user <= in_user;
+      skid_last <= in_last;
+      skid_close <= in_close;
+      skid_first <= in_first;
+    end
+  end
+
+  // Ready for the next cycle
+  // A beat taken now is the frame's beat count_next. After a closing beat we
+  // close this input's part of the load, and a drop opens tready on its own.
+  assign taken = ready & tvalid;
+  assign closing = taken & (tlast | ((mode_next == FRAME) & (count_next == 8'(BEATS - 1))));
+  assign open_next = (open | open_frame) & ~pause & ~drop_frame & ~closing;
+  assign ready_next = ~skid_valid_next & ~(taken & tlast) & (open_next | (mode_next == DROP));
+
+  always_ff @(posedge clk) begin
     if (rst) begin
+      open <= 1'b0;
       ready <= 1'b0;
     end else begin
+      open <= open_next;
       ready <= ready_next;
     end
   end
 
   assign tready = ready & ~rst_sync;
-  assign held = in_valid | head_valid;
+
+  // A beat of a new frame: held at the head, or waiting at the port with
+  // nothing of the last frame left here
+  assign fresh = (head_valid & head_first)
+      | ((mode == CLOSED) & tvalid & ~in_valid & ~head_valid & ~skid_valid);
 
   // Input register
   always_ff @(posedge clk) begin
@@ -164,7 +201,7 @@ module civet_aie_tile_input
       in_valid <= 1'b0;
     end else if (ready) begin
       in_valid <= tvalid;
-    end else if (in_take) begin
+    end else if (in_push || in_drop || drop_frame) begin
       in_valid <= 1'b0;
     end
   end
@@ -174,24 +211,6 @@ module civet_aie_tile_input
       in_data <= tdata;
       in_user <= tuser;
       in_last <= tlast;
-    end
-  end
-
-  // Head register
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head_valid <= 1'b0;
-    end else begin
-      head_valid <= head_valid_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (in_push) begin
-      head_data <= in_data;
-      head_user <= in_user;
-      head_last <= in_last;
-      head_close <= in_close;
     end
   end
 
