@@ -87,9 +87,11 @@ Clocks and resets
    * - strm_clk
      - 1.0 GHz acquisition clock, asynchronous to clk
    * - rst_n
-     - active-low core reset, any timing
+     - active-low core reset, held low across at least three rising edges of
+       a running clk
    * - strm_rst_n
-     - active-low stream reset, any timing. The front end must hold
+     - active-low stream reset, held low across at least three rising edges
+       of a running strm_clk. The front end must hold
        strm_in_valid low at the first four strm_clk edges after releasing it
    * - scan_en
      - 0 in functional operation, 1 while shifting at 100 MHz
@@ -134,11 +136,14 @@ Bring-up
 After a core reset the hold bit is set, so the tile inputs stay not ready.
 Software writes the four kernels (81 words each), the weights, scale shifts,
 threshold, pairing window and EPE limit, and then clears hold. From then on
-the block takes one site every 21,280 clk cycles at full input rate, and
-each record leaves within 22,000 cycles of its site's first beat. A later
-change of kernels is made as: set hold, wait for STATUS idle, write, clear
-hold. Weights, shifts and the contour's settings may also be written during
-traffic and take effect from the next site.
+the block takes sites at the period that the specification gives (Site
+sequence) at full input rate. With
+rec_tready high, rec_tvalid offers each record within 22,000 cycles of the
+cycle in which its site's first beat is transferred. A later change of
+kernels is made as: set hold, wait for STATUS idle, write, clear hold.
+Weights, shifts and the contour's settings may also be written during
+traffic and take effect from the next run, so a write made during a load
+acts on that site.
 
 Record stream
 -------------

@@ -132,18 +132,29 @@ reg_ack is high and reads 0 after a write. reg_ack falls when the synchronized
 reg_req is low. An access that the host starts in the first cycle after a
 core reset ends completes normally.
 
+reg_ack rises within 12 clk cycles of reg_req rising at the pin and falls
+within 3 clk cycles of its fall. Both counts start at the first clk edge that
+samples the new level of reg_req, and the 12 cycles are two synchronizer
+flops, two cycles of capture and decode, two link stages out to u_conv0 or
+u_conv1, that partition's three-cycle answer, two stages back and the
+acknowledge register (a contour IMAGE read takes as long).
+
 A request that is already high when a core reset ends may be one that the
 block had served before the reset, with reg_ack then forced low before the
 host saw it. Serving it again could repeat a write and undo the reset's
 hold bit. The block therefore answers such a request with reg_ack and no
 effect, reads 0 and sets refused. It serves the next request only after
-reg_req has been low. Because a core reset ends two or three clk edges after
-rst_n rises, a host that must not be refused waits at least four clk periods
-after the release before it raises reg_req, or repeats a refused access.
+reg_req has been low. A request counts as already high when reg_req is high
+at the clk edge at which the reset ends, two or three edges after rst_n
+rises. A host whose reg_req was high while rst_n was low, or at that edge,
+raises its next request no earlier than ten clk periods, plus the latency of
+its own reg_ack synchronizer, after the later of the release and the fall of
+reg_req.
 
 Addresses are word addresses. reg_addr[15:12] selects the unit and
 reg_addr[11:0] the register within it. An address that maps to nothing reads
-0 and ignores writes, without setting refused.
+0 and ignores writes, without setting refused. Bits outside the listed fields
+read 0 and ignore writes.
 
 .. list-table:: Top registers (unit 0)
    :header-rows: 1
@@ -252,8 +263,8 @@ reg_addr[11:0] the register within it. An address that maps to nothing reads
 
 Store accesses (KERNEL, TILE, IMAGE) are refused by the top unless hold is
 set and STATUS idle is 1. A refused access is not forwarded: it reads 0, has
-no effect and sets STATUS refused. A write to a read-only store is ignored
-and does not set refused.
+no effect and sets STATUS refused. A write to a read-only store (TILE, IMAGE)
+is ignored and does not set refused, whatever hold and idle.
 
 Partition links
 ---------------

@@ -296,12 +296,13 @@ per site. The cases of a bad site are:
    * - one input closes at beat k < 200 with tlast, the other does not
      - frame error
      - the other input drops the rest of its own frame, up to and including
-       its next tlast
+       its next tlast or its 200th beat. A frame that reaches beat 200
+       without tlast then goes on as in the next row
    * - an input reaches beat 200 without tlast
      - frame error
-     - that input drops the following beats that still carry the closed
-       frame's tuser, up to and including a tlast. The first beat with
-       another tuser starts the next frame
+     - that input drops the following beats that still carry the tuser of
+       the frame's first beat, up to and including a tlast. The first beat
+       with another tuser starts the next frame
    * - ref_tuser and cap_tuser differ on the first beat
      - tag mismatch, with the older tag
      - the input with the older tag drops its beats that carry that tag, up
@@ -324,35 +325,41 @@ site, and the rest of the reference frame then meets the next captured
 frame, is dropped by the tag check and costs one more record. A frame
 closed without tlast and sent again under a new tag costs one record.
 
-Each tile input has a two-entry skid buffer, so tready comes from a register.
-tready falls in the cycle after a frame's closing beat has been transferred
-and stays low until the block can load the next frame. An input that drops
-beats keeps tready high while it drops.
+Each tile input registers its port and holds up to two more beats in a skid
+buffer behind that register, so tready comes from a register and an input
+takes one beat per cycle at full rate. tready falls in the cycle after a
+frame's closing beat has been transferred and stays low until the block can
+load the next frame. An input drops beats whether or not a load is open, and
+keeps tready high while it drops. While hold is set and no load is in
+progress, tready is therefore low except while the input drops beats.
 
 Site sequence
 -------------
 
 The site sequencer in the top starts a load when hold is clear, every
-convolution partition is idle and both tile inputs present a beat. During the load the top broadcasts each beat
-pair to the four partitions with tin_first on beat 0. When the frames have
+convolution partition is idle and both tile inputs present a beat of a new
+frame. A beat that an input still has to drop opens no load. During the
+load the top broadcasts each beat pair to the four partitions with
+tin_first on beat 0. When the frames have
 closed, it waits until the contour partition raises released, which happens
 only after the previous record has been handed to the top. It then pulses
 site_start with the site's tag and error bits to the contour (site_err bit 0
 frame error, bit 1 tag mismatch, as in the record), and run to the
 four convolution partitions unless the site has an error. A site with an
-error is not convolved, and the contour emits its record at once.
+error is not convolved and leaves the image stores unchanged. The contour
+emits its record at once.
 
 Each convolution partition copies its weight and scale shift at run, and the
-contour copies T, W and L at site_start. A register write during a site
-therefore acts from the next site on.
+contour copies T, W and L at site_start. A write acts from the next run
+(site_start for T, W and L), so one made during a load acts on that site.
 
 .. list-table:: Cycle budget of one site at P = 4, inputs always valid
    :header-rows: 1
 
    * - phase
      - cycles
-   * - tag check and load of 200 beat pairs
-     - 201
+   * - tag check and load of 200 beat pairs, first beat to site_start
+     - 203
    * - convolution, 32 rows x 8 groups x 81 taps
      - 20,736
    * - read, multiply, accumulate, magnitude and return pipelines
@@ -362,15 +369,27 @@ therefore acts from the next site on.
    * - record out
      - 4
    * - total, first beat to record
-     - 21,481 of 22,000
+     - 21,483 of 22,000
 
-The contour's tail is longest when every line is full of unpaired edges
-(63 pairing steps for row 31 and 288 for column block 7), and then takes 382
-cycles. The next load starts as soon as the convolution partitions are idle, so in
-steady state a site starts every 21,281 cycles. Back to back, a site's load
-then waits up to 300 cycles for the previous tail, and the latency from its
-first beat to its record is up to 21,781 cycles. The requirement allows 22,000
-at P = 4, scaling as 1/P. At P = 3 the convolution takes 28,512 cycles
+The total runs from the cycle in which the site's first beat is transferred
+to the first cycle in which rec_tvalid offers its record, with rec_tready
+high.
+
+The 200 beats of each input are transferred in 200 consecutive cycles. The
+first beat pair is broadcast three cycles after the first transfer, with the
+two tags compared as the first beats reach the pairing stage, and site_start
+follows one cycle after the last pair is broadcast. The contour's tail is longest when
+every line is full of unpaired edges (63 pairing steps for row 31 and 288
+for column block 7), and then takes 382 cycles.
+
+The next load starts as soon as the convolution partitions are idle, while
+the contour finishes the previous site. With inputs always valid, a site
+starts every 20,979 cycles and its record follows at most 21,165 cycles
+after its first beat (testbench run workload, with the contour's tail shorter than the
+load). A tail longer than the load delays the next site_start, and with it
+the period, by the difference, so back to back the latency from first beat
+to record stays under 21,800 cycles. The requirement allows 22,000 at
+P = 4, scaling as 1/P. At P = 3 the convolution takes 28,512 cycles
 against 29,333, and P = 5 cannot meet 17,600 because a 32-pixel row needs
 seven groups of five.
 
@@ -393,7 +412,8 @@ new load starts. A load in progress finishes and its site runs to its record.
 The STATUS idle bit reads 1 when no load is in progress, no site is waiting to
 start, every convolution partition is idle and the contour has released. The
 kernel store, the tile banks and the image stores are reachable only while
-hold is set and idle is 1. Any other access to them completes with no effect,
+hold is set and idle is 1. Any other access to them, except a write to a
+read-only store (a tile bank or an image store), completes with no effect,
 reads 0 and sets the sticky refused bit in STATUS. A configuration change is
 therefore made as: set hold, wait for idle, write, clear hold.
 
@@ -404,10 +424,13 @@ Each clock domain has its own active-low reset pin (rst_n for clk,
 strm_rst_n for strm_clk). A reset pin passes a two-flop synchronizer in its
 own domain and then acts as a synchronous reset, because no ASAP7 scan flop
 has an asynchronous reset. A reset therefore takes effect two edges after the
-pin falls and ends two edges after it rises. The synchronized reset also
-gates the handshake outputs directly (ref_tready, cap_tready, rec_tvalid,
-reg_ack, strm_out_valid), so no port accepts or offers a transfer in a cycle
-in which the logic behind it is in reset.
+pin falls and ends two edges after it rises. A reset pin must be held low
+across at least three rising edges of its running clock. A pulse that covers
+no rising edge, or one given and released while the clock is stopped, is
+never seen, and the domain keeps its state. The synchronized reset also gates
+the handshake outputs directly (ref_tready, cap_tready, rec_tvalid, reg_ack,
+strm_out_valid), so no port accepts or offers a transfer in a cycle in which
+the logic behind it is in reset.
 
 A core reset abandons the site in progress and any record in the FIFO,
 returns every register to its reset value and leaves the stream running. The
@@ -420,9 +443,10 @@ The release of a reset pin is bounded only by a maximum delay of one period
 therefore miss the first edge after release, and a reset ends two or three
 edges after the pin rises. The stream has no ready, so the front end must
 hold strm_in_valid low at the first four strm_clk edges after it releases
-strm_rst_n. The core's inputs all have a ready, and the register port
-refuses a request that is already high when a core reset ends (interface
-specification, Register port), so no rule is needed on that side.
+strm_rst_n. The core's inputs all have a ready. The register port refuses a
+request that is already high when a core reset ends, and a host whose
+reg_req was high during the reset must then keep to the rule on its next
+request (interface specification, Register port).
 
 Stream pass-through
 -------------------
@@ -458,10 +482,11 @@ Clocks and modes
      - the two stream stages and their reset synchronizer
 
 In func mode scan_en is 0. In shift mode scan_en is 1 and both clocks run at
-10 ns. No functional path joins the two clocks. The register handshake input
-reg_req passes a two-flop synchronizer into clk. reg_ack and reg_rdata go to
-the host's own synchronizer and are bounded by a maximum delay of one clk
-period instead of an output delay.
+10 ns. No functional path joins the two clocks, and either clock may stop
+while the other runs. The register handshake input reg_req passes a two-flop
+synchronizer into clk. reg_ack and reg_rdata go to the host's own
+synchronizer and are bounded by a maximum delay of one clk period instead of
+an output delay.
 
 The multiply-accumulate arrays of each convolution partition sit behind
 integrated clock gates whose test enable is scan_en. A gate's enable is the
