@@ -158,6 +158,7 @@ module civet_aie_tb;
   int site_beats [2][int];
   bit measure_latency = 0;
   longint first_beat_cycle [$];
+  longint site_first_beat [int];
   bit full_rate = 0;
   longint stall_cycles [2] = '{0, 0};
   bit log_transfers = 0;
@@ -194,6 +195,7 @@ module civet_aie_tb;
         low_ready_due = beat.closes_clean;
         if (source == 0 && beat.first && measure_latency) begin
           first_beat_cycle.push_back(cycle);
+          site_first_beat[beat.site] = cycle;
         end
         if (log_transfers) begin
           transfer_cycle[source].push_back(cycle);
@@ -1278,6 +1280,9 @@ module civet_aie_tb;
 
   task automatic test_workload();
     int site;
+    int previous;
+    longint shortest_period = -1;
+    longint longest_period = 0;
     standard_settings(setups[0]);
     strm_valid_percent = 100;
     bring_up(0, 1);
@@ -1294,6 +1299,24 @@ module civet_aie_tb;
     if (max_site_cycles > SITE_CYCLE_LIMIT) begin
       fail($sformatf("site latency %0d cycles is above %0d", max_site_cycles, SITE_CYCLE_LIMIT));
     end
+
+    // Site period
+    previous = -1;
+    foreach (site_first_beat[current]) begin
+      if (previous >= 0) begin
+        longint period;
+        period = site_first_beat[current] - site_first_beat[previous];
+        $display("site %0d starts %0d cycles after site %0d", current, period, previous);
+        if (shortest_period < 0 || period < shortest_period) begin
+          shortest_period = period;
+        end
+        if (period > longest_period) begin
+          longest_period = period;
+        end
+      end
+      previous = current;
+    end
+    $display("site period %0d to %0d cycles", shortest_period, longest_period);
     reg_expect(TOP, SITES, 3, "SITES");
     reg_expect(TOP, ERRORS, 0, "ERRORS");
   endtask
