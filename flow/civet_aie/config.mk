@@ -60,7 +60,10 @@ export CIVET_STREAM_END = 40
 # the contour, and the first routing iteration left 7,118 violations
 # against 8,451 (scratch copy of the fourth pass, runs/fourth_pass.rst).
 export CIVET_STREAM_PIN_SPREAD ?= 20
-export CIVET_FENCE_SLACK = 2
+# With the tile inputs' skid entries, hw holds 60% of its rows after
+# resizing, and legalization pushed one sequencer cell 2.05 um into cw at
+# the two channels' junction (fifteenth pass), so the slack is 3 um.
+export CIVET_FENCE_SLACK = 3
 export GPL_TIMING_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(CIVET_ROOT)/flow/civet_aie/pre_global_place.tcl
