@@ -1,6 +1,6 @@
 // A transferred beat lands in the input register and moves on into a
-// two-entry skid buffer (head and skid), whose head the sequencer pairs with
-// the other input. We classify beats in order as they leave the input
+// two-entry skid buffer, whose head the sequencer pairs with the other
+// input. We classify beats in order as they leave the input
 // register, counting frame beats and marking the closing one (tlast or the
 // 200th). After a frame closed at 200 without tlast, or one that lost the tag
 // check, we drop the beats that still carry its tag, up to and including a
@@ -55,13 +55,17 @@ module civet_aie_tile_input
   logic [15:0] in_user;
   logic in_last;
 
+  logic [63:0] entry_data [2];
+  logic [15:0] entry_user [2];
+  logic [1:0] entry_last;
+  logic [1:0] entry_close;
+  logic [1:0] entry_first;
+  logic write_pointer;
+  logic read_pointer;
+  logic [1:0] held;
+  logic [1:0] held_next;
   logic head_first;
-  logic skid_valid;
-  logic [63:0] skid_data;
-  logic [15:0] skid_user;
-  logic skid_last;
-  logic skid_close;
-  logic skid_first;
+  logic full;
 
   logic taken;
   logic closing;
@@ -71,18 +75,13 @@ module civet_aie_tile_input
   logic in_push;
   logic in_first;
   logic in_close;
-  logic head_load;
-  logic head_from_skid;
-  logic skid_load;
-  logic head_valid_next;
-  logic skid_valid_next;
   logic ready_next;
 
   // Classify the beat leaving the input register
   // A drop is decided while the dropped frame's first beats are still held,
   // and they all carry its tag, so we clear them at once.
-  assign drop_done = (head_valid & head_last) | (skid_valid & skid_last) | (in_valid & in_last);
-  assign room = ~skid_valid | head_pop;
+  assign drop_done = (head_valid & head_last) | (full & entry_last[~read_pointer]) | (in_valid & in_last);
+  assign room = ~full;
   assign in_drop = in_valid & (mode == DROP) & (in_user == tag);
   assign in_push = in_valid & ~in_drop & room & ~drop_frame;
   assign in_first = count == 8'd0;
@@ -126,47 +125,38 @@ module civet_aie_tile_input
   end
 
   // Skid buffer
-  // ready is low whenever the skid entry is full, so the input register
-  // always finds room and empties in every cycle in which ready is high.
-  assign head_from_skid = skid_valid & head_pop;
-  assign head_load = in_push & (~head_valid | (head_pop & ~skid_valid));
-  assign skid_load = in_push & head_valid & ~(head_pop & ~skid_valid);
-  assign head_valid_next = ~drop_frame & (in_push | (head_valid & ~head_pop) | skid_valid);
-  assign skid_valid_next = ~drop_frame & ((skid_valid & ~head_pop) | skid_load);
+  // The entries stay where they were written and the head is picked by the
+  // read pointer, so a pop moves only the pointers and the count. A beat
+  // waits in the input register while both entries are full, even in a
+  // cycle that pops, and ready is low whenever they are full.
+  assign full = held == 2'd2;
+  assign head_valid = held != 2'd0;
+  assign head_data = entry_data[read_pointer];
+  assign head_user = entry_user[read_pointer];
+  assign head_last = entry_last[read_pointer];
+  assign head_close = entry_close[read_pointer];
+  assign head_first = entry_first[read_pointer];
+  assign held_next = drop_frame ? 2'd0 : held + 2'(in_push) - 2'(head_pop);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      head_valid <= 1'b0;
-      skid_valid <= 1'b0;
+    if (rst || drop_frame) begin
+      held <= '0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
     end else begin
-      head_valid <= head_valid_next;
-      skid_valid <= skid_valid_next;
+      held <= held_next;
+      write_pointer <= write_pointer ^ in_push;
+      read_pointer <= read_pointer ^ head_pop;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_from_skid) begin
-      head_data <= skid_data;
-      head_user <= skid_user;
-      head_last <= skid_last;
-      head_close <= skid_close;
-      head_first <= skid_first;
-    end else if (head_load) begin
-      head_data <= in_data;
-      head_user <= in_user;
-      head_last <= in_last;
-      head_close <= in_close;
-      head_first <= in_first;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (skid_load) begin
-      skid_data <= in_data;
-      skid_user <= in_user;
-      skid_last <= in_last;
-      skid_close <= in_close;
-      skid_first <= in_first;
+    if (in_push) begin
+      entry_data[write_pointer] <= in_data;
+      entry_user[write_pointer] <= in_user;
+      entry_last[write_pointer] <= in_last;
+      entry_close[write_pointer] <= in_close;
+      entry_first[write_pointer] <= in_first;
     end
   end
 
@@ -176,7 +166,7 @@ module civet_aie_tile_input
   assign taken = ready & tvalid;
   assign closing = taken & (tlast | ((mode_next == FRAME) & (count_next == 8'(BEATS - 1))));
   assign open_next = (open | open_frame) & ~pause & ~drop_frame & ~closing;
-  assign ready_next = ~skid_valid_next & ~(taken & tlast) & (open_next | (mode_next == DROP));
+  assign ready_next = (held_next != 2'd2) & ~(taken & tlast) & (open_next | (mode_next == DROP));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -193,7 +183,7 @@ module civet_aie_tile_input
   // A beat of a new frame: held at the head, or waiting at the port with
   // nothing of the last frame left here
   assign fresh = (head_valid & head_first)
-      | ((mode == CLOSED) & tvalid & ~in_valid & ~head_valid & ~skid_valid);
+      | ((mode == CLOSED) & tvalid & ~in_valid & ~head_valid);
 
   // Input register
   always_ff @(posedge clk) begin
