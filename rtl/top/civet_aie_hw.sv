@@ -57,6 +57,7 @@ module civet_aie_hw (
   logic ref_head_close;
   logic ref_head_pop;
   logic ref_fresh;
+  logic [15:0] ref_tag;
   logic ref_pause;
   logic ref_open;
   logic ref_drop;
@@ -68,6 +69,7 @@ module civet_aie_hw (
   logic cap_head_close;
   logic cap_head_pop;
   logic cap_fresh;
+  logic [15:0] cap_tag;
   logic cap_pause;
   logic cap_open;
   logic cap_drop;
@@ -102,6 +104,7 @@ module civet_aie_hw (
     .pause(ref_pause),
     .drop_frame(ref_drop),
     .fresh(ref_fresh),
+    .frame_tag(ref_tag),
     .head_valid(ref_head_valid),
     .head_data(ref_head_data),
     .head_user(ref_head_user),
@@ -123,6 +126,7 @@ module civet_aie_hw (
     .pause(cap_pause),
     .drop_frame(cap_drop),
     .fresh(cap_fresh),
+    .frame_tag(cap_tag),
     .head_valid(cap_head_valid),
     .head_data(cap_head_data),
     .head_user(cap_head_user),
@@ -141,6 +145,7 @@ module civet_aie_hw (
     .ref_last(ref_head_last),
     .ref_close(ref_head_close),
     .ref_fresh(ref_fresh),
+    .ref_tag(ref_tag),
     .ref_pop(ref_head_pop),
     .ref_open(ref_open),
     .ref_pause(ref_pause),
@@ -151,6 +156,7 @@ module civet_aie_hw (
     .cap_last(cap_head_last),
     .cap_close(cap_head_close),
     .cap_fresh(cap_fresh),
+    .cap_tag(cap_tag),
     .cap_pop(cap_head_pop),
     .cap_open(cap_open),
     .cap_pause(cap_pause),

@@ -19,6 +19,7 @@ module civet_aie_sequencer
   input  logic ref_last,
   input  logic ref_close,
   input  logic ref_fresh,
+  input  logic [15:0] ref_tag,
   output logic ref_pop,
   output logic ref_open,
   output logic ref_pause,
@@ -31,6 +32,7 @@ module civet_aie_sequencer
   input  logic cap_last,
   input  logic cap_close,
   input  logic cap_fresh,
+  input  logic [15:0] cap_tag,
   output logic cap_pop,
   output logic cap_open,
   output logic cap_pause,
@@ -100,11 +102,12 @@ module civet_aie_sequencer
   assign cap_pop = pair | (cap_discard & cap_valid);
 
   // Tag check
-  // The reference tag is older when cap_user - ref_user lies in 1 to 32767.
-  // At exactly 32768 neither tag is older, and we then drop the captured
-  // frame.
-  assign tag_distance = cap_user - ref_user;
-  assign same_tag = ref_user == cap_user;
+  // We compare the inputs' frame tags, which equal the tuser of a first beat
+  // at the head, to keep the head's read mux off this path. The reference
+  // tag is older when cap_tag - ref_tag lies in 1 to 32767. At exactly 32768
+  // neither tag is older, and we then drop the captured frame.
+  assign tag_distance = cap_tag - ref_tag;
+  assign same_tag = ref_tag == cap_tag;
   assign ref_older = ~tag_distance[15];
 
   // Both inputs leave the load at a mismatch. The input with the newer tag

@@ -25,6 +25,7 @@ module civet_aie_tile_input
   input  logic pause,
   input  logic drop_frame,
   output logic fresh,
+  output logic [15:0] frame_tag,
 
   // Head beat
   output logic head_valid,
@@ -179,6 +180,7 @@ module civet_aie_tile_input
   end
 
   assign tready = ready & ~rst_sync;
+  assign frame_tag = tag;
 
   // A beat of a new frame: held at the head, or waiting at the port with
   // nothing of the last frame left here
