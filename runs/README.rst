@@ -516,6 +516,16 @@ is the router's violation count, then sign-off's drc check.
      - 0
      - round 1: 4,847, 511, 309, 17, 3, 3, 0; round 2: 402, 57, 45, 9, 9, 0 (router); drc pass
      - 2,232.3
+   * - fifteenth pass, the top on the repaired tile inputs (7871dd9)
+     - civet_aie
+     - 8,801 (top only)
+     - flow's GDS with 16 router violations; closing stage routing
+     - +6.4 (placement), +0.1 (global route), +3.9 (closing, estimated)
+     - 0
+     - -17.5 (closing, estimated after its setup repair)
+     - 0
+     - 9,478, ... 16 after 16 iterations (flow's router); closing 1,067, ... 9 after 20
+     - 2,230.8 (placement)
 
 Records:
 
@@ -585,3 +595,8 @@ Records:
   from a clean clone with an empty build folder, which ended with exit
   status 0: SIGNOFF PASS at every level and stepping, own checks and flat
   timing passing.
+- ``fifteenth_pass.rst``: the tile inputs' and sequencer's repair (full
+  rate, drops without a load, loads on new frames only) and its bench
+  steps, the partitions rebuilt and signed off in both revisions, and the
+  new top, which the router leaves with violations at the west end of
+  its densest channel: not signed off.

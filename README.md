@@ -17,114 +17,99 @@ with 24 SRAMs in all.
 
 The picture shows the top after placement: the four convolution copies in
 the corners, the contour partition in the middle (grey), and the top's own
-cells in its four 12 um channels.
+cells in its four 12 um channels. It is the fifteenth pass's placement, in
+which the west channel (red, the tile inputs, sequencer and record FIFO)
+is full and the east channel holds little.
 
 ## Status
 
-In the fourteenth pass (`runs/fourteenth_pass.rst`) one `make -j3 signoff`
-ran from a clean clone with an empty build folder to its end with exit
-status 0 in 4 h 21 min. It built every level, and read
-SIGNOFF PASS at civet_conv, civet_contour and civet_aie and at the three
-levels' second stepping, each run's record item included, with the
-project's own target scripts and flat timing of both revisions passing
-(no FAIL line). `signoff/pending` holds no row, and `signoff run
---release` on the same build read SIGNOFF PASS at the three base levels
-and at their second stepping.
-The base revision and its second stepping are signed off by the
-specification's rule. The build's
-figures equal the thirteenth pass's, which built the same commits' flow
-in separate commands. The clone was made at d9bcefd and brought to
-b6f1a73 before any sign-off run; the two differ in CI targets, a document
-and `signoff/pending` only.
+In the fifteenth pass (`runs/fifteenth_pass.rst`) the tile inputs and the
+site sequencer were repaired. Each tile input now takes one beat per
+cycle at full rate (the 200 beats of a site in 200 consecutive cycles,
+where they took 300), drops beats with tready high whether or not a load
+is open, and a load starts only on beats of a new frame, so STATUS idle
+reaches 1 and hold stops the next load while a source pauses in a frame
+that the block drops. The testbench's twelve runs pass, six of their
+steps failing on the previous RTL, and CI (`.ci/run` on a clean clone
+with an empty HOME) passed at 7871dd9. A site now starts every 20,979
+cycles at full input rate, and its record follows at most 21,165 cycles
+after its first beat (bench `test=workload`).
+
+The layout is signed off at the partitions only. Their inputs did not
+change, and rebuilt from an empty build folder they read SIGNOFF PASS in
+both revisions with the fourteenth pass's figures. The top was built again
+on the repaired RTL and is not signed off. Its placement, clock tree and
+global route met timing with no overflow, but the skid entries raised the
+west channel (hw) to 62% of its rows, and its west end, where the tile
+ports enter, to 85 to 88% after the clock tree. The flow's detailed route
+left 16 violations there after 16 iterations, and the closing stage's
+repair left an estimated hold slack of -17.5 ps at FF (7 endpoints)
+before its own route, which was still routing (9 violations after 20
+iterations) when this pass landed. No sign-off run was made on the new top, and the
+top's second stepping was not built again. The top signed off in the
+fourteenth pass (b6f1a73) carries the tile inputs from before the repair.
+
+![civet_aie routed by the flow, fifteenth pass](runs/civet_aie_fifteenth_pass_routed.png)
+
+The picture shows the new top as the flow routed it, before the closing
+stage, with the 16 router violations at the west end of hw.
 
 ![civet_conv routed](runs/civet_conv_routed.png)
 
-![civet_aie routed](runs/civet_aie_routed.png)
+### Fifteenth pass
 
-Sign-off figures are those of the fourteenth pass's `make signoff` runs.
-Each run's record item passed against `runs/signoff.csv`, whose rows were
-written by `signoff run --record`: the partitions' base rows in the
-twelfth pass (commit fb7f3fa), the top's base and second-stepping rows in
-the thirteenth pass (commits f662286 and ce2e3bd), and the partitions'
-second-stepping rows in the tenth pass.
-
-### Fourteenth pass
-
-Figures of the fourteenth pass's `make -j3 signoff` from a clean clone
-at b6f1a73 (`runs/fourteenth_pass.rst`): sign-off from its runs, the
-other rows from its `make own-checks`, `make own-checks-eco`,
-`make own-checks-eco-civet_aie` and `make flat-timing-eco`, and from
-`make eco-count-civet_aie` run after it on the same build. Every figure
-equals the thirteenth pass's (`runs/thirteenth_pass.rst`).
+Figures of the fifteenth pass's build from an empty build folder (clone
+brought to each commit of the pass in turn, partitions from b52fb95,
+whose partition inputs equal the later commits'): sign-off from its
+`signoff run` reports, the other rows from the own-check targets named in
+each row. Every partition figure equals the fourteenth pass's.
 
 | target (specification) | limit | civet_conv | civet_contour | civet_aie | run |
 |---|---|---|---|---|---|
-| core clock at SS | 0.943 ns | setup +115.6 ps; ECO +57.3 ps | +141.8 ps; ECO +142.2 ps | +9.5 ps (shift mode +563.9 ps); ECO +14.7 ps (shift +564.1 ps) | sign-off |
-| hold at FF | 0 ps (ECO: with 10 ps of uncertainty) | +10.3 ps; ECO +8.5 ps | +15.2 ps; ECO +10.0 ps | +2.2 ps; ECO +1.9 ps | sign-off |
-| sign-off | SIGNOFF PASS | PASS (28 passed); ECO PASS (29 passed) | PASS (28 passed); ECO PASS (29 passed) | PASS (29 passed); ECO PASS (30 passed) | `signoff run` in `make signoff` |
-| clock transition at SS | 70 ps (ECO: 55 ps); the base is built for 50 ps | 49.9 ps (FF 44.6 ps); ECO 49.9 ps | 49.9 ps (FF 42.4 ps); ECO 53.3 ps | 49.3 ps (FF 43.1 ps); ECO 49.2 ps | `make clock-report-LEVEL`, own checks of the stepping |
-| max transition, data | 140 ps (ECO: 100 ps) | sign-off electrical passes | sign-off electrical passes | base passes; ECO 98.9 ps on data and 97.4 ps at the ports on the third round's extraction, sign-off electrical passes | sign-off electrical, the rounds' end reports |
+| core clock at SS | 0.943 ns | setup +115.6 ps; ECO +57.3 ps | +141.8 ps; ECO +142.2 ps | not signed off; closing stage, flow's extraction: -28.5 ps at its start, +3.9 ps estimated after its repair | sign-off |
+| hold at FF | 0 ps (ECO: with 10 ps of uncertainty) | +10.3 ps; ECO +8.5 ps | +15.2 ps; ECO +10.0 ps | not signed off; closing stage: -0.5 ps at its start, -17.5 ps (7 endpoints) estimated after its repair | sign-off |
+| sign-off | SIGNOFF PASS | PASS (28 passed); ECO PASS (29 passed) | PASS (28 passed); ECO PASS (29 passed) | not run on the new layout | `signoff run` |
+| site latency x lanes | at most 88,000 | | | 21,165 x 4 = 84,660 | bench `test=workload` |
+| site period at full input rate | | | | 20,979 cycles | bench `test=workload` |
+| sizing parameter P | 3 to 5 | | | 4 | |
+| cells at synthesis | 23,000 conv, 19,000 contour, 10,000 top | 27,156 | 20,456 | 8,801 (flow's synthesis report, partitions left out; 7,812 before the repair) | sign-off `synth_cells`; the top's from the flow's synthesis |
+| clock transition at SS | 70 ps (ECO: 55 ps); the base is built for 50 ps | 49.9 ps (FF 44.6 ps); ECO 49.9 ps | 49.9 ps (FF 42.4 ps); ECO 53.3 ps | closing stage: 59.2 ps estimated after its repair, 5 pins over the base's 50 ps | `make clock-report-LEVEL`, own checks of the stepping |
 | utilization (routed) | 50 to 54%, 52 to 56% | 52.4% | 54.1% | | `make check-floorplan-LEVEL` |
-| top channel width | at most 12 um | | | 11.88 um | `make check-channels` |
-| SLVT share | at most 25% | 0%; ECO 0% | 0%; ECO 0% | 0%; ECO 0% | `make check-cells-LEVEL` |
-| hold-buffer area | under 10% | 5.62% (3,344); ECO 5.67% | 6.04% (2,840); ECO 5.97% | 3.74% (798); ECO 3.65% (799) | `make check-cells-LEVEL` |
-| ECO size | at most 3% added, 1% moved (each partition) | 462 added (1.39%), 36 moved (0.11%) | 737 added (2.75%), 14 moved (0.05%) | 643 added (3.73% of 17,229; recorded only, the limit binds the partitions), 63 moved (0.37%) | `make eco-count-LEVEL` |
-| static IR drop | 1% per partition, 2% at the top, 3% per rail in all | 0.59% | 0.47% | 1.87% (sign-off ir); summed 2.33% VDD, 1.92% VSS | sign-off ir, `make ir-sum` |
-| flat timing | met, within 5 ps of sign-off | | | func SS setup +8.88 ps (-0.62 ps from sign-off), shift SS +563.95 ps, hold at FF +2.22 ps in both modes (0.00 ps); ECO func SS +14.91 ps (+0.25 ps), shift SS +564.09 ps, hold +2.25 ps in both modes (+0.34 ps) | `make flat-timing`, `make flat-timing-eco` |
-| scan shift | every chain | 4 chains pass | 4 chains pass | 24 chains pass | `make scan-shift-LEVEL` |
-| four-state reset | outputs known after reset | passes | passes | passes | `make four-state-LEVEL` |
-| cell area | | 4,336.4 um2; ECO 4,377.9 um2 | 3,429.0 um2; ECO 3,492.7 um2 | 2,178.9 um2; ECO 2,234.9 um2 | sign-off, own checks |
-
-### Release 1.2
-
-Release 1.2 is the commit whose message begins "Release 1.2:" (tagged
-`v1.2` where tags are kept), with the figures below and the runs named in
-`runs/tenth_pass.rst`. It replaces release 1.1 in every level's GDS (the
-partitions' SRAM vias), in the top's base closing database (the 50 ps
-clock target) and in the top's second stepping, which was run again on it.
-The partitions' netlists, views and stepping rounds are 1.1's. It is not
-signed off: the partitions miss the base's own 50 ps clock target, and no
-`make signoff` from a clean checkout was run. `signoff run --release` is
-not run, since items are open.
-
-| target (specification) | limit | base revision: measured | second stepping (ECO): measured | run |
-|---|---|---|---|---|
-| core clock at SS | 0.943 ns | sign-off setup +111.3 ps (civet_conv), +141.4 ps (civet_contour), +12.2 ps (civet_aie, tenth pass) | +52.4 ps, +137.6 ps, +15.5 ps (civet_aie, tenth pass) | record runs |
-| hold at FF | 0 ps (ECO: with 10 ps of uncertainty) | +16.1 ps, +16.1 ps, +2.3 ps | +10.0 ps, +10.2 ps, +2.1 ps | record runs |
-| stream clock at SS | 1.000 ns | within the top's slack above, which sign-off takes over both clocks and modes | as the base | top record run |
-| site latency x lanes | at most 88,000 | 21,265 x 4 = 85,060 | unchanged function | bench `test=workload`, sign-off figures |
-| sizing parameter P | 3 to 5 | 4 | 4 | |
-| cells | 23,000 conv, 19,000 contour, 10,000 top | 27,156, 20,456, 7,812 at synthesis | unchanged netlist function | sign-off `synth_cells` |
-| SRAMs | 24 | 24 | 24 | |
-| utilization (routed, specification's definition) | 52% conv, 54% contour | 52.6%, 54.1% | | `make check-floorplan-LEVEL`, sixth pass |
-| die area (locked goals) | at most 10,500, 9,700 and 60,500 um2 | 10,370, 9,500 and 59,945 um2 | frozen | sign-off `die_area_um2` |
-| top channel width | at most 12 um | 11.88 um in all four channels | frozen | `make check-channels`, eighth pass |
-| max transition, data | 140 ps (ECO: 100 ps) | no pin over at any level (sign-off electrical); 139.5 ps at the top on the closing stage's extraction (tenth pass) | 99.9 ps, 99.8 ps, 98.5 ps at the top (ports 95.9 ps, tenth pass) on its last round's extraction; sign-off electrical passes | sign-off electrical; the rounds' end reports |
-| max transition, clock | 70 ps (ECO: 55 ps); the base is built for 50 ps at SS | 63.0 ps, 54.6 ps, 47.6 ps at SS; the 50 ps base target is met at the top (tenth pass) and missed at both partitions | 54.5 ps, 54.7 ps, 47.5 ps (the top, its last round's extraction, tenth pass) | `make clock-report-LEVEL`, `make own-checks-eco-LEVEL` |
-| SLVT share | at most 25% of cells | 0% at every level | 0% | `make check-cells-LEVEL` |
-| hold-buffer area | under 10% of cell area | 5.61% (3,344 buffers), 6.03% (2,840), 3.74% (801, tenth pass) | 5.66% (3,403), 5.96% (2,857), 3.68% (808, tenth pass) | `make check-cells-LEVEL`, `make own-checks-eco-LEVEL` |
-| ECO size per partition | at most 3% added, 1% moved | | civet_conv 462 added (1.39%), 36 moved (0.11%); civet_contour 742 added (2.77%), 14 moved (0.05%); the top 569 added (3.31% of 17,208; the 3% limit binds the partitions), 50 moved (0.29%) | `make eco-count-LEVEL`, `make eco-count-civet_aie` (tenth pass) |
-| static IR drop | 1% per partition, 2% at the top, 3% per rail in all | 0.59% (civet_conv, on the redrawn SRAM vias, tenth pass), 0.49% (civet_contour) on the worse rail, fed at their landing points; 1.87% at the top (sign-off ir); summed over the levels 2.36% (VDD) and 1.93% (VSS) | | sign-off ir; `make ir-sum`, seventh and eighth passes |
-| flat timing (both modes, SS and FF) | setup and hold met | setup +12.23 ps at SS, hold +2.31 ps at FF, flat minus sign-off 0.00 ps in every session | setup +15.71 ps at SS (func; shift +558.72 ps), hold +2.09 ps at FF in both modes; flat minus sign-off +0.18 ps (func setup), 0.00 ps in the other sessions | `make flat-timing`, `make flat-timing-eco`, tenth pass |
-| scan | every flop on a chain, four chains per partition, 24 at the top | 3,423 and 3,662 flops on 4 chains at each partition, 24 chains over all 2,841 top registers; shift simulation passes on every chain | | `make scan-shift-LEVEL` |
-| coverage | 90% of lines and branches | 100%/100% (civet_conv), 100%/100% (civet_contour), 99.8%/99.8% (civet_aie) | | sign-off coverage |
-| sign-off | SIGNOFF PASS at every level | civet_conv PASS, civet_contour PASS, civet_aie PASS (29 checks passed, record run, tenth pass) | civet_conv_eco PASS, civet_contour_eco PASS, civet_aie_eco PASS (30 checks passed, record run, tenth pass); the partitions' runs on the redrawn vias are the tenth pass's | `runs/signoff.csv` |
+| SLVT share | at most 25% | 0%; ECO 0% | 0%; ECO 0% | | `make check-cells-LEVEL` |
+| hold-buffer area | under 10% | 5.62% (3,344); ECO 5.67% | 6.04% (2,840); ECO 5.97% | | `make check-cells-LEVEL` |
+| ECO size | at most 3% added, 1% moved (each partition) | 462 added (1.39%), 36 moved (0.11%) | 737 added (2.75%), 14 moved (0.05%) | | `make eco-count-LEVEL` |
+| static IR drop | 1% per partition, 2% at the top, 3% per rail in all | 0.59% | 0.47% | not run on the new layout | sign-off ir |
+| scan shift | every chain | 4 chains pass | 4 chains pass | | `make scan-shift-LEVEL` |
+| four-state reset | outputs known after reset | passes | passes | | `make four-state-LEVEL` |
+| cell area | | 4,336.4 um2; ECO 4,377.9 um2 | 3,429.0 um2; ECO 3,492.7 um2 | 2,230.8 um2 placed (2,178.9 um2 before the repair) | sign-off |
 
 The testbench passes all twelve runs against the reference model. In the
-CI run of 8f78ed7 the mutants check caught all 30 drawn mutants at
+CI run of 7871dd9 the mutants check caught all 30 drawn mutants at
 civet_conv, 29 of 30 at civet_contour (survivor 15) and 27 of 30 at the
 top, with 18 of 20 in control logic (survivors 18, 23, 26, 92 and 96,
 listed below). Coverage in that run: 100% of lines and branches at both
-partitions, 99.8% and 99.8% at the top.
+partitions, 99.8% and 99.8% at the top (the sequencer's default state
+branch is never reached).
+
+### Releases
+
+Release 1.2 is the commit whose message begins "Release 1.2:" (tagged
+`v1.2` where tags are kept), with its figures and runs in
+`runs/tenth_pass.rst`. It carries the tile inputs and the sequencer from
+before the fifteenth pass's repair.
 
 ### RTL freeze
 
 The RTL is frozen at commit cf2cc8d, which carries the fixes of the second
 review (DR-12 to DR-15). Every later RTL change names in its commit message
-the report, review finding or failing test that calls for it. One such
-change followed: the contour merge's carry hold register was removed
-(d5bf9d4), because a test showed that it is never set. From the
-freeze on, CI also runs the coverage check at every level.
+the report, review finding or failing test that calls for it. Two such
+changes followed. The contour merge's carry hold register was removed
+(d5bf9d4), because a test showed that it is never set. The tile inputs
+and the site sequencer were rebuilt in the fifteenth pass (b7b441a) after
+six bench steps failed on them (full-rate load, tready through drops,
+idle and hold after drops), and changed twice more (942252b, 7871dd9)
+after the top's placement reports. From the freeze on, CI also runs the coverage
+check at every level.
 
 ## Build and test
 
@@ -217,7 +202,28 @@ absent.
 
 ## Open items
 
-- The top adds 643 cells (3.73%) in its second stepping (thirteenth pass),
+- The top is not signed off at the repaired RTL (fifteenth pass), and its
+  second stepping is not built on it. The cause found so far is the
+  west channel's density: the two skid entries of each tile input and
+  their write and read muxes add about 130 um2 to hw, which then holds
+  62% of its rows, and 85 to 88% at its west end where the tile ports
+  enter, and the router leaves 10 to 16 markers there. Two ways are open
+  and neither was tried: taking the beat from the port straight into the
+  two entries (no separate input register, about 47 um2 less, with the
+  beat classified at the head), or spreading the tile inputs' cells along
+  hw at placement. A scratch copy of the placement with one site of
+  instance padding on the tile inputs' cells gave a placement identical
+  to the build's, so the padding did not reach the placer or did not act
+  there; this was not looked into. The closing stage's
+  hold repair runs before its setup repair, and the setup repair's
+  resizing left an estimated -17.5 ps at FF on 7 endpoints, which its
+  route and extraction were still to confirm.
+- The top's fence slack is 3 um since the fifteenth pass, because
+  legalization put one sequencer cell 2.05 um into cw where hw meets it.
+- The closing stage's and the stepping rounds' scripts serve every build.
+  Which of their mends the new top needs is not known until it is
+  closed, so none was moved out of the build.
+- The fourteenth pass's top adds 643 cells (3.73%) in its second stepping,
   over the 3% that binds each partition; the top's figure is recorded
   only.
 - civet_conv's second-stepping LEF is the flow's abstract redrawn by
@@ -251,9 +257,9 @@ absent.
   pass). The causes inside the global router and the resizer were not
   found; the stepping's rounds keep slew repair first and full setup
   repair, and a round that meets either error stops.
-- The top's hold slack at FF is +2.2 ps on the base and +2.1 ps in the
-  stepping (thirteenth pass), the closing stage's and the rounds' 2 ps
-  hold margin; flat timing reads the same.
+- The fourteenth pass's top had +2.2 ps of hold slack at FF on the base
+  and +1.9 ps in the stepping, the closing stage's and the rounds' 2 ps
+  hold margin; flat timing read the same.
 - The partitions' SRAM supply vias are redrawn after routing, not by the
   power grid script, because pdngen draws the plate as tall as the strip
   that it lands on and the grid comes before placement. Halving the cuts
