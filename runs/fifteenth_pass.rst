@@ -186,8 +186,10 @@ placed one by ``make runs/civet_aie_placed.png``.
 A scratch copy of the top's placement with one site of instance padding
 on the tile inputs' cells (``set_placement_padding`` before global
 placement, 6 threads) gave a density identical to the build's to the
-tenth of a square micron, so the padding did not reach the placer or did
-not act there. It was not looked into further.
+tenth of a square micron. The flow's global placement takes padding
+only through its own ``-pad_left`` and ``-pad_right`` arguments, set for
+every cell from CELL_PAD_IN_SITES_GLOBAL_PLACEMENT, so the per-instance
+setting never reached it.
 
 What was not done
 -----------------

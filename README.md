@@ -212,9 +212,10 @@ absent.
   two entries (no separate input register, about 47 um2 less, with the
   beat classified at the head), or spreading the tile inputs' cells along
   hw at placement. A scratch copy of the placement with one site of
-  instance padding on the tile inputs' cells gave a placement identical
-  to the build's, so the padding did not reach the placer or did not act
-  there; this was not looked into. The closing stage's
+  instance padding on the tile inputs' cells (`set_placement_padding`
+  before global placement) gave a placement identical to the build's,
+  because the flow's global placement takes padding only through its own
+  arguments, for every cell (CELL_PAD_IN_SITES_GLOBAL_PLACEMENT). The closing stage's
   hold repair runs before its setup repair, and the setup repair's
   resizing left an estimated -17.5 ps at FF on 7 endpoints, which its
   route and extraction were still to confirm.
