@@ -524,7 +524,7 @@ is the router's violation count, then sign-off's drc check.
      - 0
      - -17.5 (closing, estimated after its setup repair)
      - 0
-     - 9,478, ... 16 after 16 iterations (flow's router); closing 1,067, ... 9 after 20
+     - 9,478, ... 16 after 16 iterations (flow's router); closing 1,067, ... 2 after 40, not finished
      - 2,230.8 (placement)
 
 Records:

@@ -160,7 +160,9 @@ first two were stopped at placement for the reasons above. On 7871dd9:
        59.2 ps, 5 pins over 50 ps; 7 cells added, 34 resized, 2 moved
    * - closing stage, its route
      - 1,067 violations after the first iteration, 9 after the
-       twentieth, still routing when the pass landed
+       twentieth, 2 after the fortieth; the forty-first had run 12
+       minutes when the pass landed, so the stage's end figures were
+       not read
 
 Cell density along hw after the clock tree (the rows of hw, 9.72 um
 high, cells by their centre):

@@ -44,8 +44,9 @@ west channel (hw) to 62% of its rows, and its west end, where the tile
 ports enter, to 85 to 88% after the clock tree. The flow's detailed route
 left 16 violations there after 16 iterations, and the closing stage's
 repair left an estimated hold slack of -17.5 ps at FF (7 endpoints)
-before its own route, which was still routing (9 violations after 20
-iterations) when this pass landed. No sign-off run was made on the new top, and the
+before its own route, which was still routing (2 violations after 40
+iterations, the forty-first taking over 12 minutes) when this pass
+landed. No sign-off run was made on the new top, and the
 top's second stepping was not built again. The top signed off in the
 fourteenth pass (b6f1a73) carries the tile inputs from before the repair.
 
@@ -218,7 +219,8 @@ absent.
   arguments, for every cell (CELL_PAD_IN_SITES_GLOBAL_PLACEMENT). The closing stage's
   hold repair runs before its setup repair, and the setup repair's
   resizing left an estimated -17.5 ps at FF on 7 endpoints, which its
-  route and extraction were still to confirm.
+  route and extraction were still to confirm. The closing stage's route
+  had 2 violations left after 40 iterations when the pass landed.
 - The top's fence slack is 3 um since the fifteenth pass, because
   legalization put one sequencer cell 2.05 um into cw where hw meets it.
 - The closing stage's and the stepping rounds' scripts serve every build.
