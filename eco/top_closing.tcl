@@ -359,6 +359,10 @@ proc eco_detailed_route {name} {
 # to 1 of its 4 loads) two iterations into mending -4.0 ps on the
 # scan_en path delays into u_conv1 and u_conv2.
 #
+# Hold is repaired once more after both: in the fifteenth pass's closing,
+# the resizing of setup repair took hold at FF from -0.5 ps to an estimated
+# -17.5 ps (7 endpoints), which the hold repair before it could not see.
+#
 # The second stepping's rounds (eco/top_eco_round.tcl) keep slew repair
 # first: at 100 ps it adds hundreds of buffers, which setup repair must
 # follow. With slew repair last, the twelfth pass's first round repaired to
@@ -377,6 +381,7 @@ if {[info procs top_eco_overrides] eq ""} {
     set result [closing_repair_timing_base {*}$args -skip_buffering -skip_gate_cloning -skip_buffer_removal]
     est::set_parasitics_src placement
     closing_repair_design_base {*}$::closing_design_args
+    closing_repair_timing_base -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
     return $result
   }
 }

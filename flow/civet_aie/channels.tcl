@@ -256,6 +256,33 @@ proc civet_make_fences {} {
   }
 }
 
+# Room at the west end of hw for the cells that arrive after global
+# placement: the port buffers of the tile and record ports, which are
+# moved to the row nearest their pins (civet_place_port_buffers), and the
+# hold buffers of the tile inputs. Global placement sees a partial
+# placement blockage over the first CIVET_PORT_ROOM um of hw at
+# CIVET_PORT_ROOM_DENSITY percent, and it is removed with the fences.
+proc civet_reserve_port_room {} {
+  set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [dict get [civet_channel_boxes] hw] x0 y0 x1 y1
+  set x1 [expr {$x0 + round($::env(CIVET_PORT_ROOM) * $micron)}]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1]
+  $blockage setMaxDensity $::env(CIVET_PORT_ROOM_DENSITY)
+  puts [format "civet: room for the port buffers, %.3f %.3f to %.3f %.3f at %s%%" \
+    [expr {$x0 / double($micron)}] [expr {$y0 / double($micron)}] \
+    [expr {$x1 / double($micron)}] [expr {$y1 / double($micron)}] [$blockage getMaxDensity]]
+}
+
+# Removes the room's blockage, the block's only placement blockage
+proc civet_release_port_room {} {
+  set blockages [[ord::get_db_block] getBlockages]
+  if {[llength $blockages] != 1 || [[lindex $blockages 0] getMaxDensity] != $::env(CIVET_PORT_ROOM_DENSITY)} {
+    error "civet: [llength $blockages] placement blockages where the port room's one was expected"
+  }
+  odb::dbBlockage_destroy [lindex $blockages 0]
+  puts "civet: room for the port buffers released"
+}
+
 # Each port buffer is moved to the row nearest its pin, so that the long
 # wire lies on the inner net, which repair can buffer, and not between the
 # buffer and the pin. Many pins stand over a partition, where global

@@ -65,6 +65,17 @@ export CIVET_STREAM_PIN_SPREAD ?= 20
 # the two channels' junction (fifteenth pass), so the slack is 3 um.
 export CIVET_FENCE_SLACK = 3
 export GPL_TIMING_DRIVEN = 0
+# The port buffers of the tile and record ports (about 22 um2) and the
+# tile inputs' hold buffers (about 16 um2) join the west end of hw after
+# global placement, which had already filled it to its target. With the
+# tile inputs' skid entries the first 10 um of hw then held 81% of its
+# rows after global placement and 88% after the clock tree, and the
+# router left its last violations there (fifteenth pass). A partial
+# blockage over its first 14 um at 30% keeps room for them: in a scratch
+# copy of that pass's placement, x 0 to 10 um held 40% and x 10 to 20 um
+# 45% after global placement, port buffers included.
+export CIVET_PORT_ROOM = 14
+export CIVET_PORT_ROOM_DENSITY = 30
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(CIVET_ROOT)/flow/civet_aie/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(CIVET_ROOT)/flow/civet_aie/post_global_place.tcl

@@ -1,10 +1,11 @@
-# After global placement: fences off, scan chains, then the port buffers at
-# their pins
+# After global placement: fences and the port room off, scan chains, then
+# the port buffers at their pins
 source $::env(CIVET_LIB)/checks.tcl
 source $::env(CIVET_LIB)/scan.tcl
 source $::env(CIVET_ROOT)/flow/civet_aie/channels.tcl
 
 civet_remove_fences
+civet_release_port_room
 
 # The shared stitching orders each chain as a loop that starts and ends at
 # the pin edge. The top's scan pins sit in the middle of the south edge,
