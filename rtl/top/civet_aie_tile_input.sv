@@ -92,7 +92,11 @@ module civet_aie_tile_input
     mode_next = mode;
     count_next = count;
     if (drop_frame) begin
-      mode_next = drop_done ? CLOSED : DROP;
+      if (drop_done) begin
+        mode_next = CLOSED;
+      end else begin
+        mode_next = DROP;
+      end
       count_next = '0;
     end else if (in_drop) begin
       if (in_last) begin
@@ -100,7 +104,11 @@ module civet_aie_tile_input
       end
     end else if (in_push) begin
       if (in_close) begin
-        mode_next = in_last ? CLOSED : DROP;
+        if (in_last) begin
+          mode_next = CLOSED;
+        end else begin
+          mode_next = DROP;
+        end
         count_next = '0;
       end else begin
         mode_next = FRAME;
