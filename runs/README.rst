@@ -526,6 +526,46 @@ is the router's violation count, then sign-off's drc check.
      - 0
      - 9,478, ... 16 after 16 iterations (flow's router); closing 1,067, ... 2 after 40, not finished
      - 2,230.8 (placement)
+   * - sixteenth pass, first build: the top with room for the port buffers in hw (94c631e)
+     - civet_aie
+     - 8,801 (top only)
+     - closing database and GDS; sign-off 27 passed, levels failed (the partitions' reports older than the top's RTL); second stepping built
+     - +3.2 (global route), +6.4 (closing, its extraction); sign-off +6.2
+     - 0
+     - +4.7 (closing, at FF); sign-off +4.7
+     - 0
+     - 7,741, 1,746, 1,240, 94, 30, 16, 14, 13, 13, 0 (flow's router); closing 509, 115, 90, 4, 1, 1, 0; drc pass
+     - 2,324.9 (sign-off)
+   * - sixteenth pass, second build on the if/else tile inputs (4feecee)
+     - civet_aie
+     - 8,809 (top only)
+     - closing database and GDS; record run SIGNOFF PASS; second stepping's rounds cut off when the machine was shut down
+     - +0.9 (global route), +7.7 (closing, its extraction); sign-off +7.6
+     - 0
+     - +2.8 (closing, at FF); sign-off +2.8
+     - 0
+     - 8,082, 1,588, 1,250, 56, 21, 19, 19, 0 (flow's router); closing 349, 91, 76, 2, 2, 0; drc pass
+     - 2,343.8 (sign-off)
+   * - sixteenth pass, third build: every level from a clean clone (4feecee)
+     - civet_aie
+     - 8,809 (top only)
+     - closing database and GDS; record run SIGNOFF PASS
+     - +1.3 (global route), +4.6 (closing, its extraction); sign-off +5.1
+     - 0
+     - +3.4 (closing, at FF); sign-off +3.4
+     - 0
+     - 7,541, 1,676, 1,534, 43, 8, 7, 7, 0 (flow's router); closing 383, 79, 71, 8, 4, 4, 0; drc pass
+     - 2,343.8 (sign-off)
+   * - sixteenth pass, third build: the top's second stepping
+     - civet_aie
+     - 8,809 (top only)
+     - GDS; record run SIGNOFF PASS
+     - +15.4 (round 3, its extraction); sign-off +16.1
+     - 0
+     - +2.7 (round 3, at FF); sign-off +2.7 (10 ps uncertainty)
+     - 0
+     - round 1: 5,888, 603, 450, 138, 94, 58, 5, 5, 0; round 2: 505, 66, 51, 28, 28, 0; round 3: 169, 20, 19, 4, 4, 0 (router); drc pass
+     - 2,411.2 (sign-off)
 
 Records:
 
@@ -600,3 +640,8 @@ Records:
   steps, the partitions rebuilt and signed off in both revisions, and the
   new top, which the router leaves with violations at the west end of
   its densest channel: not signed off.
+- ``sixteenth_pass.rst``: the cause of the crowding at the west end of hw
+  (port and hold buffers placed after global placement), the room kept
+  for them, the four-state simulation's elaboration failure and its RTL
+  fix, and three builds of the top, the third with every level from a
+  clean clone and signed off in both revisions.

@@ -1,36 +1,36 @@
 name,figure,value
 civet_aie,bench_lanes,4
-civet_aie,bench_site_cycles,21265
-civet_aie,cell_area_um2,2178.89
+civet_aie,bench_site_cycles,21165
+civet_aie,cell_area_um2,2343.84
 civet_aie,core_area_um2,58310.9
 civet_aie,die_area_um2,59944.8
-civet_aie,excepted_endpoints,5844
+civet_aie,excepted_endpoints,6184
 civet_aie,exceptions,15
-civet_aie,hold_slack_ns,0.002216
+civet_aie,hold_slack_ns,0.003384
 civet_aie,max_delays_ns,0.943
 civet_aie,period_ns,0.943
-civet_aie,power_mw,204.957
-civet_aie,setup_slack_ns,0.009497
-civet_aie,site_cycles_x_lanes,85060
-civet_aie,synth_cells,7812
-civet_aie,timed_endpoints,18094
-civet_aie,wire_length_um,270100
+civet_aie,power_mw,205.588
+civet_aie,setup_slack_ns,0.005114
+civet_aie,site_cycles_x_lanes,84660
+civet_aie,synth_cells,8809
+civet_aie,timed_endpoints,18944
+civet_aie,wire_length_um,273814
 civet_aie_eco,bench_lanes,4
-civet_aie_eco,bench_site_cycles,21265
-civet_aie_eco,cell_area_um2,2234.85
+civet_aie_eco,bench_site_cycles,21165
+civet_aie_eco,cell_area_um2,2411.17
 civet_aie_eco,core_area_um2,58310.9
 civet_aie_eco,die_area_um2,59944.8
-civet_aie_eco,excepted_endpoints,5844
+civet_aie_eco,excepted_endpoints,6184
 civet_aie_eco,exceptions,15
-civet_aie_eco,hold_slack_ns,0.001917
+civet_aie_eco,hold_slack_ns,0.002744
 civet_aie_eco,max_delays_ns,0.943
 civet_aie_eco,period_ns,0.943
-civet_aie_eco,power_mw,205.18
-civet_aie_eco,setup_slack_ns,0.014664
-civet_aie_eco,site_cycles_x_lanes,85060
-civet_aie_eco,synth_cells,7812
-civet_aie_eco,timed_endpoints,18094
-civet_aie_eco,wire_length_um,271302
+civet_aie_eco,power_mw,205.843
+civet_aie_eco,setup_slack_ns,0.016124
+civet_aie_eco,site_cycles_x_lanes,84660
+civet_aie_eco,synth_cells,8809
+civet_aie_eco,timed_endpoints,18944
+civet_aie_eco,wire_length_um,275254
 civet_contour,bench_lanes,4
 civet_contour,bench_site_cycles,21265
 civet_contour,cell_area_um2,3429.04

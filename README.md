@@ -17,9 +17,11 @@ with 24 SRAMs in all.
 
 The picture shows the top after placement: the four convolution copies in
 the corners, the contour partition in the middle (grey), and the top's own
-cells in its four 12 um channels. It is the fifteenth pass's placement, in
-which the west channel (red, the tile inputs, sequencer and record FIFO)
-is full and the east channel holds little.
+cells in its four 12 um channels. It is the sixteenth pass's placement.
+The west channel (red, the tile inputs, sequencer and record FIFO) holds
+61% of its rows; its first 14 um, where the tile ports enter, were kept
+lighter during global placement for the port and hold buffers that join
+them afterwards. The east channel holds little.
 
 ## Status
 
@@ -29,63 +31,63 @@ cycle at full rate (the 200 beats of a site in 200 consecutive cycles,
 where they took 300), drops beats with tready high whether or not a load
 is open, and a load starts only on beats of a new frame, so STATUS idle
 reaches 1 and hold stops the next load while a source pauses in a frame
-that the block drops. The testbench's twelve runs pass, six of their
-steps failing on the previous RTL, and CI (`.ci/run` on a clean clone
-with an empty HOME) passed at 7871dd9. A site now starts every 20,979
-cycles at full input rate, and its record follows at most 21,165 cycles
-after its first beat (bench `test=workload`).
+that the block drops. A site now starts every 20,979 cycles at full input
+rate, and its record follows at most 21,165 cycles after its first beat
+(bench `test=workload`).
 
-The layout is signed off at the partitions only. Their inputs did not
-change, and rebuilt from an empty build folder they read SIGNOFF PASS in
-both revisions with the fourteenth pass's figures. The top was built again
-on the repaired RTL and is not signed off. Its placement, clock tree and
-global route met timing with no overflow, but the skid entries raised the
-west channel (hw) to 62% of its rows, and its west end, where the tile
-ports enter, to 85 to 88% after the clock tree. The flow's detailed route
-left 16 violations there after 16 iterations, and the closing stage's
-repair left an estimated hold slack of -17.5 ps at FF (7 endpoints)
-before its own route, which was still routing (2 violations after 40
-iterations, the forty-first taking over 12 minutes) when this pass
-landed. No sign-off run was made on the new top, and the
-top's second stepping was not built again. The top signed off in the
-fourteenth pass (b6f1a73) carries the tile inputs from before the repair.
+In the sixteenth pass (`runs/sixteenth_pass.rst`) the top was built again
+on that RTL and signed off. The west end of the west channel hw, where
+the tile ports enter, had filled to 88% after the clock tree, because the
+port buffers and the tile inputs' hold buffers join it after global
+placement; a partial placement blockage over its first 14 um (30%)
+during global placement keeps room for them, and the flow's detailed route
+ends with no violation. The four-state reset simulation of the top then
+failed to elaborate in Icarus on two enum assignments of the tile inputs,
+written since as if/else (4feecee), and the top was built once more on
+that commit. A third build of every level from a clean clone of 4feecee
+with an empty build folder, on a new machine, reached SIGNOFF PASS at
+every level in both revisions (top: setup +5.1 ps and hold +3.4 ps at FF;
+its second stepping +16.1 ps and +2.7 ps).
 
-![civet_aie routed by the flow, fifteenth pass](runs/civet_aie_fifteenth_pass_routed.png)
+The testbench's twelve runs pass, and CI (`.ci/run` on a clean clone
+with an empty HOME) passed at 4feecee.
 
-The picture shows the new top as the flow routed it, before the closing
-stage, with the 16 router violations at the west end of hw.
+![civet_aie routed](runs/civet_aie_routed.png)
+
+The picture shows the top's routed layout after its closing stage, as
+signed off.
 
 ![civet_conv routed](runs/civet_conv_routed.png)
 
-### Fifteenth pass
+### Sixteenth pass
 
-Figures of the fifteenth pass's build from an empty build folder (clone
-brought to each commit of the pass in turn, partitions from b52fb95,
-whose partition inputs equal the later commits'): sign-off from its
-`signoff run` reports, the other rows from the own-check targets named in
-each row. Every partition figure equals the fourteenth pass's.
+Figures of the sixteenth pass's third build (every level built on
+4feecee from a clean clone with an empty build folder,
+`runs/sixteenth_pass.rst`): sign-off from its `signoff run` reports, the
+other rows from the own-check targets named in each row.
 
 | target (specification) | limit | civet_conv | civet_contour | civet_aie | run |
 |---|---|---|---|---|---|
-| core clock at SS | 0.943 ns | setup +115.6 ps; ECO +57.3 ps | +141.8 ps; ECO +142.2 ps | not signed off; closing stage, flow's extraction: -28.5 ps at its start, +3.9 ps estimated after its repair | sign-off |
-| hold at FF | 0 ps (ECO: with 10 ps of uncertainty) | +10.3 ps; ECO +8.5 ps | +15.2 ps; ECO +10.0 ps | not signed off; closing stage: -0.5 ps at its start, -17.5 ps (7 endpoints) estimated after its repair | sign-off |
-| sign-off | SIGNOFF PASS | PASS (28 passed); ECO PASS (29 passed) | PASS (28 passed); ECO PASS (29 passed) | not run on the new layout | `signoff run` |
-| site latency x lanes | at most 88,000 | | | 21,165 x 4 = 84,660 | bench `test=workload` |
+| core clock at SS | 0.943 ns | setup +115.6 ps; ECO +57.3 ps | +141.8 ps; ECO +142.2 ps | +5.1 ps; ECO +16.1 ps | sign-off |
+| hold at FF | 0 ps (ECO: with 10 ps of uncertainty) | +10.3 ps; ECO +8.5 ps | +15.2 ps; ECO +10.0 ps | +3.4 ps; ECO +2.7 ps | sign-off |
+| sign-off | SIGNOFF PASS | PASS (28 passed); ECO PASS (29 passed) | PASS (28 passed); ECO PASS (29 passed) | PASS (28 passed); ECO PASS (29 passed) | `signoff run` |
+| site latency x lanes | at most 88,000 | | | 21,165 x 4 = 84,660 | bench `test=workload`, sign-off bench |
 | site period at full input rate | | | | 20,979 cycles | bench `test=workload` |
 | sizing parameter P | 3 to 5 | | | 4 | |
-| cells at synthesis | 23,000 conv, 19,000 contour, 10,000 top | 27,156 | 20,456 | 8,801 (flow's synthesis report, partitions left out; 7,812 before the repair) | sign-off `synth_cells`; the top's from the flow's synthesis |
-| clock transition at SS | 70 ps (ECO: 55 ps); the base is built for 50 ps | 49.9 ps (FF 44.6 ps); ECO 49.9 ps | 49.9 ps (FF 42.4 ps); ECO 53.3 ps | closing stage: 59.2 ps estimated after its repair, 5 pins over the base's 50 ps | `make clock-report-LEVEL`, own checks of the stepping |
+| cells at synthesis | 23,000 conv, 19,000 contour, 10,000 top | 27,156 | 20,456 | 8,809 (partitions left out) | sign-off `synth_cells` |
+| clock transition at SS | 70 ps (ECO: 55 ps); the base is built for 50 ps | 49.9 ps (FF 44.6 ps); ECO 49.9 ps | 49.9 ps (FF 42.4 ps); ECO 53.3 ps | 46.9 ps (FF 38.4 ps); ECO 46.9 ps | `make clock-report-LEVEL`, own checks of the stepping |
 | utilization (routed) | 50 to 54%, 52 to 56% | 52.4% | 54.1% | | `make check-floorplan-LEVEL` |
-| SLVT share | at most 25% | 0%; ECO 0% | 0%; ECO 0% | | `make check-cells-LEVEL` |
-| hold-buffer area | under 10% | 5.62% (3,344); ECO 5.67% | 6.04% (2,840); ECO 5.97% | | `make check-cells-LEVEL` |
-| ECO size | at most 3% added, 1% moved (each partition) | 462 added (1.39%), 36 moved (0.11%) | 737 added (2.75%), 14 moved (0.05%) | | `make eco-count-LEVEL` |
-| static IR drop | 1% per partition, 2% at the top, 3% per rail in all | 0.59% | 0.47% | not run on the new layout | sign-off ir |
-| scan shift | every chain | 4 chains pass | 4 chains pass | | `make scan-shift-LEVEL` |
-| four-state reset | outputs known after reset | passes | passes | | `make four-state-LEVEL` |
-| cell area | | 4,336.4 um2; ECO 4,377.9 um2 | 3,429.0 um2; ECO 3,492.7 um2 | 2,230.8 um2 placed (2,178.9 um2 before the repair) | sign-off |
+| SLVT share | at most 25% | 0%; ECO 0% | 0%; ECO 0% | 0%; ECO 0% | `make check-cells-LEVEL` |
+| hold-buffer area | under 10% | 5.62% (3,344); ECO 5.67% | 6.04% (2,840); ECO 5.97% | 3.57% (820); ECO 3.48% (823) | `make check-cells-LEVEL` |
+| ECO size | at most 3% added, 1% moved (each partition) | 462 added (1.39%), 36 moved (0.11%) | 737 added (2.75%), 14 moved (0.05%) | 792 added (4.29%), 44 moved (0.24%); recorded only | `make eco-count-LEVEL` |
+| static IR drop | 1% per partition, 2% at the top, 3% per rail in all | 0.59% | 0.47% | 1.87% (its own grid); summed over the levels 2.33% (VDD), 1.92% (VSS) | sign-off ir, `make ir-sum` |
+| flat timing | | | | func setup +5.11 ps, hold +3.38 ps, flat minus sign-off +0.00 ps; ECO setup +16.12 ps, hold +2.74 ps, flat minus sign-off 0.00 ps | `make flat-timing flat-timing-eco` |
+| scan shift | every chain | 4 chains pass | 4 chains pass | 24 chains pass | `make scan-shift-LEVEL` |
+| four-state reset | outputs known after reset | passes | passes | passes | `make four-state-LEVEL` |
+| cell area | | 4,336.4 um2 | 3,429.0 um2 | 2,343.8 um2 | sign-off |
 
 The testbench passes all twelve runs against the reference model. In the
-CI run of 7871dd9 the mutants check caught all 30 drawn mutants at
+CI run of 4feecee the mutants check caught all 30 drawn mutants at
 civet_conv, 29 of 30 at civet_contour (survivor 15) and 27 of 30 at the
 top, with 18 of 20 in control logic (survivors 18, 23, 26, 92 and 96,
 listed below). Coverage in that run: 100% of lines and branches at both
@@ -109,7 +111,9 @@ changes followed. The contour merge's carry hold register was removed
 and the site sequencer were rebuilt in the fifteenth pass (b7b441a) after
 six bench steps failed on them (full-rate load, tready through drops,
 idle and hold after drops), and changed twice more (942252b, 7871dd9)
-after the top's placement reports. From the freeze on, CI also runs the coverage
+after the top's placement reports. In the sixteenth pass two assignments
+of the tile inputs were written as if/else (4feecee), because the
+four-state reset simulation failed to elaborate them in Icarus. From the freeze on, CI also runs the coverage
 check at every level.
 
 ## Build and test
@@ -163,7 +167,11 @@ stage 15, its base sign-off 40 (drc most of it), the stepping's three
 rounds about an hour and its sign-off about 45 minutes
 (`runs/thirteenth_pass.rst`). In the fourteenth pass the whole command
 took 4 h 21 min from a clean clone with an empty build folder
-(`runs/fourteenth_pass.rst`). A stage reruns when the content
+(`runs/fourteenth_pass.rst`). In the sixteenth pass's third build, from a
+clean clone, the partitions with their sign-off runs and the top to the
+end of its closing stage took 1 h 44 min (the top from synthesis 53
+minutes of it), the top's base sign-off 45 minutes, and all of it
+about 4 hours (the last target ended at 11:32 after a start at 07:31) (`runs/sixteenth_pass.rst`). A stage reruns when the content
 of its inputs changes. `build/` may be a link to a cache folder.
 
 The hand-off sets land in `build/handoff/LEVEL` (base) and
@@ -203,32 +211,25 @@ absent.
 
 ## Open items
 
-- The top is not signed off at the repaired RTL (fifteenth pass), and its
-  second stepping is not built on it. The cause found so far is the
-  west channel's density: the two skid entries of each tile input and
-  their write and read muxes add about 130 um2 to hw, which then holds
-  62% of its rows, and 85 to 88% at its west end where the tile ports
-  enter, and the router leaves 10 to 16 markers there. Two ways are open
-  and neither was tried: taking the beat from the port straight into the
-  two entries (no separate input register, about 47 um2 less, with the
-  beat classified at the head), or spreading the tile inputs' cells along
-  hw at placement. A scratch copy of the placement with one site of
-  instance padding on the tile inputs' cells (`set_placement_padding`
-  before global placement) gave a placement identical to the build's,
-  because the flow's global placement takes padding only through its own
-  arguments, for every cell (CELL_PAD_IN_SITES_GLOBAL_PLACEMENT). The closing stage's
-  hold repair runs before its setup repair, and the setup repair's
-  resizing left an estimated -17.5 ps at FF on 7 endpoints, which its
-  route and extraction were still to confirm. The closing stage's route
-  had 2 violations left after 40 iterations when the pass landed.
-- The top's fence slack is 3 um since the fifteenth pass, because
-  legalization put one sequencer cell 2.05 um into cw where hw meets it.
-- The closing stage's and the stepping rounds' scripts serve every build.
-  Which of their mends the new top needs is not known until it is
-  closed, so none was moved out of the build.
-- The fourteenth pass's top adds 643 cells (3.73%) in its second stepping,
-  over the 3% that binds each partition; the top's figure is recorded
-  only.
+- The west channel hw holds 61% of its rows after placement since the
+  fifteenth pass's skid entries. With the room kept for the port and hold
+  buffers at its west end, its densest stretch moved to x 20 to 40 um,
+  at 79 to 81% after the clock tree in the sixteenth pass's third build;
+  the flow's router cleared it (0 violations after 8 iterations), with
+  little room left for more logic in hw. The east channel he holds 14%.
+- The top's fence slack is 3 um since the fifteenth pass, when
+  legalization put one sequencer cell 2.05 um into cw where hw meets it;
+  in the sixteenth pass's third build the farthest fenced cell stood
+  1.35 um from its fence.
+- The closing stage's mends acted on the sixteenth pass's top: its
+  grid-line mend rerouted 68 nets and its redraw of short wide pieces
+  took three pieces of clkcross_strm_clk_launch_clk (third build). Its rerouting
+  sessions after DRT-1231 were not reached and stay as a fallback. The
+  stepping rounds' scripts all serve the current build.
+- The top's second stepping adds 792 cells (4.29% of the base's 18,442,
+  sixteenth pass, third build), over the 3% that binds each partition;
+  the top's figure is recorded only, and `make eco-count-civet_aie`
+  reports it as a miss.
 - civet_conv's second-stepping LEF is the flow's abstract redrawn by
   `eco/abstract_obs.tcl` (the base's box and the stepping's wires outside
   it). An attempt to route those six nets back inside the base's box
@@ -260,9 +261,9 @@ absent.
   pass). The causes inside the global router and the resizer were not
   found; the stepping's rounds keep slew repair first and full setup
   repair, and a round that meets either error stops.
-- The fourteenth pass's top had +2.2 ps of hold slack at FF on the base
-  and +1.9 ps in the stepping, the closing stage's and the rounds' 2 ps
-  hold margin; flat timing read the same.
+- The sixteenth pass's top has +3.4 ps of hold slack at FF on the base
+  and +2.7 ps in the stepping, near the closing stage's and the
+  rounds' 2 ps hold margin; flat timing read the same.
 - The partitions' SRAM supply vias are redrawn after routing, not by the
   power grid script, because pdngen draws the plate as tall as the strip
   that it lands on and the grid comes before placement. Halving the cuts
