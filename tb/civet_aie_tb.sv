@@ -1276,6 +1276,87 @@ module civet_aie_tb;
     wait_records(2000);
   endtask
 
+  // tready of both inputs in every cycle after input ready_watch_source takes beat ready_watch_beats of site
+  // ready_watch_site, until that site is set back to -1. The falling edge sees the cycle's tready and every
+  // transfer of the rising edge before it.
+  int ready_watch_site = -1;
+  int ready_watch_source = 1;
+  int ready_watch_beats = 0;
+  int ready_watched = 0;
+  longint ready_watch_start = 0;
+  int ready_high [2] = '{0, 0};
+  longint ready_first_high [2] = '{0, 0};
+
+  always @(negedge clk) begin
+    if (ready_watch_site >= 0 && site_beats[ready_watch_source].exists(ready_watch_site)
+        && site_beats[ready_watch_source][ready_watch_site] >= ready_watch_beats) begin
+      if (ready_watched == 0) begin
+        ready_watch_start = cycle;
+      end
+      ready_watched++;
+      /* verilator unroll_disable */
+      for (int source = 0; source < 2; source++) begin
+        if (tile_ready[source]) begin
+          if (ready_high[source] == 0) begin
+            ready_first_high[source] = cycle;
+          end
+          ready_high[source]++;
+        end
+      end
+    end
+  end
+
+  // The keeper input keeps a three-beat frame whole at a tag mismatch, and that frame then pairs with a three-beat
+  // frame on the other input. From the cycle after the other frame closes, through a hold write and with the next
+  // frames offered under hold, neither input may raise tready. Gaps are turned off, because the keeper must take
+  // all three beats before the tag check stops it.
+  task automatic hold_after_kept_frame(input int keeper);
+    int kept, next;
+    longint hold_cycle;
+    gap_percent = '{0, 0};
+    send_skipped(1 - keeper, 3, 2);
+    send_error(3, 2, 3, 2);
+    kept = site_count - 1;
+
+    // Watch from the other closing beat, then hold
+    ready_watched = 0;
+    ready_high = '{0, 0};
+    ready_watch_source = 1 - keeper;
+    ready_watch_beats = 3;
+    ready_watch_site = kept;
+    wait_records(2000);
+    reg_write(TOP, CTRL, 1);
+    hold_cycle = cycle;
+    records_barred = 1;
+
+    // Next frames offered under hold
+    send_error(8, 7, 8, 7);
+    next = site_count - 1;
+    repeat (300) @(posedge clk);
+    @(negedge clk);
+    ready_watch_site = -1;
+
+    // Both inputs low all along
+    if (ready_watched < 300) begin
+      fail($sformatf("tready watched in only %0d cycles after site %0d closed", ready_watched, kept));
+    end
+    /* verilator unroll_disable */
+    for (int source = 0; source < 2; source++) begin
+      if (ready_high[source] != 0 || site_beats[source].exists(next)) begin
+        int taken;
+        taken = site_beats[source].exists(next) ? site_beats[source][next] : 0;
+        fail({$sformatf("input %0d: tready high in %0d of %0d cycles after site %0d closed, first in cycle %0d", source,
+                        ready_high[source], ready_watched, kept, ready_first_high[source]),
+              $sformatf(" (watched from %0d, hold set by %0d), %0d beats of site %0d taken", ready_watch_start,
+                        hold_cycle, taken, next)});
+      end
+    end
+
+    records_barred = 0;
+    reg_write(TOP, CTRL, 0);
+    wait_records(2000);
+  endtask
+
   // Runs
 
   task automatic test_workload();
@@ -1322,7 +1403,7 @@ module civet_aie_tb;
   endtask
 
   task automatic test_framing();
-    int site;
+    int site, next;
     standard_settings(setups[0]);
     gap_percent = '{10, 15};
     bring_up(0, 1);
@@ -1377,6 +1458,45 @@ module civet_aie_tb;
     send_clean(6, 0, site);
     wait_records(23000);
     paused_drop(1, 7);
+
+    // One-beat reference frame taken whole while dropping
+    // Gaps are turned off, so that the next frames' first beats wait at the ports when each load opens. The
+    // reference frame must close with beat 0 of the two-beat captured frame, whose beat 1 is dropped.
+    gap_percent = '{0, 0};
+    send_error(200, -1, 200, 199);
+    send_error(1, 0, 2, 1);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 2; k++) begin
+      feature_site(k);
+      send_clean(k, 0, site);
+    end
+    wait_records(3 * 23000);
+    reg_expect(TOP, SITES, site_count, "SITES after the frame taken while dropping");
+    reg_expect(TOP, ERRORS, site_count - 9, "ERRORS after the frame taken while dropping");
+
+    // Two-beat reference frame taken whole while dropping
+    // The reference frame must close at its own tlast against beat 1 of the three-beat captured frame, whose
+    // beat 2 is dropped. The reference already holds its frame when that load opens, so it may take the next
+    // site's first beat only at the next load, together with the captured input.
+    send_error(200, -1, 200, 199);
+    send_error(2, 1, 3, 2);
+    next = site_count;
+    /* verilator unroll_disable */
+    for (int k = 2; k < 4; k++) begin
+      feature_site(k);
+      send_clean(k, 0, site);
+    end
+    /* verilator unroll_disable */
+    while (!site_beats[1].exists(next)) begin
+      @(negedge clk);
+      if (site_beats[0].exists(next) && !site_beats[1].exists(next)) begin
+        fail($sformatf("reference took %0d beats of site %0d before the captured input took its first",
+                       site_beats[0][next], next));
+      end
+    end
+    wait_records(3 * 23000);
+    reg_expect(TOP, SITES, site_count, "SITES after the two-beat frame taken while dropping");
+    reg_expect(TOP, ERRORS, site_count - 11, "ERRORS after the two-beat frame taken while dropping");
   endtask
 
   task automatic test_backpressure();
@@ -1554,6 +1674,10 @@ module civet_aie_tb;
     send_clean(0, 2, site);
     wait_records(23000);
     drop_then_hold();
+
+    // tready under hold after a kept frame, kept by each input in turn
+    hold_after_kept_frame(0);
+    hold_after_kept_frame(1);
   endtask
 
   // Pin low for a number of clk edges, from a falling edge
@@ -2066,6 +2190,21 @@ module civet_aie_tb;
     wait_records(2000);
     reg_expect(TOP, SITES, 13, "SITES after the far tags");
     reg_expect(TOP, ERRORS, 6, "ERRORS after the far tags");
+
+    // One-beat captured frame kept whole at a tag mismatch
+    // Gaps are turned off, so that the next frames' first beats wait at the ports when each load opens. The kept
+    // frame must close with the reference's one-beat frame, and both clean sites after it must be evaluated.
+    gap_percent = '{0, 0};
+    send_skipped(0, 200, 199);
+    send_error(1, 0, 1, 0);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 2; k++) begin
+      feature_site(k);
+      send_clean(k, 0, site);
+    end
+    wait_records(3 * 23000);
+    reg_expect(TOP, SITES, 17, "SITES after the kept one-beat frame");
+    reg_expect(TOP, ERRORS, 8, "ERRORS after the kept one-beat frame");
   endtask
 
   // Border sites are drawn as intensities, with tap (4, 4) of u_conv0 alone and w = 500, so that sample
@@ -2307,7 +2446,7 @@ module civet_aie_tb;
     tag_base = 16'($urandom);
     case (test_name)
       "workload": watchdog_cycles = 90000;
-      "framing": watchdog_cycles = 220000;
+      "framing": watchdog_cycles = 270000;
       "backpressure": watchdog_cycles = 70000;
       "config": watchdog_cycles = 170000;
       "core_reset": watchdog_cycles = 90000;
@@ -2315,7 +2454,7 @@ module civet_aie_tb;
       "gate_drain": watchdog_cycles = 60000;
       "column_carry": watchdog_cycles = 135000;
       "extremes": watchdog_cycles = 170000;
-      "tag_resync": watchdog_cycles = 200000;
+      "tag_resync": watchdog_cycles = 260000;
       "border": watchdog_cycles = 160000;
       "reset_release": watchdog_cycles = 20000;
       default: fail($sformatf("unknown test %s", test_name));
