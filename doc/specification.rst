@@ -280,9 +280,8 @@ carry equal tuser.
 Tags increase by one from site to site, modulo 2^16, on both inputs. A frame
 that is sent again gets a new tag like any other site. Of two tags a and b, a
 is older when (b - a) mod 2^16 lies between 1 and 32,767. When the two tags
-are exactly 32,768 apart, the captured tag counts as the older. The tags of
-the first beats are compared in the cycle before a load, which costs one cycle
-per site. The cases of a bad site are:
+are exactly 32,768 apart, the captured tag counts as the older. The cases
+of a bad site are:
 
 .. list-table::
    :header-rows: 1
@@ -329,9 +328,13 @@ Each tile input registers its port and holds up to two more beats in a skid
 buffer behind that register, so tready comes from a register and an input
 takes one beat per cycle at full rate. tready falls in the cycle after a
 frame's closing beat has been transferred and stays low until the block can
-load the next frame. An input drops beats whether or not a load is open, and
-keeps tready high while it drops. While hold is set and no load is in
-progress, tready is therefore low except while the input drops beats.
+load the next frame. An input can already hold a whole short frame when its
+load opens, for example a frame of one to three beats kept at a tag
+mismatch, or a one- or two-beat frame taken while the input dropped. Its
+tready then stays low through that load, and the next frame's first beat is
+taken only at the load after. An input drops beats whether or not a load is
+open, and keeps tready high while it drops. While hold is set and no load is
+in progress, tready is therefore low except while the input drops beats.
 
 Site sequence
 -------------

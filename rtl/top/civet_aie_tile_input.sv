@@ -70,7 +70,7 @@ module civet_aie_tile_input
 
   logic taken;
   logic closing;
-  logic drop_done;
+  logic held_last;
   logic room;
   logic in_drop;
   logic in_push;
@@ -79,9 +79,10 @@ module civet_aie_tile_input
   logic ready_next;
 
   // Classify the beat leaving the input register
-  // A drop is decided while the dropped frame's first beats are still held,
-  // and they all carry its tag, so we clear them at once.
-  assign drop_done = (head_valid & head_last) | (full & entry_last[~read_pointer]) | (in_valid & in_last);
+  // A drop or a load is decided while only the first beats of one frame are
+  // held, so a held tlast closes that frame. We clear a dropped frame's beats
+  // at once.
+  assign held_last = (head_valid & head_last) | (full & entry_last[~read_pointer]) | (in_valid & in_last);
   assign room = ~full;
   assign in_drop = in_valid & (mode == DROP) & (in_user == tag);
   assign in_push = in_valid & ~in_drop & room & ~drop_frame;
@@ -92,7 +93,7 @@ module civet_aie_tile_input
     mode_next = mode;
     count_next = count;
     if (drop_frame) begin
-      if (drop_done) begin
+      if (held_last) begin
         mode_next = CLOSED;
       end else begin
         mode_next = DROP;
@@ -172,9 +173,11 @@ module civet_aie_tile_input
   // Ready for the next cycle
   // A beat taken now is the frame's beat count_next. After a closing beat we
   // close this input's part of the load, and a drop opens tready on its own.
+  // A load finds the whole frame here when its tlast came in before, and
+  // then leaves the input closed so that the next frame's beats stay out.
   assign taken = ready & tvalid;
   assign closing = taken & (tlast | ((mode_next == FRAME) & (count_next == 8'(BEATS - 1))));
-  assign open_next = (open | open_frame) & ~pause & ~drop_frame & ~closing;
+  assign open_next = (open | (open_frame & ~held_last)) & ~pause & ~drop_frame & ~closing;
   assign ready_next = (held_next != 2'd2) & ~(taken & tlast) & (open_next | (mode_next == DROP));
 
   always_ff @(posedge clk) begin
