@@ -1,20 +1,20 @@
 name,figure,value
 civet_aie,bench_lanes,4
 civet_aie,bench_site_cycles,21165
-civet_aie,cell_area_um2,2343.84
+civet_aie,cell_area_um2,2334.36
 civet_aie,core_area_um2,58310.9
 civet_aie,die_area_um2,59944.8
 civet_aie,excepted_endpoints,6184
 civet_aie,exceptions,15
-civet_aie,hold_slack_ns,0.003384
+civet_aie,hold_slack_ns,0.005978
 civet_aie,max_delays_ns,0.943
 civet_aie,period_ns,0.943
-civet_aie,power_mw,205.588
-civet_aie,setup_slack_ns,0.005114
+civet_aie,power_mw,205.422
+civet_aie,setup_slack_ns,0.004952
 civet_aie,site_cycles_x_lanes,84660
-civet_aie,synth_cells,8809
+civet_aie,synth_cells,8825
 civet_aie,timed_endpoints,18944
-civet_aie,wire_length_um,273814
+civet_aie,wire_length_um,269742
 civet_aie_eco,bench_lanes,4
 civet_aie_eco,bench_site_cycles,21165
 civet_aie_eco,cell_area_um2,2411.17
