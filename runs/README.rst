@@ -566,6 +566,26 @@ is the router's violation count, then sign-off's drc check.
      - 0
      - round 1: 5,888, 603, 450, 138, 94, 58, 5, 5, 0; round 2: 505, 66, 51, 28, 28, 0; round 3: 169, 20, 19, 4, 4, 0 (router); drc pass
      - 2,411.2 (sign-off)
+   * - seventeenth pass: the top on the repaired tile inputs (6622eba)
+     - civet_aie
+     - 8,825 (top only)
+     - closing database and GDS; record run SIGNOFF PASS
+     - +1.9 (global route), +4.2 (closing, its extraction); sign-off +5.0
+     - 0
+     - +6.0 (closing, at FF); sign-off +6.0
+     - 0
+     - 7,867, 1,446, 1,021, 39, 19, 18, 18, 0 (flow's router); closing 328, 78, 68, 3, 3, 0; drc pass
+     - 2,334.4 (sign-off)
+   * - seventeenth pass: the top's second stepping
+     - civet_aie
+     - 8,825 (top only)
+     - GDS; record run SIGNOFF PASS
+     - +13.6 (round 3, its extraction); sign-off +13.5
+     - 0
+     - +2.7 (round 3, at FF); sign-off +2.7 (10 ps uncertainty)
+     - 0
+     - round 1: 5,516, 504, 318, 24, 7, 4, 4, 0; round 2: 266, 41, 42, 8, 8, 0; round 3: 184, 22, 24, 5, 5, 0 (router); drc pass
+     - 2,397.5 (sign-off)
 
 Records:
 
@@ -645,3 +665,6 @@ Records:
   for them, the four-state simulation's elaboration failure and its RTL
   fix, and three builds of the top, the third with every level from a
   clean clone and signed off in both revisions.
+- ``seventeenth_pass.rst``: tile inputs left open by a load that found
+  their whole frame held, the bench steps that show it and the repair, and
+  the top built again on it and signed off in both revisions.

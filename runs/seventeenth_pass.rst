@@ -194,3 +194,89 @@ Own checks (``make -k own-checks``), the top's lines:
 The partitions' own-check lines equal the sixteenth pass's. Scan shift
 passed through every chain of each level (4, 4 and 24), and the
 four-state reset simulation passed at each level.
+
+Second stepping
+---------------
+
+``make -j2 eco`` (both partitions' rounds, 4 threads each), then ``make
+-k signoff-eco`` beside ``make eco-civet_aie``, then ``make
+signoff-eco-civet_aie SIGNOFF_JOBS="10 --record"`` and ``make -k
+own-checks-eco own-checks-eco-civet_aie eco-count eco-count-civet_aie
+flat-timing-eco``:
+
+.. code-block:: text
+
+   SIGNOFF PASS civet_conv_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS civet_contour_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS civet_aie_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+   civet_conv_eco     setup +57.3 ps, hold +8.5 ps, cell area 4,377.9 um2
+   civet_contour_eco  setup +142.2 ps, hold +10.0 ps, cell area 3,492.7 um2
+   civet_aie_eco      setup +13.5 ps, hold +2.7 ps, cell area 2,397.5 um2, wire 270,937 um, IR 1.867%
+
+The partitions' rounds gave the sixteenth pass's figures. The top's
+rounds (estimates on each round's start and end):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - start
+     - cells
+     - end
+   * - 1 (closing stage's extraction)
+     - setup -20.6 ps (3 endpoints), hold at FF +1.0 ps
+     - 712 added, 146 resized, 45 moved
+     - setup -4.2 ps, hold +1.7 ps
+   * - 2 (round 1's extraction)
+     - setup -5.1 ps (2 endpoints), hold +1.7 ps
+     - 10 added, 3 resized, 1 moved
+     - setup +11.1 ps, hold +1.4 ps
+   * - 3 (round 2's extraction)
+     - setup +11.1 ps, hold +1.4 ps
+     - 2 added, 3 resized, 1 moved
+     - setup +13.6 ps, hold +2.7 ps
+
+.. code-block:: text
+
+   PASS  clocks/civet_aie_eco/transition_ss  worst clock transition 46.8 ps at clkbuf_4_1_0_clktap_clk_he_clk/A over 3846 pins (at most 55)
+   PASS  cells/civet_aie_eco/slvt_share  0.0% SLVT (0 of 16082 cells, at most 25%)
+   PASS  cells/civet_aie_eco/hold_buffer_area  3.31% of cell area in 779 hold buffers (79.4 of 2397.5 um2, under 10%)
+   FAIL  eco/civet_aie/added  724 cells added, 3.93% of 18411 (at most 3%)
+   PASS  eco/civet_aie/moved  46 existing cells moved, 0.25% of 18411 (at most 1%)
+   FLAT  setup func SS: WNS 13.46 ps, TNS 0.00 ps, 0 of 63436 endpoints failing; sign-off of civet_aie_eco 13.46 ps, flat minus sign-off -0.00 ps
+   FLAT  hold func FF: WNS 2.70 ps, TNS 0.00 ps, 0 of 42999 endpoints failing; sign-off of civet_aie_eco 2.70 ps, flat minus sign-off -0.00 ps
+
+The partitions' stepping lines (462 added and 36 moved at civet_conv, 737
+and 14 at civet_contour, clock transition 49.9 ps and 53.3 ps, hold
+buffers 5.67% and 5.97%) equal the sixteenth pass's. The top's stepping
+adds 724 cells (3.93%, against 4.29% in the sixteenth pass), over the 3%
+that binds each partition, and its figure is recorded only.
+
+The top's two sign-off runs are record runs (``--record``); their rows in
+``runs/signoff.csv`` are this pass's. The pictures
+``runs/civet_aie_placed.png``, ``runs/civet_aie_routed.png`` and
+``runs/civet_aie_eco_routed.png`` were drawn from this pass's databases by
+the tree's picture scripts; the partitions' pictures are unchanged.
+
+What was not done
+-----------------
+
+- The claim that a load or a drop finds only first beats of one frame
+  held rests on reasoning about tready's timing. The bench checks it only
+  through records and tready at the ports, because it cannot reach inside
+  the design, and no formal proof of it was run.
+- The three new bench steps run with gaps off, since with random gaps the
+  unrepaired tile inputs fail only now and then. The two-beat case and
+  the captured input as keeper fail on the unrepaired tile inputs only
+  when run without the steps before them, which fail first.
+- The partitions' sign-off runs were not record runs, so their rows in
+  ``runs/signoff.csv`` keep the fourteenth pass's bench figure of 21,265
+  cycles per site (the runs read 21,165, within the record check's 2%).
+- The hw densities after the clock tree (x 0 to 50 um) were not read
+  again in this pass.
+- The partitions' second-stepping rounds rerun whenever their sign-off
+  parasitics are rewritten, even with the same content, because make
+  compares those files by date.
+- ``make -j3 signoff`` was not run as one command; its targets were run by
+  hand in the order above.

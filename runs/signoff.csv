@@ -17,20 +17,20 @@ civet_aie,timed_endpoints,18944
 civet_aie,wire_length_um,269742
 civet_aie_eco,bench_lanes,4
 civet_aie_eco,bench_site_cycles,21165
-civet_aie_eco,cell_area_um2,2411.17
+civet_aie_eco,cell_area_um2,2397.48
 civet_aie_eco,core_area_um2,58310.9
 civet_aie_eco,die_area_um2,59944.8
 civet_aie_eco,excepted_endpoints,6184
 civet_aie_eco,exceptions,15
-civet_aie_eco,hold_slack_ns,0.002744
+civet_aie_eco,hold_slack_ns,0.002701
 civet_aie_eco,max_delays_ns,0.943
 civet_aie_eco,period_ns,0.943
-civet_aie_eco,power_mw,205.843
-civet_aie_eco,setup_slack_ns,0.016124
+civet_aie_eco,power_mw,205.671
+civet_aie_eco,setup_slack_ns,0.013463
 civet_aie_eco,site_cycles_x_lanes,84660
-civet_aie_eco,synth_cells,8809
+civet_aie_eco,synth_cells,8825
 civet_aie_eco,timed_endpoints,18944
-civet_aie_eco,wire_length_um,275254
+civet_aie_eco,wire_length_um,270937
 civet_contour,bench_lanes,4
 civet_contour,bench_site_cycles,21265
 civet_contour,cell_area_um2,3429.04
