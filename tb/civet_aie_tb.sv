@@ -2118,6 +2118,34 @@ module civet_aie_tb;
     push_frame(1, 1, 7, tag, 8, 7, 0, site);
   endtask
 
+  // Frame of one or two beats without tlast on one input only, followed on both inputs by two clean sites, or by a
+  // one-beat pair with tlast and one clean site. When the tag check drops the lost frame, the dropping input
+  // already holds the first beats of its next frame behind it, and it must keep them. The case starts idle with
+  // nothing queued, so that both next frames are offered together.
+  task automatic short_frame_lost(input int source, input int beats, input bit short_next);
+    int site;
+    logic [31:0] sites, errors;
+    string what;
+    what = $sformatf("a %0d-beat %s frame without tlast%s", beats, source ? "captured" : "reference",
+                     short_next ? " and a one-beat pair" : "");
+    if (tile_beats[0].size() != 0 || tile_beats[1].size() != 0) fail($sformatf("beats still queued before %s", what));
+    gap_percent = '{0, 0};
+    wait_idle(1000);
+    reg_read(TOP, SITES, sites);
+    reg_read(TOP, ERRORS, errors);
+
+    send_skipped(source, beats, -1);
+    if (short_next) send_error(1, 0, 1, 0);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 2 - int'(short_next); k++) begin
+      feature_site(k);
+      send_clean(k, 0, site);
+    end
+    wait_records(3 * 23000);
+    reg_expect(TOP, SITES, sites + 3, $sformatf("SITES after %s", what));
+    reg_expect(TOP, ERRORS, errors + 1 + 32'(short_next), $sformatf("ERRORS after %s", what));
+  endtask
+
   // Ways for the two inputs to lose step, each costing one or two error records, with whole sites after it.
   // The tags pass FFFF to 0000 at the stray tlast, where FFFF is the older.
   task automatic test_tag_resync();
@@ -2205,6 +2233,13 @@ module civet_aie_tb;
     wait_records(3 * 23000);
     reg_expect(TOP, SITES, 17, "SITES after the kept one-beat frame");
     reg_expect(TOP, ERRORS, 8, "ERRORS after the kept one-beat frame");
+
+    // Short frames lost on one input
+    short_frame_lost(0, 1, 0);
+    short_frame_lost(0, 2, 0);
+    short_frame_lost(1, 1, 0);
+    short_frame_lost(1, 2, 0);
+    short_frame_lost(0, 1, 1);
   endtask
 
   // Border sites are drawn as intensities, with tap (4, 4) of u_conv0 alone and w = 500, so that sample
@@ -2454,7 +2489,7 @@ module civet_aie_tb;
       "gate_drain": watchdog_cycles = 60000;
       "column_carry": watchdog_cycles = 135000;
       "extremes": watchdog_cycles = 170000;
-      "tag_resync": watchdog_cycles = 260000;
+      "tag_resync": watchdog_cycles = 400000;
       "border": watchdog_cycles = 160000;
       "reset_release": watchdog_cycles = 20000;
       default: fail($sformatf("unknown test %s", test_name));
