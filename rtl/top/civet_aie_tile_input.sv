@@ -4,8 +4,9 @@
 // register, counting frame beats and marking the closing one (tlast or the
 // 200th). After a frame closed at 200 without tlast, or one that lost the tag
 // check, we drop the beats that still carry its tag, up to and including a
-// tlast, whether or not a load is open. tready is high while a load is open
-// for this input or while it drops, and the buffer has room.
+// tlast, whether or not a load is open, and the first beat with another tuser
+// starts the next frame. tready is high while a load is open for this input
+// or while it drops, and the buffer has room.
 module civet_aie_tile_input
   import civet_pkg::*;
 (
@@ -43,8 +44,10 @@ module civet_aie_tile_input
   } mode_t;
 
   mode_t mode;
+  mode_t mode_now;
   mode_t mode_next;
   logic [7:0] count;
+  logic [7:0] count_now;
   logic [7:0] count_next;
   logic open;
   logic open_next;
@@ -64,13 +67,18 @@ module civet_aie_tile_input
   logic write_pointer;
   logic read_pointer;
   logic [1:0] held;
+  logic [1:0] held_now;
   logic [1:0] held_next;
+  logic read_next;
   logic head_first;
   logic full;
 
   logic taken;
   logic closing;
   logic held_last;
+  logic second_last;
+  logic keep_second;
+  logic drop_ended;
   logic room;
   logic in_drop;
   logic in_push;
@@ -78,28 +86,47 @@ module civet_aie_tile_input
   logic in_close;
   logic ready_next;
 
-  // Classify the beat leaving the input register
-  // A drop or a load is decided while only the first beats of one frame are
-  // held, so a held tlast closes that frame. We clear a dropped frame's beats
-  // at once.
+  // Load and drop
+  // A load is decided while only the first beats of one frame are held, so a
+  // held tlast closes that frame.
   assign held_last = (head_valid & head_last) | (full & entry_last[~read_pointer]) | (in_valid & in_last);
-  assign room = ~full;
-  assign in_drop = in_valid & (mode == DROP) & (in_user == tag);
-  assign in_push = in_valid & ~in_drop & room & ~drop_frame;
-  assign in_first = count == 8'd0;
-  assign in_close = in_last | (count == 8'(BEATS - 1));
+
+  // A drop comes at a tag mismatch, with the dropped frame's first beat at the
+  // head and nothing popped. Behind a frame cut short without tlast, the
+  // second entry can already hold the next frame's first beat. We clear the
+  // head, and the second entry only while it still carries the tag, then
+  // classify the beat in the input register in the same cycle, so a tlast of
+  // a later frame never ends the drop.
+  assign second_last = entry_last[~read_pointer];
+  assign keep_second = drop_frame & full & (head_last | (entry_user[~read_pointer] != tag));
+  assign drop_ended = (head_valid & head_last) | (full & second_last);
 
   always_comb begin
-    mode_next = mode;
-    count_next = count;
-    if (drop_frame) begin
-      if (held_last) begin
-        mode_next = CLOSED;
-      end else begin
-        mode_next = DROP;
-      end
-      count_next = '0;
-    end else if (in_drop) begin
+    mode_now = mode;
+    count_now = count;
+    held_now = held;
+    if (keep_second) begin
+      mode_now = second_last ? CLOSED : FRAME;
+      count_now = second_last ? 8'd0 : 8'd1;
+      held_now = 2'd1;
+    end else if (drop_frame) begin
+      mode_now = drop_ended ? CLOSED : DROP;
+      count_now = '0;
+      held_now = '0;
+    end
+  end
+
+  // Classify the beat leaving the input register
+  assign room = held_now != 2'd2;
+  assign in_drop = in_valid & (mode_now == DROP) & (in_user == tag);
+  assign in_push = in_valid & ~in_drop & room;
+  assign in_first = count_now == 8'd0;
+  assign in_close = in_last | (count_now == 8'(BEATS - 1));
+
+  always_comb begin
+    mode_next = mode_now;
+    count_next = count_now;
+    if (in_drop) begin
       if (in_last) begin
         mode_next = CLOSED;
       end
@@ -113,7 +140,7 @@ module civet_aie_tile_input
         count_next = '0;
       end else begin
         mode_next = FRAME;
-        count_next = count + 8'd1;
+        count_next = count_now + 8'd1;
       end
     end
   end
@@ -131,6 +158,8 @@ module civet_aie_tile_input
   always_ff @(posedge clk) begin
     if (in_push && in_first) begin
       tag <= in_user;
+    end else if (keep_second) begin
+      tag <= entry_user[~read_pointer];
     end
   end
 
@@ -146,17 +175,18 @@ module civet_aie_tile_input
   assign head_last = entry_last[read_pointer];
   assign head_close = entry_close[read_pointer];
   assign head_first = entry_first[read_pointer];
-  assign held_next = drop_frame ? 2'd0 : held + 2'(in_push) - 2'(head_pop);
+  assign held_next = held_now + 2'(in_push) - 2'(head_pop);
+  assign read_next = drop_frame ? write_pointer ^ keep_second : read_pointer ^ head_pop;
 
   always_ff @(posedge clk) begin
-    if (rst || drop_frame) begin
+    if (rst) begin
       held <= '0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
     end else begin
       held <= held_next;
       write_pointer <= write_pointer ^ in_push;
-      read_pointer <= read_pointer ^ head_pop;
+      read_pointer <= read_next;
     end
   end
 
@@ -167,6 +197,10 @@ module civet_aie_tile_input
       entry_last[write_pointer] <= in_last;
       entry_close[write_pointer] <= in_close;
       entry_first[write_pointer] <= in_first;
+    end
+    if (keep_second) begin
+      entry_first[~read_pointer] <= 1'b1;
+      entry_close[~read_pointer] <= second_last;
     end
   end
 
@@ -204,7 +238,7 @@ module civet_aie_tile_input
       in_valid <= 1'b0;
     end else if (ready) begin
       in_valid <= tvalid;
-    end else if (in_push || in_drop || drop_frame) begin
+    end else if (in_push || in_drop) begin
       in_valid <= 1'b0;
     end
   end
