@@ -106,11 +106,11 @@ module civet_aie_tile_input
     count_now = count;
     held_now = held;
     if (keep_second) begin
-      mode_now = second_last ? CLOSED : FRAME;
+      mode_now = mode_t'(second_last ? CLOSED : FRAME);
       count_now = second_last ? 8'd0 : 8'd1;
       held_now = 2'd1;
     end else if (drop_frame) begin
-      mode_now = drop_ended ? CLOSED : DROP;
+      mode_now = mode_t'(drop_ended ? CLOSED : DROP);
       count_now = '0;
       held_now = '0;
     end
