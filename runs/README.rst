@@ -586,6 +586,27 @@ is the router's violation count, then sign-off's drc check.
      - 0
      - round 1: 5,516, 504, 318, 24, 7, 4, 4, 0; round 2: 266, 41, 42, 8, 8, 0; round 3: 184, 22, 24, 5, 5, 0 (router); drc pass
      - 2,397.5 (sign-off)
+   * - eighteenth pass: the top on the repaired drop (f87212d, netlist
+       equal on 44af6d4)
+     - civet_aie
+     - 9,024 (top only)
+     - closing database and GDS; record run SIGNOFF PASS
+     - +0.7 (global route), +2.4 (closing, its extraction); sign-off +2.4
+     - 0
+     - +5.3 (closing, at FF); sign-off +5.3
+     - 0
+     - 8,147, 1,826, 1,493, 42, 9, 9, 0 (flow's router); closing 301, 107, 91, 16, 15, 15, 0; drc pass
+     - 2,361.9 (sign-off)
+   * - eighteenth pass: the top's second stepping
+     - civet_aie
+     - 9,024 (top only)
+     - GDS; record run SIGNOFF PASS
+     - +12.6 (round 2, its extraction; round 3 changed nothing); sign-off +12.6
+     - 0
+     - +2.3 (round 3, at FF); sign-off +2.3 (10 ps uncertainty)
+     - 0
+     - round 1: 5,055, 429, 304, 15, 2, 1, 1, 0; round 2: 290, 43, 34, 6, 6, 0 (router); drc pass
+     - 2,417.4 (sign-off)
 
 Records:
 
@@ -668,3 +689,7 @@ Records:
 - ``seventeenth_pass.rst``: tile inputs left open by a load that found
   their whole frame held, the bench steps that show it and the repair, and
   the top built again on it and signed off in both revisions.
+- ``eighteenth_pass.rst``: a tag-mismatch drop that cleared the next
+  frame's first beats behind a frame cut short without tlast, the bench
+  steps that show it and the repair, and the top built again on it and
+  signed off in both revisions.

@@ -1,36 +1,36 @@
 name,figure,value
 civet_aie,bench_lanes,4
 civet_aie,bench_site_cycles,21165
-civet_aie,cell_area_um2,2334.36
+civet_aie,cell_area_um2,2361.86
 civet_aie,core_area_um2,58310.9
 civet_aie,die_area_um2,59944.8
 civet_aie,excepted_endpoints,6184
 civet_aie,exceptions,15
-civet_aie,hold_slack_ns,0.005978
+civet_aie,hold_slack_ns,0.005292
 civet_aie,max_delays_ns,0.943
 civet_aie,period_ns,0.943
-civet_aie,power_mw,205.422
-civet_aie,setup_slack_ns,0.004952
+civet_aie,power_mw,205.393
+civet_aie,setup_slack_ns,0.002384
 civet_aie,site_cycles_x_lanes,84660
-civet_aie,synth_cells,8825
+civet_aie,synth_cells,9024
 civet_aie,timed_endpoints,18944
-civet_aie,wire_length_um,269742
+civet_aie,wire_length_um,268286
 civet_aie_eco,bench_lanes,4
 civet_aie_eco,bench_site_cycles,21165
-civet_aie_eco,cell_area_um2,2397.48
+civet_aie_eco,cell_area_um2,2417.42
 civet_aie_eco,core_area_um2,58310.9
 civet_aie_eco,die_area_um2,59944.8
 civet_aie_eco,excepted_endpoints,6184
 civet_aie_eco,exceptions,15
-civet_aie_eco,hold_slack_ns,0.002701
+civet_aie_eco,hold_slack_ns,0.002317
 civet_aie_eco,max_delays_ns,0.943
 civet_aie_eco,period_ns,0.943
-civet_aie_eco,power_mw,205.671
-civet_aie_eco,setup_slack_ns,0.013463
+civet_aie_eco,power_mw,205.637
+civet_aie_eco,setup_slack_ns,0.012583
 civet_aie_eco,site_cycles_x_lanes,84660
-civet_aie_eco,synth_cells,8825
+civet_aie_eco,synth_cells,9024
 civet_aie_eco,timed_endpoints,18944
-civet_aie_eco,wire_length_um,270937
+civet_aie_eco,wire_length_um,269703
 civet_contour,bench_lanes,4
 civet_contour,bench_site_cycles,21265
 civet_contour,cell_area_um2,3429.04

@@ -17,35 +17,39 @@ with 24 SRAMs in all.
 
 The picture shows the top after placement: the four convolution copies in
 the corners, the contour partition in the middle (grey), and the top's own
-cells in its four 12 um channels. It is the seventeenth pass's placement.
+cells in its four 12 um channels. It is the eighteenth pass's placement.
 The west channel (red, the tile inputs, sequencer and record FIFO) holds
-62% of its rows; its first 14 um, where the tile ports enter, were kept
+65% of its rows; its first 14 um, where the tile ports enter, were kept
 lighter during global placement for the port and hold buffers that join
 them afterwards. The east channel holds little.
 
 ## Status
 
-Every level is signed off (SIGNOFF PASS) in both revisions on the RTL of
-6622eba (`runs/seventeenth_pass.rst`). Each tile input takes one beat per
+Every level is signed off (SIGNOFF PASS) in both revisions on the tile
+inputs of the eighteenth pass (`runs/eighteenth_pass.rst`), the top on
+44af6d4 and the partitions on f87212d, whose RTL differs only in two
+casts that leave the top's netlist unchanged. Each tile input takes one beat per
 cycle at full rate (the 200 beats of a site in 200 consecutive cycles),
 drops beats with tready high whether or not a load is open, and a load
 starts only on beats of a new frame, so STATUS idle reaches 1 and hold
 stops the next load while a source pauses in a frame that the block drops.
 A load leaves closed an input that already holds its whole frame (a short
 frame kept at a tag mismatch, or one taken while dropping), so its tready
-stays low and the next frame's first beat waits for the next load. A site
-starts every 20,979 cycles at full input rate, and its record follows at
+stays low and the next frame's first beat waits for the next load. A drop
+at a tag mismatch removes only the held beats that carry the dropped tag,
+so the first beats of the next frame, taken behind a frame cut short
+without tlast, start that frame. A site starts every 20,979 cycles at full input rate, and its record follows at
 most 21,165 cycles after its first beat (bench `test=workload`).
 
 The top's west channel hw, where the tile ports enter, is kept lighter
 over its first 14 um during global placement by a partial placement
 blockage (30%), because the port buffers and the tile inputs' hold
 buffers join it afterwards (`runs/sixteenth_pass.rst`). The top signs off
-with setup +5.0 ps and hold +6.0 ps at FF, and its second stepping with
-+13.5 ps and +2.7 ps.
+with setup +2.4 ps and hold +5.3 ps at FF, and its second stepping with
++12.6 ps and +2.3 ps.
 
 The testbench's twelve runs pass, and CI (`.ci/run` on a clean clone
-with an empty HOME) passed at 5a94287.
+with an empty HOME) passed at the eighteenth pass's record commit.
 
 ![civet_aie routed](runs/civet_aie_routed.png)
 
@@ -54,38 +58,38 @@ signed off.
 
 ![civet_conv routed](runs/civet_conv_routed.png)
 
-### Seventeenth pass
+### Eighteenth pass
 
-Figures of the seventeenth pass (every level on 6622eba, the top built
-again from synthesis, `runs/seventeenth_pass.rst`): sign-off from its
+Figures of the eighteenth pass (the top built again from synthesis on
+the repaired tile inputs, `runs/eighteenth_pass.rst`): sign-off from its
 `signoff run` reports, the other rows from the own-check targets named in
 each row.
 
 | target (specification) | limit | civet_conv | civet_contour | civet_aie | run |
 |---|---|---|---|---|---|
-| core clock at SS | 0.943 ns | setup +115.6 ps; ECO +57.3 ps | +141.8 ps; ECO +142.2 ps | +5.0 ps; ECO +13.5 ps | sign-off |
-| hold at FF | 0 ps (ECO: with 10 ps of uncertainty) | +10.3 ps; ECO +8.5 ps | +15.2 ps; ECO +10.0 ps | +6.0 ps; ECO +2.7 ps | sign-off |
+| core clock at SS | 0.943 ns | setup +115.6 ps; ECO +57.3 ps | +141.8 ps; ECO +142.2 ps | +2.4 ps; ECO +12.6 ps | sign-off |
+| hold at FF | 0 ps (ECO: with 10 ps of uncertainty) | +10.3 ps; ECO +8.5 ps | +15.2 ps; ECO +10.0 ps | +5.3 ps; ECO +2.3 ps | sign-off |
 | sign-off | SIGNOFF PASS | PASS (29 passed); ECO PASS (30 passed) | PASS (29 passed); ECO PASS (30 passed) | PASS (29 passed); ECO PASS (30 passed) | `signoff run` |
 | site latency x lanes | at most 88,000 | | | 21,165 x 4 = 84,660 | bench `test=workload`, sign-off bench |
 | site period at full input rate | | | | 20,979 cycles | bench `test=workload` |
 | sizing parameter P | 3 to 5 | | | 4 | |
-| cells at synthesis | 23,000 conv, 19,000 contour, 10,000 top | 27,156 | 20,456 | 8,825 (partitions left out) | sign-off `synth_cells` |
-| clock transition at SS | 70 ps (ECO: 55 ps); the base is built for 50 ps | 49.9 ps (FF 44.6 ps); ECO 49.9 ps | 49.9 ps (FF 42.4 ps); ECO 53.3 ps | 46.6 ps (FF 38.0 ps); ECO 46.8 ps | `make clock-report-LEVEL`, own checks of the stepping |
+| cells at synthesis | 23,000 conv, 19,000 contour, 10,000 top | 27,156 | 20,456 | 9,024 (partitions left out) | sign-off `synth_cells` |
+| clock transition at SS | 70 ps (ECO: 55 ps); the base is built for 50 ps | 49.9 ps (FF 44.6 ps); ECO 49.9 ps | 49.9 ps (FF 42.4 ps); ECO 53.3 ps | 45.1 ps (FF 39.8 ps); ECO 44.0 ps | `make clock-report-LEVEL`, own checks of the stepping |
 | utilization (routed) | 50 to 54%, 52 to 56% | 52.4% | 54.1% | | `make check-floorplan-LEVEL` |
 | SLVT share | at most 25% | 0%; ECO 0% | 0%; ECO 0% | 0%; ECO 0% | `make check-cells-LEVEL` |
-| hold-buffer area | under 10% | 5.62% (3,344); ECO 5.67% (3,404) | 6.04% (2,840); ECO 5.97% (2,858) | 3.38% (774); ECO 3.31% (779) | `make check-cells-LEVEL` |
-| ECO size | at most 3% added, 1% moved (each partition) | 462 added (1.39%), 36 moved (0.11%) | 737 added (2.75%), 14 moved (0.05%) | 724 added (3.93%), 46 moved (0.25%); recorded only | `make eco-count-LEVEL` |
+| hold-buffer area | under 10% | 5.62% (3,344); ECO 5.67% (3,404) | 6.04% (2,840); ECO 5.97% (2,858) | 3.19% (739); ECO 3.13% (742) | `make check-cells-LEVEL` |
+| ECO size | at most 3% added, 1% moved (each partition) | 462 added (1.39%), 36 moved (0.11%) | 737 added (2.75%), 14 moved (0.05%) | 637 added (3.43%), 59 moved (0.32%); recorded only | `make eco-count-LEVEL` |
 | static IR drop | 1% per partition, 2% at the top, 3% per rail in all | 0.59% | 0.47% | 1.87% (its own grid); summed over the levels 2.33% (VDD), 1.92% (VSS) | sign-off ir, `make ir-sum` |
-| flat timing | | | | func setup +4.95 ps, hold +5.98 ps, flat minus sign-off 0.00 ps; ECO setup +13.46 ps, hold +2.70 ps, flat minus sign-off 0.00 ps | `make flat-timing flat-timing-eco` |
+| flat timing | | | | func setup +2.58 ps, hold +5.29 ps, flat minus sign-off +0.19 ps and 0.00 ps; ECO setup +12.81 ps, hold +2.32 ps, flat minus sign-off +0.22 ps and 0.00 ps | `make flat-timing flat-timing-eco` |
 | scan shift | every chain | 4 chains pass | 4 chains pass | 24 chains pass | `make scan-shift-LEVEL` |
 | four-state reset | outputs known after reset | passes | passes | passes | `make four-state-LEVEL` |
-| cell area | | 4,336.4 um2 | 3,429.0 um2 | 2,334.4 um2 | sign-off |
+| cell area | | 4,336.4 um2 | 3,429.0 um2 | 2,361.9 um2 | sign-off |
 
 The testbench passes all twelve runs against the reference model. In
-the CI run of 5a94287 the mutants check caught all 30 drawn mutants at
+the record runs of the eighteenth pass on 44af6d4 the mutants check caught all 30 drawn mutants at
 civet_conv, 29 of 30 at civet_contour (survivor 15) and 27 of 30 at the
 top, with 18 of 20 in control logic (survivors 18, 23, 26, 92 and 96,
-listed below). Coverage in that run: 100% of lines and branches at both
+listed below). Coverage in those runs: 100% of lines and branches at both
 partitions, 99.8% of lines and of branches at the top (the sequencer's
 default state branch is never reached).
 
@@ -110,7 +114,11 @@ of the tile inputs were written as if/else (4feecee), because the
 four-state reset simulation failed to elaborate them in Icarus. In the
 seventeenth pass a load was made to leave closed a tile input that
 already holds its frame's tlast (6622eba), after bench steps with short
-frames held whole when a load opens failed on it. From the freeze on, CI
+frames held whole when a load opens failed on it. In the eighteenth pass
+a drop at a tag mismatch was made to clear only the held beats of the
+dropped tag (f87212d, with two casts for Icarus in 44af6d4), after bench
+steps with a short frame lost without tlast ahead of the next site failed
+on it. From the freeze on, CI
 also runs the coverage check at every level.
 
 ## Build and test
@@ -208,27 +216,34 @@ absent.
 
 ## Open items
 
-- The west channel hw holds 62% of its rows after placement (61.7% in
-  the seventeenth pass) since the fifteenth pass's skid entries. With the
-  room kept for the port and hold buffers at its west end, its densest
+- The west channel hw holds 65% of its rows after placement (64.6% in
+  the eighteenth pass, 61.7% before its repair of the tile inputs' drop).
+  With the room kept for the port and hold buffers at its west end, its densest
   stretch moved to x 20 to 40 um, at 79 to 81% after the clock tree in
   the sixteenth pass's third build (not read again since); the flow's
-  router cleared it in that build and in the seventeenth pass (0
-  violations after 8 iterations), with little room left for more logic
+  router cleared it in that build and in the eighteenth pass (0
+  violations after 7 iterations), with little room left for more logic
   in hw. The east channel he holds 14%.
+- A tile input's drop rests on two claims: the dropped frame's first beat
+  is at the head, and the sequencer pops nothing in the drop cycle. Both
+  follow from the sequencer dropping only at a tag mismatch, which it
+  finds on a load's first beats before any pair. They are argued from the
+  RTL, not proved, and the bench sees only ports and records. The bench
+  steps for the repair run with gaps off, and the two-beat cases check the
+  same records as the one-beat ones, not which held beats were kept.
 - The top's fence slack is 3 um since the fifteenth pass, when
   legalization put one sequencer cell 2.05 um into cw where hw meets it;
-  in the seventeenth pass the farthest fenced cell stood 2.05 um from its
+  in the eighteenth pass the farthest fenced cell stood 2.00 um from its
   fence.
-- On the seventeenth pass's top the closing stage's grid-line mend
-  rerouted 60 nets, and its redraw of short wide pieces ran and found no
+- On the eighteenth pass's top the closing stage's grid-line mend
+  rerouted 76 nets, and its redraw of short wide pieces ran and found no
   piece to draw (the sixteenth pass's third build had three, on
   clkcross_strm_clk_launch_clk). Both stay in the stage, since they act
   only where the route leaves such a wire. Its rerouting sessions after
   DRT-1231 were not reached and stay as a fallback. The stepping rounds'
   scripts all serve the current build.
-- The top's second stepping adds 724 cells (3.93% of the base's 18,411,
-  seventeenth pass), over the 3% that binds each partition;
+- The top's second stepping adds 637 cells (3.43% of the base's 18,554,
+  eighteenth pass), over the 3% that binds each partition;
   the top's figure is recorded only, and `make eco-count-civet_aie`
   reports it as a miss.
 - civet_conv's second-stepping LEF is the flow's abstract redrawn by
@@ -262,9 +277,9 @@ absent.
   pass). The causes inside the global router and the resizer were not
   found; the stepping's rounds keep slew repair first and full setup
   repair, and a round that meets either error stops.
-- The seventeenth pass's top has +6.0 ps of hold slack at FF on the base
-  and +2.7 ps in the stepping, the latter near the rounds' 2 ps hold
-  margin; flat timing read the same.
+- The eighteenth pass's top has +5.3 ps of hold slack at FF on the base
+  and +2.3 ps in the stepping, the latter near the rounds' 2 ps hold
+  margin; flat timing read the same hold slacks.
 - The partitions' SRAM supply vias are redrawn after routing, not by the
   power grid script, because pdngen draws the plate as tall as the strip
   that it lands on and the grid comes before placement. Halving the cuts
