@@ -49,7 +49,7 @@ with setup +2.4 ps and hold +5.3 ps at FF, and its second stepping with
 +12.6 ps and +2.3 ps.
 
 The testbench's twelve runs pass, and CI (`.ci/run` on a clean clone
-with an empty HOME) passed at the eighteenth pass's record commit.
+with an empty HOME) passed at f993bc8.
 
 ![civet_aie routed](runs/civet_aie_routed.png)
 
